@@ -65,6 +65,7 @@ PLACED_DEF := $(FLOW_DIR)/4_place.def
 PLACED_NETLIST := $(FLOW_DIR)/4_place.v
 -include flow/stages.mk
 -include flow/backend.mk
+-include flow/integration.mk
 
 # Layout reads the functional SDC with the test pins free, as synthesis does, so that the shift paths
 # get hold repair too.
