@@ -7,11 +7,18 @@ INTEGRATION_FLOW ?= $(FLOW_DIR)
 INTEGRATION_DIR := build/integration
 LAYOUT_RUN ?=
 
+# The finish stage only adds fillers, so the ECO stage's last extraction holds the final parasitics.
+CLOCK_SPEF ?= $(INTEGRATION_FLOW)/reports/8_eco_after.spef
+CLOCK_CORNERS := slow fast
+
+INTEGRATION_ENV = set -a && . $(abspath $(INTEGRATION_FLOW))/vars.sh && set +a && \
+  FLOW_DIR=$(abspath $(INTEGRATION_FLOW)) SDC_FILE=$(abspath constraints/func.sdc)
+
 name_the_run = $(if $(LAYOUT_RUN),,$(error Name the layout run, for example LAYOUT_RUN=route-C3))
 
-.PHONY: pin-table track-grid integration-tables
+.PHONY: pin-table track-grid clock-latency integration-tables
 
-integration-tables: pin-table track-grid
+integration-tables: pin-table track-grid clock-latency
 
 pin-table: $(INTEGRATION_FLOW)/final.def
 	$(name_the_run)
@@ -21,3 +28,21 @@ track-grid: $(INTEGRATION_FLOW)/final.def $(INTEGRATION_FLOW)/rules.tcl
 	$(name_the_run)
 	python3 scripts/track_grid.py --def $< --rules $(INTEGRATION_FLOW)/rules.tcl --run $(LAYOUT_RUN) \
 	  -o doc/reserved_tracks.inc
+
+# Clock arrival
+# Each corner is measured in sessions of its own, once with the clock pins driven as the SDC drives them,
+# which the port budgets count from, and once with an ideal edge at the pins, as the hand-off views take them.
+clock-latency: $(INTEGRATION_FLOW)/9_final.odb
+	$(name_the_run)
+	mkdir -p $(INTEGRATION_DIR)
+	rm -f $(INTEGRATION_DIR)/clock_*.csv
+	for corner in $(CLOCK_CORNERS); do \
+	  for drive in pin sdc; do \
+	    session=$(INTEGRATION_DIR)/clock_$${corner}_$$drive; \
+	    ( $(INTEGRATION_ENV) LATENCY_CORNER=$$corner LATENCY_DRIVE=$$drive \
+	      LATENCY_SPEF=$(abspath $(CLOCK_SPEF)) LATENCY_OUTPUT=$(abspath $(INTEGRATION_DIR))/clock_$${corner}_$$drive.csv \
+	      $(PNR) $(abspath scripts/clock_latency.tcl) ) > $$session.log 2>&1 || { tail -20 $$session.log; exit 1; }; \
+	    grep '^clock latency:' $$session.log; \
+	  done; \
+	done
+	python3 scripts/clock_table.py $(INTEGRATION_DIR)/clock_*.csv --run $(LAYOUT_RUN) -o doc/clock_latency.inc
