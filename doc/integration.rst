@@ -97,14 +97,195 @@ After COMMIT the old descriptor equals the new one, including its SET_ID,
 and the storage that the targets kept under the other SET_ID is no longer
 addressed.
 
+Physical integration
+--------------------
+
+The block is a rectangle with an aspect ratio of 1.5 to 1, its long side
+north-south. Its outline is frozen in ``flow/config.mk``, with a core of
+122.148 x 183.600 µm inside a margin of 1.08 µm, which makes the die
+124.308 x 185.760 µm. Layout route-C3 is built to this outline, and the
+figures of this section come from it. The positions below are given from
+the die's lower left corner with the block placed in R0.
+
+Pins
+~~~~
+
+``ha_*`` pins are on the west edge and ``rp_*`` pins on the east edge. They
+alternate between M4 and M6 and are drawn at the layer's minimum width,
+0.240 µm deep from the die edge. Both edges are ordered by 64-bit data
+slice. Slice k (data bits 64k to 64k+63 and byte enables 8k to 8k+7) sits
+at the same height on the west and the east edge. Slices 0 to 3 run up from
+the south edge of the core in bands of 19.36 µm, slices 4 to 7 follow above
+a control band of 28.75 µm (y 78.50 to 107.26 µm), and the control band
+holds address, tag, opcode, poison, port, set and the handshakes. The top
+should keep the same slice order in the home agent and the root-port
+routing, so that no bus has to cross itself.
+
+The clock, reset and scan pins are on the south edge on M5. ``core_clk``
+sits at the centre of the core with the other clock, reset and mode pins
+beside it, and each ``core_clk`` scan chain has its ``scan_in`` and
+``scan_out`` pins below its own strip of the core. The position, edge and
+layer of every pin are listed in *Pin table* at the end of these notes.
+
+Reserved M7 tracks
+~~~~~~~~~~~~~~~~~~
+
+One M7 track in three is reserved for the top level across the whole block.
+No block shape touches a reserved track, power via stacks included, so the
+top can route north-south over the block on them. The block's signals use
+M2 to M7 on the other tracks, and its power grid uses M8 and M9, so the
+reserved tracks are the only routing that the top has over the block.
+
+``flow/rules.py`` derives the reserved tracks from the kit's M7 track grid
+and writes them to ``build/flow/rules.tcl``, from which the floorplan blocks
+them. The rule report of route-C3 finds none of the block's 40,875 M7 shapes
+on a reserved track. The table below is generated from the same rule file
+and the final DEF.
+
+.. include:: reserved_tracks.inc
+
+To route on them, the top's M7 track grid must pass through the reserved
+centres. With the block placed in R0 or MX at an x that is a multiple of
+0.064 µm, the kit's own M7 grid of the top (from ``make_tracks.tcl``, which
+starts at 0.016 µm) does so, and every third top track over the block is
+free. A reserved track is as wide as the M7 minimum, so it takes only
+minimum-width wires.
+
+Power
+~~~~~
+
+``flow/pdn.tcl`` builds the grid from the widths and pitches in
+``flow/config.mk``. The cell rails on M1 and M2 are 0.018 µm wide. M8
+carries straps 0.288 µm wide along the rails, one of each net every 2.7 µm
+with VSS 1.35 µm above VDD, and M9 carries straps 1.6 µm wide north-south,
+one of each net every 7.68 µm with VSS 3.84 µm east of VDD. Each crossing of
+an M8 and an M9 strap of one net has a full via array (2 x 14 cuts), and
+single-cut via stacks join the rails and the macros' M4 supply pins to the
+straps (8,709 rail stacks and 658 macro-pin stacks in route-C3).
+
+The M9 straps are the block's supply pins, 16 of each net over the whole
+height of the die, and the *Pin table* lists their centres.
+
+The chip must feed both nets from bumps that land directly on these M9
+straps, with no top-level grid between a bump and the block, because the
+static drop of 3% per rail is the block's alone and leaves nothing for a
+grid above it. Each net needs a bump at least every 45 µm in x and in y,
+VSS offset from VDD by half a pitch, and each bump a pad at least 16 µm
+across. In the sign-off configuration the first VDD bump is at
+(5.9, 2.88) µm and the first VSS bump at (28.4, 25.38) µm, which leaves no
+strip wider than about 28 µm in x and 25 µm in y between a die edge and the
+nearest bump row of either net, and another placement of the array must
+leave no wider strip. With that feed the whole sign-off run on route-C3 gave
+a static drop of 2.37% on VDD and 2.31% on VSS at 57.1 mW (run record
+*Static IR drop from the chip's bumps*). The macros' power in that figure is
+an estimate, 2 mW each on top of their Liberty views.
+
+Clocks and port timing
+----------------------
+
+Both clocks enter on the south edge, and each has a tree of its own, built
+from LVT buffers with a skew bound of 30 ps. ``core_clk`` runs at 943 ps and
+``ref_clk`` at 10 ns, and the two are asynchronous. ``ref_clk`` clocks only
+the pacing toggle and its reset synchronizer, and of the ports only
+``scan_ref_in`` and ``scan_ref_out`` are timed on it.
+
+The tables below are generated by ``make clock-latency`` from the final
+database and parasitics of route-C3, in sessions that load one corner each.
+A register's arrival is taken midway between its early and late arrival
+under the 5% derates of the SDC. The first table starts from an ideal edge
+at the clock pin, as the hand-off views take it, and is the insertion delay
+that the top balances its tree against. The second has a BUFx2 driving the
+pin as the SDC sets it, which is what the port budgets count from. The macro
+clock pins are the read and write clocks of the ten register files, and the
+port registers are those that an input of the west or east edge ends in or
+an output starts from.
+
+.. include:: clock_latency.inc
+
+The SDC gives the west ports 380 ps and the east ports 470 ps of outside
+delay, because the home agent is adjacent and the root ports are across the
+die. The scan pins get 30% of the period. Each delay counts from the
+``core_clk`` edge at the register nearest the mean arrival of the second
+table (``at_mean_arrival`` in ``constraints/func.sdc``). An input must
+therefore reach the block's pin 380 ps (west) or 470 ps (east) after the
+edge reaches that register. An output leaves its pin at most 535 ps (west)
+or 445 ps (east) after it, which is the period less the uncertainty of
+28 ps and the outside delay, and the top has the outside delay from the pin
+to its own register. Both budgets assume that the top's registers on these
+paths see the edge when the block's mean register does. The top should
+therefore clock them at the arrival at the block's ``core_clk`` pin plus the
+mean insertion delay of the first table. The second table reads a few ps
+higher because the SDC's BUFx2 adds its own delay from an ideal edge at its
+input. The port registers lie within about 10 ps of the mean at either
+corner.
+
+The sign-off command extracts the layout with via resistances of its own.
+In the whole run on route-C3 it put the mean ``core_clk`` arrival at
+272.5 ps at SS and 163.9 ps at FF, so the two extractions differ by a few
+ps.
+
+Each output comes from a flop and each input goes into a skid buffer, so no
+path crosses the block combinationally.
+
+Resets
+------
+
+Each domain has its own reset pin, ``core_rst_n`` and ``ref_rst_n``, active
+low and asynchronous at the pin. Inside, each passes a two-flop
+synchronizer in its own clock and then resets its domain synchronously. The
+top can therefore assert or release either pin at any time, from any clock,
+but each clock must run while its reset is asserted, or the domain is not
+reset. In functional operation ``scan_mode`` must be low, because with
+``scan_mode`` high each reset follows its pin directly (see *Scan*).
+
 Core reset alone
-----------------
+~~~~~~~~~~~~~~~~
+
+``core_rst_n`` must stay low for at least four ``core_clk`` cycles. Every
+``*_valid`` and ``*_ready`` output is low from the third rising edge of
+``core_clk`` after ``core_rst_n`` falls until the third rising edge after it
+rises, and either count can be one edge longer when the pin changes close
+to an edge. The ``ref_clk`` domain keeps running. The ports behave as
+follows while the core domain is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Ports
+     - In reset
+   * - ``ha_req_ready``, ``ha_rwd_ready``, ``rp_ndr_ready``,
+       ``rp_drs_ready``
+     - low, so no transfer is accepted
+   * - ``ha_ndr_valid``, ``ha_drs_valid``, ``rp_req_valid``,
+       ``rp_rwd_valid``
+     - low, dropped at once even while an offer is waiting, which is the
+       only exception to the channel rules
+   * - the other outputs of those four channels (opcode, tag, address, port,
+       set, byte enables, poison, data)
+     - not reset, may change and are unknown after power-up, to be ignored
+       while their valid is low
+   * - inputs of ``ha_req``, ``ha_rwd``, ``rp_ndr`` and ``rp_drs``
+     - ignored, a valid may stay high and transfers once its ready rises
+   * - ``ha_ndr_ready``, ``ha_drs_ready``, ``rp_req_ready``,
+       ``rp_rwd_ready``
+     - ignored, because no output is valid
+   * - ``scan_out``
+     - the last flop of each ``core_clk`` chain, with no meaning outside
+       test
+   * - ``scan_en``, ``scan_mode``
+     - held low, as in all functional operation
+   * - ``scan_in``
+     - ignored
+   * - ``core_clk``
+     - must run
 
 A reset of the ``core_clk`` domain alone ends any migration. All registers
 return to their reset values, so OLD_SET is back to one way on port 0 and
 must be programmed again. Requests inside the engine, held requests
 included, are dropped without a response, so the home agent is normally
-reset with the engine.
+reset with the engine. Responses left over from before the reset are
+accepted. A copy response is dropped, and a live one is forwarded west.
 
 Firmware should read WATERMARK now and then during a migration, because the
 restart begins there. After a core reset, lines below the last value read
@@ -140,70 +321,197 @@ rules. Firmware then goes through these steps:
 A live write that went to the new set above the restart point is lost,
 because the restart copies the old set over it.
 
-A reset of the ``ref_clk`` domain alone only stops the pacing ticks.
+Reference reset alone
+~~~~~~~~~~~~~~~~~~~~~
 
-Physical integration
---------------------
+A reset of the ``ref_clk`` domain alone only stops the pacing ticks. No
+functional port belongs to that domain, so traffic and configuration go on. Credits already
+held are spent, then a paced migration waits and an unpaced one goes on.
+The reset can add one tick as it begins, and ticks resume within four
+``ref_clk`` cycles after ``ref_rst_n`` rises. ``scan_ref_out`` carries the
+last flop of the ``ref_clk`` chain and means nothing outside test.
 
-The block is a rectangle with an aspect ratio of 1.5 to 1, its long side
-north-south. The die is 124.470 x 185.760 µm, and the core inside it is
-122.310 x 183.600 µm with a margin of 1.08 µm on every side. The outline was
-set from the first synthesis of the 16-entry design at 52% utilization.
+Scan
+----
 
-Reserved M7 tracks
-~~~~~~~~~~~~~~~~~~
+Every flop is a scan flop of the kit. The chains are stitched by location
+after the first global placement and reordered by leaf clock net once the
+clock tree stands. The 16 ``core_clk`` chains each cover a vertical strip of
+the core, and the one ``ref_clk`` chain holds the three flops of that
+domain. The kit's scan flop has only an inverted output, so every flop
+inverts and a chain of odd length returns its input inverted. The lengths
+and polarities below are those that ``make scan-flush`` traced in the final
+netlist of route-C3 during the whole sign-off run, where every chain
+shifted correctly.
 
-One M7 track in three is reserved for the top level across the whole block.
-No block shape touches a reserved track, power via stacks included, so the
-top can route north-south over the block on them. The block's own signals
-use M1 to M7 on the other tracks, and its power grid uses M8 and M9. The
-reserved tracks are derived from the kit's M7 track grid by the block's rule
-script, and its report from the routed database lists them.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 16 14 26
 
-Pins
-~~~~
+   * - Input
+     - Output
+     - Clock
+     - Flops
+     - Output against input
+   * - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``core_clk``
+     - 893
+     - inverted
+   * - ``scan_in[1]``
+     - ``scan_out[1]``
+     - ``core_clk``
+     - 894
+     - true
+   * - ``scan_in[2]``
+     - ``scan_out[2]``
+     - ``core_clk``
+     - 893
+     - inverted
+   * - ``scan_in[3]``
+     - ``scan_out[3]``
+     - ``core_clk``
+     - 894
+     - true
+   * - ``scan_in[4]``
+     - ``scan_out[4]``
+     - ``core_clk``
+     - 893
+     - inverted
+   * - ``scan_in[5]``
+     - ``scan_out[5]``
+     - ``core_clk``
+     - 894
+     - true
+   * - ``scan_in[6]``
+     - ``scan_out[6]``
+     - ``core_clk``
+     - 893
+     - inverted
+   * - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``core_clk``
+     - 894
+     - true
+   * - ``scan_in[8]``
+     - ``scan_out[8]``
+     - ``core_clk``
+     - 894
+     - true
+   * - ``scan_in[9]``
+     - ``scan_out[9]``
+     - ``core_clk``
+     - 893
+     - inverted
+   * - ``scan_in[10]``
+     - ``scan_out[10]``
+     - ``core_clk``
+     - 894
+     - true
+   * - ``scan_in[11]``
+     - ``scan_out[11]``
+     - ``core_clk``
+     - 893
+     - inverted
+   * - ``scan_in[12]``
+     - ``scan_out[12]``
+     - ``core_clk``
+     - 894
+     - true
+   * - ``scan_in[13]``
+     - ``scan_out[13]``
+     - ``core_clk``
+     - 893
+     - inverted
+   * - ``scan_in[14]``
+     - ``scan_out[14]``
+     - ``core_clk``
+     - 894
+     - true
+   * - ``scan_in[15]``
+     - ``scan_out[15]``
+     - ``core_clk``
+     - 894
+     - true
+   * - ``scan_ref_in``
+     - ``scan_ref_out``
+     - ``ref_clk``
+     - 3
+     - inverted
 
-``ha_*`` pins are on the west edge and ``rp_*`` pins on the east edge. They
-alternate between M4 and M6 and are drawn at the layer's minimum width.
-Both edges are ordered by 64-bit data slice. Slice k (data bits 64k to
-64k+63 and byte enables 8k to 8k+7) sits at the same height on the west and
-the east edge. Slices 0 to 3 run up from the south edge of the core in bands
-of 19.36 µm, slices 4 to 7 follow above a control band of 28.75 µm
-(y 78.50 to 107.26 µm), and the control band holds address, tag, opcode,
-poison, port, set and the handshakes. The top should keep the same slice
-order in the home agent and the root-port routing, so that no bus has to
-cross itself.
+In shift both clocks run at 100 MHz with ``scan_en`` and ``scan_mode``
+high, in no fixed phase to each other, and the scan pins have 30% of the
+period (3 ns) of outside delay, counted from each clock's mean arrival like
+the other ports. A full load of the longest chain takes 894 shifts, or
+8.94 µs. Only the functional and the shift mode are signed off.
 
-The clock, reset and scan pins (``core_clk``, ``ref_clk``, ``core_rst_n``,
-``ref_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_ref_in``,
-``scan_out``, ``scan_ref_out``) are on the south edge on M5. ``core_clk``
-is at the centre of the core (x 62.235 µm), with the other clock, reset and
-mode pins beside it. The core is cut into 16 vertical strips, one per
-``core_clk`` scan chain, and ``scan_in`` and ``scan_out`` of each chain sit
-below its strip.
+``scan_en`` selects the scan input of every flop and is the test enable of
+every clock gate, so in shift every gate is open. Outside shift each gate
+follows its functional enable, which a reset forces on so that gated
+registers take the reset. ``scan_mode`` acts on the resets only. With it
+high, each domain's reset follows its pin directly instead of the
+synchronizer, so the tester controls reset within a cycle. The SDC bounds
+the reset pins to half a shift period in that mode. In functional operation
+``scan_en`` and ``scan_mode`` must be held low.
 
-Power
-~~~~~
+Hand-off views
+--------------
 
-The block's supply pins are its M9 straps, 0.096 µm wide and 7.68 µm apart
-for each net, with each VSS strap 3.84 µm east of a VDD strap. They run
-north-south across the whole block, and the top connects to them from
-above.
+``make handoff`` writes the views below under ``build/flow/views/``, from
+the final database of the layout. Each Liberty view is written in a session
+of its own, with only its corner's libraries loaded, and carries the clock
+insertion delay in its timing arcs. Another branch is finishing the target
+that writes this set. Until it lands, ``make handoff`` on this branch writes
+the older set of ``flow/backend.mk``, with the SS and FF Liberty views named
+slow and fast.
 
-Port timing
-~~~~~~~~~~~
+.. list-table::
+   :header-rows: 1
+   :widths: 26 48 26
 
-The block is timed with 380 ps of outside delay on the west ports and 470
-ps on the east ports, because the home agent is adjacent and the root ports
-are across the die. The top must deliver its paths within these figures.
-Each output comes from a flop and each input goes into a skid buffer, so
-no path crosses the block combinationally.
+   * - File
+     - View
+     - Corner
+   * - ``dhole_ire.gds``
+     - layout with the kit's cell layouts merged in (the kit has none for the
+       register files, which stay empty)
+     - all
+   * - ``dhole_ire.v``
+     - final netlist, without fillers, taps and other physical cells
+     - all
+   * - ``dhole_ire.lef``
+     - abstract that leaves the reserved M7 tracks free
+     - all
+   * - ``dhole_ire_ss.lib``
+     - timing model with the clock insertion delay
+     - SS (0.63 V, 100 C)
+   * - ``dhole_ire_tt.lib``
+     - timing model with the clock insertion delay
+     - TT
+   * - ``dhole_ire_ff.lib``
+     - timing model with the clock insertion delay
+     - FF
+   * - ``dhole_ire.spef``
+     - parasitics of the final routing
+     - all, because the kit has one set of extraction rules
+   * - ``dhole_ire_func.sdc``
+     - functional constraints, standing alone, every exception with its
+       reason
+     - all
+   * - ``dhole_ire_shift.sdc``
+     - scan shift constraints, standing alone, every exception with its
+       reason
+     - all
+   * - ``rule_report.txt``
+     - manufacturability rule report of ``flow/rules.py`` and
+       ``flow/rule_report.py`` (reserved tracks, clock layers, padding)
+     - none
 
-IR drop
-~~~~~~~
+Pin table
+---------
 
-Static IR drop within the block is held to 3% per rail at this level, with
-2 mW taken for each macro because the SRAMs have no characterized power.
-The drops of the levels add, so the chip top must share its own budget with
-the block. For example, a chip-wide limit of 5% would leave the top grid 2%
-down to the block's supply straps on M8 and M9.
+``make pin-table`` generates this table from the final DEF of the layout
+(``scripts/pin_table.py``). Each signal pin is a single shape on the die
+edge, and each supply pin is a set of M9 straps.
+
+.. include:: pins.inc
