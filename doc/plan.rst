@@ -624,8 +624,9 @@ Floorplan
 
 Data flows from west to east, so the floorplan is four regions in that
 order, sized by the area of their units rather than in equal parts. The core
-is 122.310 x 183.600 µm inside a margin of 1.08 µm, which makes the die
-124.470 x 185.760 µm.
+is the frozen 122.148 x 183.600 µm inside a margin of 1.08 µm, which makes the
+die 124.308 x 185.760 µm. The region edges and macro positions below are the
+ones that the floorplan stage of layout route-C3 printed (``floorplan.log``).
 
 .. list-table::
    :header-rows: 1
@@ -638,19 +639,19 @@ is 122.310 x 183.600 µm inside a margin of 1.08 µm, which makes the die
    * - west
      - ingress, decode, steer, done bitmap with its two macros, held queue
      - 43%
-     - 1.1 to 53.7
+     - 1.1 to 53.6
    * - middle
      - sequencer, live-write table, configuration, pacing
      - 14%
-     - 53.7 to 70.8
+     - 53.6 to 70.7
    * - copy buffer
      - two columns of four macros and the channel between them
      - 26%
-     - 70.8 to 102.6
+     - 70.7 to 102.5
    * - east
      - egress and response inputs
      - 17%
-     - 102.6 to 123.4
+     - 102.5 to 123.2
 
 The west region holds about 45% of the cells and both bitmap macros. Equal
 thirds would give it 59 to 67% local density with padding against 35% in
@@ -674,7 +675,8 @@ gap, opposite the control pins, is 33.9 µm.
 The two bitmap macros face each other across 12 µm of steer logic, at 62% of
 the west region's width and at the height of the control band, because the
 address comes in there and the sequencer in the middle region reads them
-too.
+too. The channel and the gaps above are measured between the macro positions
+of route-C3 in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -685,23 +687,23 @@ too.
      - y (µm)
      - Orientation
    * - copy buffer, slices 0, 2, 4 and 6
-     - 70.362
+     - 70.200
      - 3.552, 42.432, 109.920, 148.512
      - MY
    * - copy buffer, slices 1, 3, 5 and 7
-     - 94.716
+     - 94.608
      - as above
      - R0
    * - done bitmap, macro 0
-     - 19.332
+     - 19.278
      - 76.176
      - MY
    * - done bitmap, macro 1
-     - 39.690
+     - 39.636
      - 76.176
      - R0
 
-Positions are the lower left corners of the macros' outlines.
+Positions are the lower left corners of the macros' outlines in route-C3.
 
 Pins
 ~~~~
@@ -711,10 +713,12 @@ and M6 along the edge and are drawn at the layer's minimum width. Each edge
 is cut into eight slice bands and one control band. Slice k holds data bits
 64k to 64k+63 of both data channels of its edge and byte enables 8k to
 8k+7, 136 pins, and sits at the same height on the west and the east edge.
-Slices 0 to 3 run up from the south and slices 4 to 7 down from the north,
-and the control band (address, tag, opcode, poison, port, set and the
-handshakes) lies between them. The bands share the edge in proportion to
-their pin counts, counting the east edge, which has the most.
+Slices 0 to 3 run up from the south edge of the core, the control band
+(address, tag, opcode, poison, port, set and the handshakes) follows, and
+slices 4 to 7 continue above it up to the north edge. The bands share the
+edge in proportion to their pin counts, counting the east edge, which has
+the most. The pins of route-C3 lie in the bands below (pin table of
+*Dhole-IRE integration notes*).
 
 .. list-table::
    :header-rows: 1
@@ -811,8 +815,8 @@ of the other net comes too close no stack is placed. We keep the M7 piece to
 one track because an M7 shape wider than the minimum needs 0.072 µm of
 spacing, which a top-level wire on the reserved track beside it would break.
 The macros' M4 supply pins get the same stacks, from M4 up, wherever an M9
-strap of their net crosses them, so no separate macro grid is needed. The
-layout has 8,709 rail stacks and 658 macro-pin stacks. All shapes
+strap of their net crosses them, so no separate macro grid is needed. Layout
+route-C3 has 8,709 rail stacks and 658 macro-pin stacks. All shapes
 of both nets are connected, and the router's rule checker finds no violation
 on the grid.
 
@@ -857,8 +861,8 @@ The product's rules only add restrictions:
 
 * One M7 track in three is reserved for the top level's routing. No block
   shape may touch it, via landings of the power stacks included. With the
-  64 nm M7 pitch that is one reserved track every 192 nm, about 640 tracks
-  across the core.
+  64 nm M7 pitch that is one reserved track every 192 nm, 648 tracks across
+  the die of route-C3 (rule report).
 * Clock nets from the root to the last buffer before the flops route on M5
   and M6, apart from pin-access vias and stubs.
 * One site of padding is placed on each side of every flop and every cell
