@@ -76,6 +76,39 @@ $(FLOW_DIR)/reports/rule_report.txt: $(FLOW_DIR)/final.def $(FLOW_DIR)/rules.tcl
 	  -o $(FLOW_DIR)/reports/rule_report.log; status=$$?; \
 	  if [ $$status -eq 0 ]; then cp $(FLOW_DIR)/reports/rule_report.log $@; fi; exit $$status
 
+# Hold analysis
+# hold-cells breaks the final hold cells down by the endpoints they serve. hold-correlation compares
+# each stage's hold estimate with the extraction after it and with sign-off's parasitics, which
+# make signoff writes first.
+HOLD_DIR := $(FLOW_DIR)/hold
+SIGNOFF_FAST_SPEF := build/signoff/$(TOP)/parasitics/FF.spef
+.PHONY: hold-cells hold-correlation
+
+hold-cells: $(FLOW_DIR)/9_final.odb scripts/hold_cells.tcl
+	mkdir -p $(HOLD_DIR)
+	$(FLOW_ENV) HOLD_REPORT=$(abspath $(HOLD_DIR))/hold_cells.txt $(PNR) $(abspath scripts/hold_cells.tcl) \
+	  > $(HOLD_DIR)/hold_cells.log 2>&1 || { tail -20 $(HOLD_DIR)/hold_cells.log; exit 1; }
+	cat $(HOLD_DIR)/hold_cells.txt
+
+# Stage, parasitics, name
+define hold_slacks
+	$(FLOW_ENV) HOLD_STAGE=$(1) HOLD_PARASITICS=$(2) HOLD_SLACKS=$(abspath $(HOLD_DIR))/$(3).txt \
+	  $(PNR) $(abspath scripts/hold_slacks.tcl) > $(HOLD_DIR)/$(3).log 2>&1 || { tail -20 $(HOLD_DIR)/$(3).log; exit 1; }
+endef
+
+hold-correlation: $(FLOW_DIR)/9_final.odb scripts/hold_slacks.tcl scripts/hold_correlation.py
+	test -f $(SIGNOFF_FAST_SPEF) || { echo "hold-correlation: $(SIGNOFF_FAST_SPEF) is missing, run make signoff first"; exit 1; }
+	mkdir -p $(HOLD_DIR)
+	$(call hold_slacks,6_groute,placement,groute_placement)
+	$(call hold_slacks,6_groute,global_routing,groute_global)
+	$(call hold_slacks,7_route,extract,route_extracted)
+	$(call hold_slacks,9_final,extract,final_extracted)
+	$(call hold_slacks,9_final,$(abspath $(SIGNOFF_FAST_SPEF)),final_signoff)
+	cd $(HOLD_DIR) && for pair in "groute_placement route_extracted" "groute_global route_extracted" \
+	  "final_extracted final_signoff"; do \
+	  set -- $$pair; echo "$$1 against $$2"; python3 $(abspath scripts/hold_correlation.py) $$1.txt $$2.txt || exit 1; \
+	done | tee correlation.txt
+
 # Hand-off views
 # Each corner's Liberty comes from a session of its own.
 VIEW_DIR := $(FLOW_DIR)/views
