@@ -28,6 +28,10 @@ PNR := laypnr -threads $(THREADS) -no_init -exit
 # Tree builder: a skew bound keeps the registers on port paths near the mean arrival, and copies of the
 # clock gates sit near their leaves (with one copy the large gates ran 175 ps ahead of their leaves).
 PNR_CTS_ARGS := -max_skew 30 -clone_clock_gates
+# Hold repair: on extracted wires the router also pads ends that already meet the hold margin, for
+# coupling that sign-off does not time (980 hold cells in the ECO of route-C3 left the worst end as it
+# was). Only ends under the margin are repaired.
+PNR_HOLD_ARGS := -hold_missed_only
 # Sourced just before global routing, to hold the clock trunks on their layers
 PRE_GLOBAL_ROUTE_TCL := $(abspath tools/pre_global_route.tcl)
 
