@@ -6,7 +6,12 @@
 # among them, and PRE_GLOBAL_ROUTE_TCL, which holds the clock trunks to their layers.
 MACRO_CLOCK_GATE := ICGx4_ASAP7_75t_L
 SETUP_MARGIN := 10
-HOLD_MARGIN := 10
+# Hold margins follow the flow's own estimates against the routed extraction (runs/06_hold_cells.rst).
+# At the tree the placement estimate is followed by a repair on global routes, so nothing is kept in
+# hand there. On global routes 99% of the endpoints near hold read within 7 ps of the extraction after
+# detailed routing.
+CTS_HOLD_MARGIN := 0
+ROUTE_HOLD_MARGIN := 7
 
 # Routing
 ROUTE_ADJUSTMENTS := M2 0.2 M3 0.2 M4 0.2 M5 0.2 M6 0.1 M7 0.1
@@ -14,16 +19,22 @@ ROUTE_SLACK_LIMIT := 30
 ROUTE_THREADS := 8
 
 # ECO and finish
+# The flow's extraction reads hold within 5.3 ps of sign-off's at 99.9% of the endpoints, and within
+# 3.6 ps at every endpoint near hold.
 ECO_HOLD_MARGIN := 5
 # Each threshold flavour takes fillers of its own implant.
 FINISH_FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
-BACKEND_ENV = CTS_ARGS="$(PNR_CTS_ARGS)" PRE_GLOBAL_ROUTE_TCL="$(PRE_GLOBAL_ROUTE_TCL)" \
+BACKEND_ENV = CTS_ARGS="$(PNR_CTS_ARGS)" HOLD_ARGS="$(PNR_HOLD_ARGS)" PRE_GLOBAL_ROUTE_TCL="$(PRE_GLOBAL_ROUTE_TCL)" \
   MACRO_CLOCK_GATE=$(MACRO_CLOCK_GATE) \
-  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  SETUP_MARGIN=$(SETUP_MARGIN) CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" ROUTE_SLACK_LIMIT=$(ROUTE_SLACK_LIMIT) \
   ROUTE_THREADS=$(ROUTE_THREADS) FINISH_FILL_CELLS="$(FINISH_FILL_CELLS)"
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+# The settings above count as inputs of the clock tree and every stage after it.
+stamp_inputs_backend = --text "$(BACKEND_ENV)"
 
 # Run one stage: script, extra environment, log name
 define late_stage
@@ -43,7 +54,8 @@ gds: $(FLOW_DIR)/final.gds
 final-picture: $(FLOW_DIR)/final.png
 rule-report: $(FLOW_DIR)/reports/rule_report.txt
 
-$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/rules.tcl flow/cts.tcl flow/scan_reorder.tcl
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/rules.tcl flow/cts.tcl flow/scan_reorder.tcl \
+  $(STAMPS)/backend.sum
 	$(call late_stage,cts,,cts)
 
 $(FLOW_DIR)/6_groute.odb: $(FLOW_DIR)/5_cts.odb flow/route.tcl

@@ -109,12 +109,12 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Timing repair
-# The hold margin covers the difference between the flow's estimate and sign-off's extraction, and the
-# macros' 50 ps input hold is in their Liberty.
+# Hold is repaired to zero here, and to a margin on global routes, whose estimate is closer to the
+# extraction. The macros' 50 ps input hold is in their Liberty.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(CTS_HOLD_MARGIN)
 
 detailed_placement
 check_placement -verbose

@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -skip_pin_swap
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_hold $::env(ECO_HOLD_MARGIN)
 
 # Legalize new and resized cells only
 # Every cell that kept its master is locked, so that the routed neighbourhood stays as it is.

@@ -117,7 +117,7 @@ if {$step eq "global"} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  repair_hold $::env(ROUTE_HOLD_MARGIN)
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/6_groute_congestion.rpt
   check_placement
