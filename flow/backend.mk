@@ -6,7 +6,7 @@
 # among them, and PRE_GLOBAL_ROUTE_TCL, which holds the clock trunks to their layers.
 MACRO_CLOCK_GATE := ICGx4_ASAP7_75t_L
 SETUP_MARGIN := 10
-# Hold margins follow the flow's own estimates against the routed extraction (runs/06_hold_cells.rst).
+# Hold margins follow the flow's own estimates against the routed extraction (run record "Hold cells").
 # At the tree the placement estimate is followed by a repair on global routes, so nothing is kept in
 # hand there. On global routes 99% of the endpoints near hold read within 7 ps of the extraction after
 # detailed routing.
@@ -34,7 +34,7 @@ BACKEND_ENV = CTS_ARGS="$(PNR_CTS_ARGS)" HOLD_ARGS="$(PNR_HOLD_ARGS)" PRE_GLOBAL
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 # The settings above count as inputs of the clock tree and every stage after it.
-stamp_inputs_backend = --text "$(BACKEND_ENV)"
+stamp_inputs_backend = --text '$(BACKEND_ENV)'
 
 # Run one stage: script, extra environment, log name
 define late_stage
