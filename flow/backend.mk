@@ -122,17 +122,5 @@ hold-correlation: $(FLOW_DIR)/9_final.odb scripts/hold_slacks.tcl scripts/hold_c
 	done | tee correlation.txt
 
 # Hand-off views
-# Each corner's Liberty comes from a session of its own.
-VIEW_DIR := $(FLOW_DIR)/views
-views: $(VIEW_DIR)/dhole_ire_slow.lib $(VIEW_DIR)/dhole_ire_fast.lib $(VIEW_DIR)/dhole_ire.lef \
-  $(VIEW_DIR)/dhole_ire.spef
-
-$(VIEW_DIR)/dhole_ire_slow.lib $(VIEW_DIR)/dhole_ire.lef $(VIEW_DIR)/dhole_ire.spef &: \
-  $(FLOW_DIR)/9_final.odb flow/views.tcl
-	$(call late_stage,views,VIEW_CORNER=slow,views_slow)
-
-$(VIEW_DIR)/dhole_ire_fast.lib: $(FLOW_DIR)/9_final.odb $(VIEW_DIR)/dhole_ire.spef flow/views.tcl
-	$(call late_stage,views,VIEW_CORNER=fast,views_fast)
-
-handoff: views $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/final.sdc $(FLOW_DIR)/reports/rule_report.txt
-	ls -l $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/final.sdc $(VIEW_DIR)/*
+# The rules stand in their own file, with the LEF, Liberty, SDC and readback checks.
+include flow/handoff.mk
