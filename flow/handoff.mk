@@ -12,11 +12,11 @@ VIEW_LIBS_ff := BC_NLDM_LIB_FILES
 VIEWS := $(addprefix $(VIEW_DIR)/$(TOP),.gds .v .lef .spef $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc)) \
   $(VIEW_DIR)/readback.txt $(VIEW_DIR)/rule_report.txt $(VIEW_DIR)/rules.py $(VIEW_DIR)/rule_report.py
 
-.PHONY: views lef-check lef-check-bloated
+.PHONY: views lef-check lef-check-bloated sdc-check
 
 views: $(VIEWS)
 
-handoff: $(VIEWS) lef-check lef-check-bloated
+handoff: $(VIEWS) lef-check lef-check-bloated sdc-check
 	python3 scripts/view_list.py --dir $(VIEW_DIR) -o $(VIEW_DIR)/views.txt $(notdir $(VIEWS))
 
 # Layout and netlist as signed off
@@ -87,6 +87,16 @@ $(VIEW_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/9_final.odb $(VIEW_DIR)/$(TOP).spef $(HAND
 	$(call late_stage,views_sdc,VIEW_MODE=$* VIEW_DIR=$(abspath $(VIEW_DIR)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)),views_sdc_$*)
 	python3 scripts/sdc_reasons.py --source constraints/$*.sdc --calls $(HANDOFF_DIR)/$*_calls.tsv \
 	  $(HANDOFF_DIR)/$*_written.sdc -o $@
+
+# Each SDC read alone by the open timer against the hand-off netlist, where any warning fails it
+sdc-check: $(VIEW_MODES:%=$(VIEW_DIR)/$(TOP)_%.sdc) $(VIEW_DIR)/$(TOP).v scripts/sdc_readback.tcl
+	for mode in $(VIEW_MODES); do \
+	  log=$(HANDOFF_DIR)/sdc_readback_$$mode.log; \
+	  $(FLOW_ENV) VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_SDC=$(abspath $(VIEW_DIR))/$(TOP)_$$mode.sdc \
+	    $(OPENROAD) scripts/sdc_readback.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  sed -n '/^sdc_readback: reading/,$$p' $$log | grep '^\[\(WARNING\|ERROR\)' && exit 1; \
+	  grep '^sdc_readback: [0-9]' $$log | sed "s/^sdc_readback:/sdc_readback: $$mode,/"; \
+	done; true
 
 # Rule report and the scripts that derive and check the rules
 $(VIEW_DIR)/rule_report.txt: $(FLOW_DIR)/reports/rule_report.txt

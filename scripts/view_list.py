@@ -11,7 +11,7 @@ MADE_BY = {
     ".lef": "flow/views_layout.tcl, then scripts/lef_tracks.py (checked by scripts/lef_check.py)",
     ".spef": "flow/views_layout.tcl, extracted with the kit's one set of rules, for every corner",
     ".lib": "flow/views.tcl, one corner a session",
-    ".sdc": "flow/views_sdc.tcl, then scripts/sdc_reasons.py",
+    ".sdc": "flow/views_sdc.tcl, then scripts/sdc_reasons.py (read back by scripts/sdc_readback.tcl)",
     "readback.txt": "scripts/liberty_readback.tcl and scripts/readback_table.py",
     "rule_report.txt": "flow/rule_report.py on final.def, with the rules of flow/rules.py",
     "rules.py": "derives the reserved tracks, clock layers and padded cells from the kit",
