@@ -619,6 +619,46 @@ earlier figure of 122.310 µm belongs to the netlist before those fixes. From
 the freeze on, an RTL change needs a reason from a report, a review or a
 failing test.
 
+Placed size as built
+~~~~~~~~~~~~~~~~~~~~
+
+The placed count is 67,326 instances with taps and the ten macros in layout
+route-D1, against the statement of work's estimate of about 50,000 and the
+62,300 planned above. The hold cells were planned at the macro inputs only.
+In fact the port inputs need more of them than the macros do, because their
+budgets count from the mean clock arrival and the derates on the two clock
+paths get no reconvergence credit. The run record *Hold cells of route-C3,
+and route-D1* gives them by class.
+
+.. list-table:: Placed instances of route-D1
+   :header-rows: 1
+
+   * - Group
+     - Instances
+   * - Synthesized logic
+     - 36,796
+   * - Clock gates
+     - 132
+   * - Flops
+     - 14,300
+   * - Register files
+     - 10
+   * - Taps
+     - 4,854
+   * - Port buffers
+     - 2,607
+   * - Setup and slew repair
+     - 4,089
+   * - Clock tree buffers
+     - 1,511
+   * - Hold cells (macro inputs 502, port inputs 1,892, scan 524, others 109)
+     - 3,027
+   * - Total
+     - 67,326
+
+The estimate stays where the statement of work puts it. The function is
+neither padded nor cut to meet it.
+
 Floorplan
 ---------
 

@@ -108,3 +108,14 @@ without fill.
      - 10,176 and 2,809 of macros, 58.5%
      - 72,513
      - 05_whole_signoff
+   * - route-D1
+     - as C3, kit hold cells, hold margins from correlation, no padding beyond the margin
+     - GDS
+     - 0 (+36.1 at sign-off)
+     - 0
+     - +2.3 at sign-off
+     - 0
+     - 0
+     - 9,871 and 2,809 of macros, 56.5%
+     - 67,326
+     - 06_hold_cells
