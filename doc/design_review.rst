@@ -61,9 +61,8 @@ marked planned.
      - serious
      - A copy request wins after losing 32 cycles in a row, or at once while
        a held request waits for its line.
-     - starve (passes on the RTL; on the netlists it reads 35 against the
-       bench's limit of 34 and is listed pending), pipeline model
-       (starvation limit)
+     - starve (passes on the RTL and on both netlists, limit 34), pipeline
+       model (starvation limit)
    * - D5
      - A copy read on entry 5 is outstanding when ``core_clk`` alone is
        reset. Its response later fills entry 5 for a new line.

@@ -666,7 +666,7 @@ Data flows from west to east, so the floorplan is four regions in that
 order, sized by the area of their units rather than in equal parts. The core
 is the frozen 122.148 x 183.600 µm inside a margin of 1.08 µm, which makes the
 die 124.308 x 185.760 µm. The region edges and macro positions below are the
-ones that the floorplan stage of layout route-C3 printed (``floorplan.log``).
+ones that the floorplan stage of layout route-D1 printed (``floorplan.log``).
 
 .. list-table::
    :header-rows: 1
@@ -716,7 +716,7 @@ The two bitmap macros face each other across 12 µm of steer logic, at 62% of
 the west region's width and at the height of the control band, because the
 address comes in there and the sequencer in the middle region reads them
 too. The channel and the gaps above are measured between the macro positions
-of route-C3 in the table below.
+of route-D1 in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -743,7 +743,7 @@ of route-C3 in the table below.
      - 76.176
      - R0
 
-Positions are the lower left corners of the macros' outlines in route-C3.
+Positions are the lower left corners of the macros' outlines in route-D1.
 
 Pins
 ~~~~
@@ -757,7 +757,7 @@ Slices 0 to 3 run up from the south edge of the core, the control band
 (address, tag, opcode, poison, port, set and the handshakes) follows, and
 slices 4 to 7 continue above it up to the north edge. The bands share the
 edge in proportion to their pin counts, counting the east edge, which has
-the most. The pins of route-C3 lie in the bands below (pin table of
+the most. The pins of route-D1 lie in the bands below (pin table of
 *Dhole-IRE integration notes*).
 
 .. list-table::
@@ -856,7 +856,7 @@ one track because an M7 shape wider than the minimum needs 0.072 µm of
 spacing, which a top-level wire on the reserved track beside it would break.
 The macros' M4 supply pins get the same stacks, from M4 up, wherever an M9
 strap of their net crosses them, so no separate macro grid is needed. Layout
-route-C3 has 8,709 rail stacks and 658 macro-pin stacks. All shapes
+route-D1 has 8,709 rail stacks and 658 macro-pin stacks. All shapes
 of both nets are connected, and the router's rule checker finds no violation
 on the grid.
 
@@ -902,7 +902,7 @@ The product's rules only add restrictions:
 * One M7 track in three is reserved for the top level's routing. No block
   shape may touch it, via landings of the power stacks included. With the
   64 nm M7 pitch that is one reserved track every 192 nm, 648 tracks across
-  the die of route-C3 (rule report).
+  the die of route-D1 (rule report).
 * Clock nets from the root to the last buffer before the flops route on M5
   and M6, apart from pin-access vias and stubs.
 * One site of padding is placed on each side of every flop and every cell
@@ -975,8 +975,8 @@ The workload run prints ``FIGURE live_per_kcycle``,
 interface defines them, and states the root-port latency that it models
 (24 to 40 cycles, in random order).
 
-On the RTL with the timing changes described under *Timing budget*, every
-run passes except starve. The workload run gives the figures below.
+On the RTL with the timing changes described under *Timing budget*, and on
+both netlists, every run passes. The workload run gives the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -995,14 +995,11 @@ run passes except starve. The workload run gives the figures below.
      - at most 7
      - 4
 
-The starve run fails its own check, not the bound. It counts the live reads
-between two copy reads from a fixed cycle, and its targets answer in 150
-cycles, so an entry's read and write take more than 300 cycles and every
-entry is busy when the count starts. The run then sees 53 to 82 live reads
-(by seed) before a copy read exists, and after that exactly 32 more before
-the copy read wins. The check must count from the cycle that the copy
-request exists, or the run must model a faster target. Until then the run
-and its gate-level twins stand in the list of pending sign-off items.
+The starve run's targets keep an entry for about 300 cycles, longer than
+the copy rate allows, so a copy read often waits for its entry and no copy
+request exists. The run therefore counts the live transfers on a channel
+only while that channel's next copy request could exist, and allows at most
+34 of them.
 
 The scan flush through all 17 chains and the four-state reset check, in
 which no control output is unknown after reset, are separate make targets
