@@ -811,17 +811,44 @@ earlier, whether by a copy completion or by rule 2. Marks that are still
 queued for the bitmap macros are forwarded to S. A request that follows a
 full-line write to the same row at the next cycle sees its mark.
 
+Row ``r`` of the bitmap (``L[13:6]``) is kept on macro ``r[0]``, so
+consecutive rows alternate between the two macros. Done marks and row
+clears reach a macro through a write queue of four entries, each holding
+one row:
+
+* A mark or clear joins the entry of its row when there is one, and
+  otherwise takes the lowest free entry. Marks and clears for one row that
+  arrive in the same cycle, such as a copy completion's mark and a rule 2
+  mark, share one entry.
+* Each macro writes one entry per cycle, the lowest one whose row the read
+  port is not reading in that cycle.
+* An entry whose row has been read in two cycles while it waited is written
+  in the next cycle ahead of the read, and D stalls for that cycle.
+
 The bitmap costs the live pipeline an occasional stall cycle, in these
 cases only:
 
 * a row that a late prefetch still has to load has waited two cycles,
-* a queued mark has waited two cycles for the row that S is reading,
+* a queued entry is written ahead of the read, as above,
 * a bitmap write queue is full, which stalls a rule 2 write in S and holds
   ``rp_ndr_ready`` low.
 
 A stream of full-line writes to the consecutive lines of one row runs at one
 request per cycle, because D reuses the row last read from a macro, kept
 current by the marks, and leaves the port to the queued mark.
+
+Two cases show how these rules bound the stalls. While copy completions mark
+one row in every cycle, that row's entry, once it is the lowest, is written
+in every cycle, and the entry of any other row of the macro leaves only by
+the forced write. A full-line write to another row, followed by reads that come
+back to that row in every other cycle, therefore costs one stall cycle, and
+a sequence of such rows keeps at most three rows queued. Without the forced
+write, the rows would stay queued until the copy marks pause, and the fifth
+row's mark would find the queue full. In the second case, copy completions
+mark the row of ``ip`` in every cycle while full-line writes above ``ip`` in
+the same row alternate with reads of another row of the macro. The marks of
+one cycle share one entry, which is written in every cycle in which D does
+not read its row, so the stream runs without a stall.
 
 East channels shared by live and copy traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

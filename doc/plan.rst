@@ -950,8 +950,9 @@ its own model of the engine and of the targets.
        replay, writes at the issue pointer and stray copy responses
    * - tables
      - full live-write table, full held queue (16 reads), bitmap queue
-       pressure in the watermark's row and 256 full-line writes to
-       consecutive lines at one per cycle
+       pressure in the watermark's row, the two stall bounds of the bitmap
+       write queue, and 256 full-line writes to consecutive lines at one per
+       cycle
    * - config
      - all registers and errors, CfgRd under read traffic, writes from IDLE
        and from DONE outstanding across START, commit under traffic, the
@@ -1014,7 +1015,8 @@ Reference model
 granularity values, the steering rules with the window and the aliasing of
 the done bitmap, and the copy of a line through a copy-buffer entry, with
 merges under byte enables, redo, the poison rules and a completion that
-counts a merge in the same cycle as redo. It has no notion of cycles, so
+counts a merge in the same cycle as redo. One part counts cycles: the write
+queue of one bitmap macro, with its merge by row and its forced write. Other
 stalls, arbitration, pacing and resets are left to the testbench and the
 pipeline model.
 
@@ -1022,8 +1024,9 @@ pipeline model.
 like the hardware from two-bit residues, against the single remainder
 ``(HPA >> g) mod ways``, which equals ``group * 2^k`` plus the low part for
 3, 6 and 12 ways. It also checks the residue tree, 3,000 random sequences of
-merges against the writes applied in order, and 18 hand-worked steering
-cases. With ``--plant NAME`` it runs the same test on a broken model, which
+merges against the writes applied in order, 18 hand-worked steering cases,
+and the two stall bounds of the bitmap write queue that the interface
+gives. With ``--plant NAME`` it runs the same test on a broken model, which
 must fail.
 
 .. list-table::
@@ -1045,6 +1048,12 @@ must fail.
    * - ``partial-poison``
      - a partial merge does not OR its poison into the entry
      - 512
+   * - ``queue-no-force``
+     - a queued row that S keeps reading is never forced out
+     - 1
+   * - ``queue-split-pair``
+     - two marks to one row in one cycle take two entries
+     - 1
 
 ``model/gen_decode_vectors.py`` writes ``tests/cases/decode_vectors.txt``,
 1,904 vectors, 34 for each of the 56 pairs of ways and ``g`` (16 edge

@@ -18,8 +18,12 @@ IDLE, SWEEP, RUN, DONE = "IDLE", "SWEEP", "RUN", "DONE"
 OLD, NEW, HELD = "old", "new", "held"
 FREE, READING, FILLED, WRITING = "FREE", "READING", "FILLED", "WRITING"
 
-# Faults that the self-test plants in the decode or copy to prove that it can fail
-PLANTED_FAULTS = ("group-shift", "residue-carry", "low-bits", "partial-poison")
+# Faults that the self-test plants in the model to prove that it can fail
+PLANTED_FAULTS = ("group-shift", "residue-carry", "low-bits", "partial-poison", "queue-no-force",
+                  "queue-split-pair")
+
+QUEUE_DEPTH = 4
+FORCE_AFTER = 2
 
 
 # Way decode
@@ -136,6 +140,59 @@ class DoneBitmap:
     def __contains__(self, line):
         row, bit = self.place(line)
         return bool((self.rows[row] >> bit) & 1)
+
+
+class BitmapQueue:
+    """Write queue of one bitmap macro, one call per cycle.
+
+    An entry is [row, reads]: reads counts the cycles in which its row was read while it waited.
+    """
+
+    def __init__(self, fault=None):
+        self.fault = fault
+        self.entries = [None] * QUEUE_DEPTH
+
+    def occupancy(self):
+        return sum(entry is not None for entry in self.entries)
+
+    def cycle(self, rows, read_row):
+        """Events for rows arrive while read_row (or None) is read. Returns (stall, refused rows)."""
+        forced = [index for index, entry in enumerate(self.entries)
+                  if entry and entry[1] >= FORCE_AFTER and self.fault != "queue-no-force"]
+        if forced:
+            written = forced[0]
+            read_row = None
+        else:
+            written = next((index for index, entry in enumerate(self.entries)
+                            if entry and entry[0] != read_row), None)
+        for index, entry in enumerate(self.entries):
+            if entry and index != written and entry[0] == read_row:
+                entry[1] = min(entry[1] + 1, FORCE_AFTER)
+
+        # events join their row's entry, else take the lowest entry that was free at the start
+        held = {index: entry[0] for index, entry in enumerate(self.entries) if entry}
+        free = [index for index, entry in enumerate(self.entries) if entry is None]
+        refilled = False
+        taken = set()
+        refused = []
+        for row in rows:
+            hits = [index for index, held_row in held.items() if held_row == row]
+            if hits:
+                refilled |= written in hits
+                continue
+            if row in taken and self.fault != "queue-split-pair":
+                continue
+            if not free:
+                refused.append(row)
+                continue
+            self.entries[free.pop(0)] = [row, 0]
+            taken.add(row)
+        if written is not None:
+            if refilled:
+                self.entries[written][1] = 0
+            else:
+                self.entries[written] = None
+        return bool(forced), refused
 
 
 # Line copy
@@ -348,6 +405,69 @@ def check_steering(report):
     return failures
 
 
+def run_queue(queue, reads, marks, copy_rows):
+    """Drive one macro's queue with D's reads, marks from D's writes and a copy mark row per cycle.
+
+    reads is D's row per request, marks the requests that are rule-2 writes. A write's mark reaches
+    the queue two cycles after D, and D holds its request through a stall cycle.
+    Returns (stall cycles, refused events, largest occupancy).
+    """
+    pending = {}
+    position = 0
+    stalls = 0
+    refused = 0
+    largest = 0
+    cycle = 0
+    while position < len(reads) or pending:
+        rows = [copy_rows[cycle]] if cycle < len(copy_rows) and copy_rows[cycle] is not None else []
+        rows += pending.pop(cycle, [])
+        read_row = reads[position] if position < len(reads) else None
+        stall, lost = queue.cycle(rows, read_row)
+        for row in lost:
+            pending.setdefault(cycle + 1, []).append(row)
+        refused += len(lost)
+        largest = max(largest, queue.occupancy())
+        if stall or lost:
+            stalls += 1
+        elif position < len(reads):
+            if position in marks:
+                pending.setdefault(cycle + 2, []).append(reads[position])
+            position += 1
+        cycle += 1
+    return stalls, refused, largest
+
+
+def check_bitmap_queue(fault, report):
+    """The two stall bounds of the interface, on one macro whose rows are even numbers."""
+    failures = 0
+
+    # Copy marks on row 0 all along. Rows 2 to 10 each get a write, then reads in every other cycle
+    # that alternate with row 12, so each row costs one forced write and never fills the queue.
+    reads = []
+    marks = set()
+    for row in range(2, 12, 2):
+        marks.add(len(reads))
+        reads.append(row)
+        for _ in range(4):
+            reads += [12, row]
+    stalls, refused, largest = run_queue(BitmapQueue(fault), reads, marks, [0] * 200)
+    if stalls != 5 or refused or largest > 3:
+        failures += 1
+        report(f"queue behind copy marks: {stalls} stall cycles for 5 rows, {refused} refused, "
+               f"{largest} entries at most")
+
+    # Copy marks and writes both mark row 4 while D alternates it with row 6: the marks of one cycle
+    # share one entry, which is written whenever row 4 is not read, so nothing stalls.
+    reads = [4, 6] * 30
+    marks = set(range(0, 60, 2))
+    for lead in range(4):
+        stalls, refused, largest = run_queue(BitmapQueue(fault), reads, marks, [None] * lead + [4] * 60)
+        if stalls or refused:
+            failures += 1
+            report(f"marks shared in one row, lead {lead}: {stalls} stall cycles, {refused} refused")
+    return failures
+
+
 def self_test(fault=None, seed=1):
     generator = random.Random(seed)
     messages = []
@@ -356,6 +476,7 @@ def self_test(fault=None, seed=1):
     failures += check_decode(fault, generator, report)
     failures += check_copy(fault, generator, report)
     failures += check_steering(report)
+    failures += check_bitmap_queue(fault, report)
     for message in messages:
         print(f"FAIL {message}")
     print(f"self-test {'FAILED' if failures else 'passed'}: {failures} mismatches"
