@@ -407,7 +407,10 @@ east is routed by bit 15 alone.
 A copy response is accepted and dropped when its migration number differs
 from ``MIG_ID``, when it comes on the wrong channel (a read's tag on
 ``rp_ndr`` or a write's tag on ``rp_drs``), or when its entry is not in the
-state that waits for it.
+state that waits for it. A dropped response leaves the input buffer in the
+cycle after it is taken and never waits for the copy buffer, so a run of
+dropped responses passes at one per cycle and keeps the channel's ready
+high.
 
 Way decode
 ----------

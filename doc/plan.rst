@@ -947,7 +947,8 @@ its own model of the engine and of the targets.
        the next row's prefetch, the copy waiting at the window edge with
        traffic just past it, merges into READING, FILLED and WRITING entries
        at swept completion offsets, poison merges, entry reuse before a
-       replay, writes at the issue pointer and stray copy responses
+       replay, writes at the issue pointer, stray copy responses, and
+       dropped copy-write answers on ``rp_drs`` during merges
    * - tables
      - full live-write table, full held queue (16 reads), bitmap queue
        pressure in the watermark's row, the two stall bounds of the bitmap
