@@ -905,8 +905,13 @@ West response channels
 
 ``ha_ndr`` carries live write completions, CfgWr answers and the completions
 of replayed writes. ``ha_drs`` carries live read data and CfgRd answers.
-Each has a round-robin arbiter, and the order between responses is free. The
-home agent matches responses by tag.
+Each has a round-robin arbiter. When several sources wait, ``ha_ndr`` takes
+them in the order live completion, CfgWr answer, replayed write completion,
+and ``ha_drs`` alternates between live read data and CfgRd answers, each
+starting after the source it granted last. After a core reset both arbiters
+act as if they had last granted live traffic, so a configuration answer goes
+ahead of a live response that is ready in the same cycle. The home agent
+matches responses by tag.
 
 Reset
 -----

@@ -968,7 +968,9 @@ its own model of the engine and of the targets.
    * - core_reset
      - core reset alone mid-migration with copy responses in flight and
        held requests, an access in the first cycle after reset, the restart
-       from the last watermark with late copy responses
+       from the last watermark with late copy responses, and the first
+       ``ha_drs`` grant after a reset with a CfgRd answer and read data ready
+       together
    * - ref_reset
      - reference reset alone mid-migration, an access right after
 
@@ -1016,18 +1018,18 @@ Reference model
 granularity values, the steering rules with the window and the aliasing of
 the done bitmap, and the copy of a line through a copy-buffer entry, with
 merges under byte enables, redo, the poison rules and a completion that
-counts a merge in the same cycle as redo. One part counts cycles: the write
-queue of one bitmap macro, with its merge by row and its forced write. Other
-stalls, arbitration, pacing and resets are left to the testbench and the
-pipeline model.
+counts a merge in the same cycle as redo. Two parts count cycles: the write
+queue of one bitmap macro, with its merge by row and its forced write, and
+the round-robin order of the two west response arbiters. Other stalls,
+pacing and resets are left to the testbench and the pipeline model.
 
 ``python3 model/ire_ref.py --self-test`` checks the decode, which is built
 like the hardware from two-bit residues, against the single remainder
 ``(HPA >> g) mod ways``, which equals ``group * 2^k`` plus the low part for
 3, 6 and 12 ways. It also checks the residue tree, 3,000 random sequences of
 merges against the writes applied in order, 18 hand-worked steering cases,
-and the two stall bounds of the bitmap write queue that the interface
-gives. With ``--plant NAME`` it runs the same test on a broken model, which
+the two stall bounds of the bitmap write queue that the interface gives,
+and five arbitration cases. With ``--plant NAME`` it runs the same test on a broken model, which
 must fail.
 
 .. list-table::

@@ -24,6 +24,7 @@ PLANTED_FAULTS = ("group-shift", "residue-carry", "low-bits", "partial-poison", 
 
 QUEUE_DEPTH = 4
 FORCE_AFTER = 2
+WEST_ORDER = {"ndr": ("live", "config", "replay"), "drs": ("live", "config")}
 
 
 # Way decode
@@ -193,6 +194,20 @@ class BitmapQueue:
             else:
                 self.entries[written] = None
         return bool(forced), refused
+
+
+def west_grant(channel, last, waiting):
+    """Source granted on ha_ndr or ha_drs: the first waiting one after the last grant.
+
+    After a core reset last is "live", so a configuration answer goes ahead of live traffic.
+    """
+    order = WEST_ORDER[channel]
+    start = order.index(last) + 1
+    for step in range(len(order)):
+        source = order[(start + step) % len(order)]
+        if source in waiting:
+            return source
+    return None
 
 
 # Line copy
@@ -465,6 +480,17 @@ def check_bitmap_queue(fault, report):
         if stalls or refused:
             failures += 1
             report(f"marks shared in one row, lead {lead}: {stalls} stall cycles, {refused} refused")
+
+    # round robin on the west response channels
+    cases = [(("drs", "live", {"live", "config"}), "config"),
+             (("drs", "config", {"live", "config"}), "live"),
+             (("ndr", "live", {"live", "config", "replay"}), "config"),
+             (("ndr", "config", {"live", "replay"}), "replay"),
+             (("ndr", "replay", {"config", "replay"}), "config")]
+    for arguments, expected in cases:
+        if west_grant(*arguments) != expected:
+            failures += 1
+            report(f"west grant {arguments}: {west_grant(*arguments)}, expected {expected}")
     return failures
 
 
