@@ -951,9 +951,9 @@ its own model of the engine and of the targets.
        dropped copy-write answers on ``rp_drs`` during merges
    * - tables
      - full live-write table, full held queue (16 reads), bitmap queue
-       pressure in the watermark's row, the two stall bounds of the bitmap
-       write queue, and 256 full-line writes to consecutive lines at one per
-       cycle
+       pressure in the watermark's row, 256 full-line writes to consecutive
+       lines at one per cycle, and in a second migration the two stall
+       bounds of the bitmap write queue on each macro
    * - config
      - all registers and errors, CfgRd under read traffic, writes from IDLE
        and from DONE outstanding across START, commit under traffic, the
