@@ -947,8 +947,9 @@ its own model of the engine and of the targets.
        the next row's prefetch, the copy waiting at the window edge with
        traffic just past it, merges into READING, FILLED and WRITING entries
        at swept completion offsets, poison merges, entry reuse before a
-       replay, writes at the issue pointer, stray copy responses, and
-       dropped copy-write answers on ``rp_drs`` during merges
+       replay, writes at the issue pointer, stray copy responses, dropped
+       copy-write answers on ``rp_drs`` during merges, and a poisoned write
+       left in the egress registers on a READING entry
    * - tables
      - full live-write table, full held queue (16 reads), bitmap queue
        pressure in the watermark's row, 256 full-line writes to consecutive
