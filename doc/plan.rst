@@ -1028,7 +1028,7 @@ pacing and resets are left to the testbench and the pipeline model.
 like the hardware from two-bit residues, against the single remainder
 ``(HPA >> g) mod ways``, which equals ``group * 2^k`` plus the low part for
 3, 6 and 12 ways. It also checks the residue tree, 3,000 random sequences of
-merges against the writes applied in order, 18 hand-worked steering cases,
+merges against the writes applied in order, 17 hand-worked steering cases,
 the two stall bounds of the bitmap write queue that the interface gives,
 and five arbitration cases. With ``--plant NAME`` it runs the same test on a broken model, which
 must fail.
