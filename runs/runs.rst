@@ -118,4 +118,4 @@ without fill.
      - 0
      - 9,871 and 2,809 of macros, 56.5%
      - 67,326
-     - 06_hold_cells
+     - 06_hold_cells, 07_whole_signoff
