@@ -865,9 +865,9 @@ run. The SRAMs have no characterized power, so the sign-off configuration
 adds 2 mW for each macro to what their Liberty gives, and the macros draw
 40 mW of the 57 mW. The first grid had M9 straps 0.096 µm wide and M8 straps
 every 10.8 µm, and read 8.5% on VDD, almost all of it in the M8 and M9 mesh
-between the bumps. The present widths and pitches read 2.37% on VDD and
-2.31% on VSS in the whole sign-off run on layout route-C3 (run record
-*Static IR drop from the chip's bumps*).
+between the bumps. The present widths and pitches read 2.36% on VDD and
+2.31% on VSS in the whole sign-off run on layout route-D1 (run record
+*Whole sign-off run on route-D1 (release 1.0)*).
 
 Clock tree
 ----------

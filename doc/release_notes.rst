@@ -1,0 +1,125 @@
+Dhole-IRE release 1.0
+=====================
+
+Release 1.0 is commit ``5ae6320``. A clean checkout of that commit built
+layout route-D1 to GDS with ``make gds final-picture`` and then gave SIGNOFF
+PASS in ``make signoff SIGNOFF_FLAGS=--record``, with every check of the
+project that follows it passing (run record *Whole sign-off run on
+route-D1*). Later commits change only records and documents.
+
+Contents
+--------
+
+The release holds the RTL of ``dhole_ire`` with its testbench, protocol
+models and reference model, the constraints for the ``func`` and ``shift``
+modes, the flow from synthesis to GDS, the sign-off configuration with its
+locked limits, the specification (*Dhole-IRE specification*), the interface
+(*Dhole-IRE interface*) and the integration notes (*Dhole-IRE integration
+notes*). Views are not committed. ``make handoff`` builds them from a clean
+checkout under ``build/flow/views/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Corner
+   * - Layout
+     - ``dhole_ire.gds``, with the kit's cell layouts merged in
+     - all
+   * - Netlist
+     - ``dhole_ire.v``, without fillers and taps
+     - all
+   * - Abstract
+     - ``dhole_ire.lef``, leaving every reserved M7 track free
+     - all
+   * - Timing models
+     - ``dhole_ire_ss.lib``, ``dhole_ire_tt.lib``, ``dhole_ire_ff.lib``
+     - SS, TT and FF, one session each
+   * - Parasitics
+     - ``dhole_ire.spef``
+     - all (the kit has one set of extraction rules)
+   * - Constraints
+     - ``dhole_ire_func.sdc``, ``dhole_ire_shift.sdc``
+     - all
+   * - Rule script and report
+     - ``rules.py``, ``rule_report.py``, ``rule_report.txt``
+     - none
+
+Figures
+-------
+
+All figures come from the whole sign-off run of release 1.0 on route-D1,
+unless the last column names another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.0
+     - Run
+   * - Setup, ``func`` at SS
+     - slack >= 0 at 943 ps
+     - +36.1 ps
+     - whole sign-off
+   * - Hold at FF
+     - slack >= 0
+     - +2.3 ps (FF, func and shift)
+     - whole sign-off
+   * - Static IR drop
+     - 3% per rail
+     - VDD 2.36%, VSS 2.31%
+     - whole sign-off
+   * - Power (``func``, workload activity)
+     -
+     - 56.3 mW, 40.1 mW of it in the macros
+     - whole sign-off
+   * - Placed instances, with taps and macros
+     - about 50,000 (estimate)
+     - 67,326, of them 3,027 hold cells
+     - route-D1
+   * - SLVT share
+     - at most 25%
+     - 8.2% of 62,462 instances
+     - whole sign-off
+   * - Mutants
+     - 85% of 30, 70% of 20 in control
+     - 29 of 30, 19 of 20
+     - whole sign-off
+   * - Coverage
+     - 90% of lines and branches
+     - 900 of 900 lines, 417 of 417 branches
+     - whole sign-off
+   * - Throughput and latency
+     - 1,000 live and 500 idle copies per 1,000 cycles, 7 cycles
+     - 1,000, 500, 4 cycles
+     - bench run workload
+
+Not checked
+-----------
+
+- DRC runs on the windows that the sign-off command draws (50 of 247), and
+  LVS traces the GDS's metal to the cells' pins, since the kit has no LVS
+  deck. The register files are black boxes in both.
+- The register files have typical-only timing views and no power model.
+  Their timing carries doubled derates and their power is the 2 mW each of
+  the specification, so every figure that touches them is an estimate.
+- The kit has no antenna rules, and sign-off times no crosstalk.
+- The hand-off SDC files time the block from its own netlist. Their port
+  delays name a reference register inside the block, so at the top the
+  Liberty views stand for the block's port timing.
+- The Liberty read-back compares one arc of each edge at each corner. Its
+  5 ps limit was set after the first gap seen (4.3 ps on route-C3); the
+  largest gap on route-D1 is 1.84 ps.
+
+Open
+----
+
+- The placed count is about a third above the statement of work's estimate
+  of 50,000. Port inputs take most of the hold cells, and the run record
+  *Hold cells of route-C3, and route-D1* gives what we would change in the
+  clock tree to spare them.
+- Mutants 26 and 110 survive. No port or register shows either one.
+- The IR-drop figure needs the chip's bumps to land on the block's own M9
+  straps at 45 µm for each net (*Dhole-IRE integration notes*, Power).

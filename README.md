@@ -11,38 +11,38 @@ for the done bitmap.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed layout of run route-C3, drawn by
+The picture is the routed layout of run route-D1, drawn by
 `scripts/layout_picture.py` from `build/flow/final.def` (`make final-picture`).
 
-**Status: signed off.** The whole sign-off run on layout route-C3 gave
-SIGNOFF PASS in `func` and `shift` at SS, TT and FF
-(`runs/05_whole_signoff.rst`), and its figures are recorded in
-`runs/signoff.csv`, which the command wrote. No item is pending.
+**Release 1.0 is commit `5ae6320`, and it is signed off.** A clean checkout
+of that commit built layout route-D1 and gave SIGNOFF PASS in `func` and
+`shift` at SS, TT and FF in `make signoff SIGNOFF_FLAGS=--record`, and every
+check of the project that follows it passed (`runs/07_whole_signoff.rst`).
+The command wrote `runs/signoff.csv` in that run. No item is pending. The
+release notes are in `doc/release_notes.rst`.
 
 ## Targets and results
 
-Figures come from commit `007e709`, which built layout route-C3 from a clean
-checkout with `make gds` and then ran `make signoff SIGNOFF_FLAGS=--record`
-on it (the whole sign-off run of `runs/05_whole_signoff.rst`), unless the
-last column names another run. Records are under `runs/`.
+Figures come from the whole sign-off run of release 1.0 on layout route-D1,
+unless the last column names another run. Records are under `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 943 ps | +28.4 ps (func), +4,330 ps (shift, 10 ns) | whole sign-off, route-C3 |
-| Hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | +9.0 ps (FF, func and shift) | whole sign-off, route-C3 |
-| Port budgets | 380 ps west, 470 ps east, scan 30% | in the SDC from the mean clock arrival; sdc passes, and port registers lie within 10.9 ps of the mean | whole sign-off, route-C3 |
+| core_clk setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 943 ps | +36.1 ps (func), +4,326 ps (shift, 10 ns) | whole sign-off, route-D1 |
+| Hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | +2.3 ps (FF, func and shift) | whole sign-off, route-D1 |
+| Port budgets | 380 ps west, 470 ps east, scan 30% | in the SDC from the mean clock arrival; sdc passes, and port registers lie within 11.0 ps of the mean | whole sign-off, route-D1 |
 | Latency, west arrival to east edge | at most 7 cycles | 4 cycles | bench run workload |
 | Live requests per 1,000 cycles | at least 1,000 | 1,000 | bench run workload |
 | Idle copy, lines per 1,000 cycles | at least 500 | 500 | bench run workload |
-| SLVT share of instances | at most 25% | 3.2% of 67,649 | route-C3 (`scripts/vt_share.py`) |
-| Outline | 1.5:1, long side north-south, 52% start | core 122.148 x 183.600 µm at 52% | route-C3 |
-| Static IR drop | 3% per rail | VDD 2.37%, VSS 2.31% at 57.1 mW | whole sign-off, route-C3 |
-| Reserved M7 tracks, clock layers, padding | zero violations | 0, 0, 0 | rule report on route-C3 |
-| Router DRC and global-route overflow | none | 0 and 0 | whole sign-off routing, route-C3 |
-| DRC and LVS of the GDS | no rule beyond a stock block's | 0 (28,687 markers in rules that stock blocks break too, on 50 of 247 windows), LVS clean | whole sign-off, route-C3 |
-| Mutants | 85% of 30, and 70% of 20 in control | 28 of 30, 16 of 20 | whole sign-off; 28 of 30 and 17 of 20 on `2d61ec5` (bench check run) |
-| Coverage | 90% of lines and branches | 900 of 900 lines, 417 of 417 branches | whole sign-off, and the bench check run on `2d61ec5` |
-| Placed cell count | about 50,000 | 72,513 with taps and macros, about 8,200 of them hold buffers | route-C3 |
+| SLVT share of instances | at most 25% | 8.2% of 62,462 | whole sign-off, route-D1 (`scripts/vt_share.py`) |
+| Outline | 1.5:1, long side north-south, 52% start, fixed at RTL freeze | core 122.148 x 183.600 µm, die 124.308 x 185.760 µm (locked goal) | whole sign-off, route-D1 |
+| Static IR drop | 3% per rail | VDD 2.36%, VSS 2.31% at 56.3 mW | whole sign-off, route-D1 |
+| Reserved M7 tracks, clock layers, padding | zero violations | 0, 0, 0 | rule report, whole sign-off run |
+| Router DRC and global-route overflow | none | 0 and 0 | route-D1 |
+| DRC and LVS of the GDS | no rule beyond a stock block's | 0 (27,183 markers in rules that stock blocks break too, on 50 of 247 windows), LVS clean | whole sign-off, route-D1 |
+| Mutants | 85% of 30, and 70% of 20 in control | 29 of 30, 19 of 20 | whole sign-off |
+| Coverage | 90% of lines and branches | 900 of 900 lines, 417 of 417 branches | whole sign-off |
+| Placed cell count | about 50,000 (the statement of work's estimate) | 67,326 with taps and macros, 3,027 of them hold cells | route-D1 (`runs/06_hold_cells.rst`) |
 
 ## Closed and open
 
@@ -51,39 +51,36 @@ reference model (`model/`), the full-size RTL (`rtl/`, `HELD_DEPTH` = 16),
 the testbench with every run passing on the RTL and on both netlists
 (`tb/`), equivalence of the synthesized, placed and final netlists to the
 RTL, the floorplan and scan targets, the routed layout with no router
-violation, the power grid with straps on M8 and M9 only, and the
-manufacturability rule report.
-
-Closed as well: the whole sign-off run, with its figures recorded, and the
-project's own checks that `make signoff` runs after it (scan flush,
-four-state reset check, rule report and SLVT share).
+violation, the power grid with straps on M8 and M9 only, the
+manufacturability rule report, the whole sign-off run with its figures
+recorded, the project's own checks that `make signoff` runs after it (scan
+flush, four-state reset check, rule report and SLVT share), and the hand-off
+views that `make handoff` builds, with their checks (`doc/integration.rst`).
 
 Open:
 
-- The placed count is 72,513 instances with taps and macros, well above the
-  50,000 that the held-queue depth was chosen to approach, and about 8,200
-  of them are hold buffers.
-- Five mutants of the command's default draw survive the bench (25, 26, 96,
-  110 and 111). Each changes what the interface leaves free or what no port
-  shows: the first `ha_drs` grant after a reset, where the order between
-  responses is free; how long `drs_ready` stays low for a copy-write answer
-  that is dropped; a bitmap write-queue entry whose forced write never
-  comes, and two marks to one row taking two queue entries, for which the
-  interface gives no queue depth or merge rule; and the copy buffer's poison
-  flag at reset, which the entry's copy read clears before any copy write
-  can carry it. The equivalence proof of the last one ran out of time.
+- The placed count is 67,326 instances with taps and macros, about a third
+  above the statement of work's estimate. The hold-cell record gives the
+  classes and what a change of the clock tree could still spare.
+- Mutant 26 survives. It leaves one entry of one bitmap write queue without
+  its forced write, so that row waits until the copy marks pause while later
+  rows use the other three entries. The queue never fills and stall cycles
+  only drop, which the interface's upper bounds cannot catch.
+- Mutant 110 survives. It sets the copy buffer's poison flags at reset and
+  START instead of clearing them, which no port or register can show: an
+  entry leaves FREE only through its copy read, which clears the flag, and
+  no merge meets a FREE entry. The command's equivalence proof of it ran out
+  of time, so it stays listed.
 - DRC samples 50 of the 247 windows, LVS traces metal to pins without
   device extraction, and the macros' power and timing are estimates from
   typical-only views with 2 mW each added.
-- The held-queue check of `2d61ec5` came after the recorded run. The bench,
-  coverage and mutant checks passed on it alone, not in a whole run.
 
 The review table in `doc/design_review.rst` names the run that covers each
 finding.
 
-RTL freeze is declared with the outline above (core 122.148 x 183.600 µm,
-set in `flow/config.mk`). From now on an RTL change needs a reason from a
-report, a review or a failing test.
+The RTL is frozen with the outline above (core 122.148 x 183.600 µm, set in
+`flow/config.mk` and held by a locked goal on the die area). An RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Building and testing
 
@@ -97,8 +94,10 @@ project needs for its checks (only SIGNOFF PASS is signed off).
 | `make ci` | the landing check (`.ci/run`): lock, design, bench, coverage and mutants; synthesis; layout through placement; legality and supplies; equivalence; early sign-off; floorplan and scan targets |
 | `make synth` | synthesis at the slow corner |
 | `make place`, `make gds` | layout through placement, then to the routed GDS |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
+| `make handoff` | the hand-off views under `build/flow/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the func and shift SDC and the rule report, with the LEF, SDC and Liberty read-back checks |
 | `make signoff` | the whole sign-off run and the project's own checks (scan flush, four-state reset check, rule report, SLVT share) |
+| `make hold-cells`, `make hold-correlation` | hold cells by endpoint class, and each stage's hold estimate against the extraction after it (the second after `make signoff`) |
+| `make integration-tables LAYOUT_RUN=NAME` | the pin table, reserved M7 tracks and clock insertion tables of the integration notes |
 | `make model` | the protocol models, outside CI |
 
 The test command that CI runs is `make ci`.
