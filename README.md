@@ -31,9 +31,9 @@ unless the last column names another run. Records are under `runs/`.
 | core_clk setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 943 ps | +36.1 ps (func), +4,326 ps (shift, 10 ns) | whole sign-off, route-D1 |
 | Hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | +2.3 ps (FF, func and shift) | whole sign-off, route-D1 |
 | Port budgets | 380 ps west, 470 ps east, scan 30% | in the SDC from the mean clock arrival; sdc passes, and port registers lie within 11.0 ps of the mean | whole sign-off, route-D1 |
-| Latency, west arrival to east edge | at most 7 cycles | 4 cycles | bench run workload |
-| Live requests per 1,000 cycles | at least 1,000 | 1,000 | bench run workload |
-| Idle copy, lines per 1,000 cycles | at least 500 | 500 | bench run workload |
+| Latency, west arrival to east edge | at most 7 cycles | 4 cycles | whole sign-off, bench run workload |
+| Live requests per 1,000 cycles | at least 1,000 | 1,000 | whole sign-off, bench run workload |
+| Idle copy, lines per 1,000 cycles | at least 500 | 500 | whole sign-off, bench run workload |
 | SLVT share of instances | at most 25% | 8.2% of 62,462 | whole sign-off, route-D1 (`scripts/vt_share.py`) |
 | Outline | 1.5:1, long side north-south, 52% start, fixed at RTL freeze | core 122.148 x 183.600 µm, die 124.308 x 185.760 µm (locked goal) | whole sign-off, route-D1 |
 | Static IR drop | 3% per rail | VDD 2.36%, VSS 2.31% at 56.3 mW | whole sign-off, route-D1 |
