@@ -1,11 +1,19 @@
 Dhole-IRE release 1.0
 =====================
 
-Release 1.0 is commit ``5ae6320``. A clean checkout of that commit built
-layout route-D1 to GDS with ``make gds final-picture`` and then gave SIGNOFF
-PASS in ``make signoff SIGNOFF_FLAGS=--record``, with every check of the
-project that follows it passing (run record *Whole sign-off run on
-route-D1*). Later commits change only records and documents.
+Release 1.0 is commit ``cb2eaad``. Its design files are those of
+``5ae6320``, from which a clean checkout built layout route-D1 to GDS with
+``make gds final-picture`` and then gave SIGNOFF PASS in ``make signoff
+SIGNOFF_FLAGS=--record``, with every check of the project that follows it
+passing (run record *Whole sign-off run on route-D1 (release 1.0)*). That run
+wrote route-D1's figures to ``runs/signoff.csv``, and ``cb2eaad`` is the first
+commit that holds them.
+
+The release was first named at ``5ae6320``, but the figures recorded in that
+commit predate the release run. They are route-C3's, so a plain ``make
+signoff`` on it fails the record check (cell area 9,732.3 µm² against the
+10,176.3 µm² of route-C3). Each later release is named at a commit that holds
+its own recorded figures, so that a plain ``make signoff`` on it passes.
 
 Contents
 --------

@@ -14,12 +14,18 @@ for the done bitmap.
 The picture is the routed layout of run route-D1, drawn by
 `scripts/layout_picture.py` from `build/flow/final.def` (`make final-picture`).
 
-**Release 1.0 is commit `5ae6320`, and it is signed off.** A clean checkout
-of that commit built layout route-D1 and gave SIGNOFF PASS in `func` and
-`shift` at SS, TT and FF in `make signoff SIGNOFF_FLAGS=--record`, and every
-check of the project that follows it passed (`runs/07_whole_signoff.rst`).
-The command wrote `runs/signoff.csv` in that run. No item is pending. The
-release notes are in `doc/release_notes.rst`.
+**Release 1.0 is commit `cb2eaad`, and it is signed off.** Its design files
+are those of `5ae6320`, from which a clean checkout built layout route-D1 and
+gave SIGNOFF PASS in `func` and `shift` at SS, TT and FF in
+`make signoff SIGNOFF_FLAGS=--record`, and every check of the project that
+follows it passed (run record *Whole sign-off run on route-D1 (release 1.0)*).
+That run wrote route-D1's figures to `runs/signoff.csv`, and `cb2eaad` is the
+first commit that holds them. The release is not named at `5ae6320` because
+its recorded figures are still those of route-C3, so a plain `make signoff`
+there fails the record check (cell area 9,732.3 µm² against 10,176.3 µm²).
+Each later release is named at a commit that holds its own recorded figures,
+so that a plain `make signoff` on it passes. No item is pending. The release
+notes are *Dhole-IRE release 1.0*.
 
 ## Targets and results
 
