@@ -119,7 +119,7 @@ signoff: $(NETLIST) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/fina
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(FLOW_DIR)/final.v || status=1; \
-	$(MAKE) --no-print-directory rule-report || status=1; \
+	$(MAKE) --no-print-directory rule-check || status=1; \
 	python3 scripts/vt_share.py $(FLOW_DIR)/final.def || status=1; \
 	exit $$status
 

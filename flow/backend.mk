@@ -43,7 +43,7 @@ define late_stage
 	  { tail -40 $(FLOW_DIR)/$(3).log; exit 1; }
 endef
 
-.PHONY: cts global-route detailed-route eco finish gds final-picture rule-report views handoff
+.PHONY: cts global-route detailed-route eco finish gds final-picture rule-report rule-check views handoff
 
 cts: $(FLOW_DIR)/5_cts.odb
 global-route: $(FLOW_DIR)/6_groute.odb
@@ -82,11 +82,24 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def scripts/layout_picture.py
 	  $(FLOW_DIR)/final.def $@ 330 > $(FLOW_DIR)/final_picture.log 2>&1 || \
 	  { tail -20 $(FLOW_DIR)/final_picture.log; exit 1; }
 
-# The report is written before the exit status counts, so a failing one stays readable.
-$(FLOW_DIR)/reports/rule_report.txt: $(FLOW_DIR)/final.def $(FLOW_DIR)/rules.tcl flow/rule_report.py
+# Rule report of the final DEF
+# The report is written before the exit status counts, so a failing one stays readable. Only a passing
+# one becomes rule_report.txt, the file that the hand-off copies.
+define rule_report
+	mkdir -p $(FLOW_DIR)/reports
 	$(FLOW_ENV) && python3 flow/rule_report.py --def $(FLOW_DIR)/final.def --rules $(FLOW_DIR)/rules.tcl \
 	  -o $(FLOW_DIR)/reports/rule_report.log; status=$$?; \
-	  if [ $$status -eq 0 ]; then cp $(FLOW_DIR)/reports/rule_report.log $@; fi; exit $$status
+	  if [ $$status -eq 0 ]; then cp $(FLOW_DIR)/reports/rule_report.log $(FLOW_DIR)/reports/rule_report.txt; fi; \
+	  exit $$status
+endef
+
+$(FLOW_DIR)/reports/rule_report.txt: $(FLOW_DIR)/final.def $(FLOW_DIR)/rules.tcl flow/rule_report.py
+	$(rule_report)
+
+# make signoff calls this one. It runs every time, because the file target above prints nothing when
+# make handoff has just written the report, and the sign-off log must show the verdict.
+rule-check:
+	$(rule_report)
 
 # Hold analysis
 # hold-cells breaks the final hold cells down by the endpoints they serve. hold-correlation compares
