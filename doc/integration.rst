@@ -178,8 +178,50 @@ nearest bump row of either net, and another placement of the array must
 leave no wider strip. With that feed the whole sign-off run of release 1.0
 on route-D1 gave a static drop of 2.36% on VDD and 2.31% on VSS at 56.3 mW
 (run record *Whole sign-off run on route-D1 (release 1.0)*; the method is in
-*Static IR drop from the chip's bumps*). The macros' power in that figure is
-an estimate, 2 mW each on top of their Liberty views.
+*Static IR drop from the chip's bumps*).
+
+That figure counts each macro twice. The kit's Liberty view of
+``fakeregfile_128x64`` carries placeholder power: 1.345 pJ for each edge of
+``rclk`` and ``wclk``, 0.013 pJ for each toggle of a data, address or enable
+input, and 128.9 µW of leakage. Sign-off takes that power and then adds the
+specification's 2 mW for each macro, which stands for a macro's whole power.
+The power report of the whole sign-off run on route-D1 gives the ten macros
+40.06 mW at the workload's activity (mW):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Part
+     - Copy-buffer macro
+     - Bitmap macro
+     - Ten macros
+   * - Liberty, internal
+     - 2.06
+     - 1.11 and 1.09
+     - 18.70
+   * - Liberty, leakage
+     - 0.13
+     - 0.13
+     - 1.29
+   * - Switching on its outputs
+     - 0.004 to 0.016
+     - 0.005
+     - 0.08
+   * - Added by sign-off
+     - 2.00
+     - 2.00
+     - 20.00
+   * - Total
+     - 4.20 to 4.21
+     - 3.24 and 3.22
+     - 40.06
+
+The IR analysis of the same run loaded each macro with these totals. The
+drop above therefore rests on at least the specification's 2 mW for each
+macro, with 1.2 to 2.2 mW more from the Liberty view. About 20 mW of the
+56.3 mW is the second count, and with one count the block draws about
+36.3 mW.
 
 Clocks and port timing
 ----------------------

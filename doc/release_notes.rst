@@ -104,15 +104,26 @@ unless the last column names another run.
      - 1,000, 500, 4 cycles
      - bench run workload
 
+The macro power counts each register file twice. Sign-off takes the
+placeholder power of the kit's Liberty view (1.345 pJ for each clock edge and
+128.9 µW of leakage for each macro), which gives the ten macros 20.06 mW in
+the power report of the whole sign-off run on route-D1, and then adds the
+specification's 2 mW for each macro (20.00 mW), although that figure stands
+for a macro's whole power. The IR analysis of the run took the same
+40.06 mW, 4.20 mW for each copy-buffer macro and 3.22 to 3.24 mW for each
+bitmap macro, so the IR result rests on at least the specification's 2 mW
+for each macro. With one count the block draws about 36.3 mW.
+*Dhole-IRE integration notes* (Power) breaks the figure down.
+
 Not checked
 -----------
 
 - DRC runs on the windows that the sign-off command draws (50 of 247), and
   LVS traces the GDS's metal to the cells' pins, since the kit has no LVS
   deck. The register files are black boxes in both.
-- The register files have typical-only timing views and no power model.
-  Their timing carries doubled derates and their power is the 2 mW each of
-  the specification, so every figure that touches them is an estimate.
+- The register files have typical-only timing views with placeholder
+  power. Their timing carries doubled derates, so every figure that touches
+  them is an estimate.
 - The kit has no antenna rules, and sign-off times no crosstalk.
 - The hand-off SDC files time the block from its own netlist. Their port
   delays name a reference register inside the block, so at the top the
