@@ -874,24 +874,111 @@ Clock tree
 
 Each clock gets its own tree after placement, built from LVT buffers like
 the flops, with a skew bound of 30 ps so that the registers on port paths
-stay near the mean arrival that the port budgets count from. Three measures
-go beyond a stock tree:
+stay near the mean arrival that the port budgets count from. The tree
+builder clones clock gates. Without that, the large gates of the skid
+buffers and the pipeline registers sat three levels above their leaves, and
+their enable setup (85 ps at SS) failed. Every trunk net, from the root to
+the last buffer before the flops, gets the router's per-net layer range of
+M5 and M6, because the global router otherwise leaves a short net between a
+gate and its first buffer on the pin layers when both lie in one routing
+cell.
 
-* The tree builder clones clock gates. Without that, the large gates of the
-  skid buffers and the pipeline registers sat three levels above their
-  leaves, and their enable setup (85 ps at SS) failed.
-* The macro clock pins are taken off their nets while the register tree is
-  built, because the builder would otherwise give the register files a tree
-  of their own, clocked well ahead of the flops. Once the tree stands they
-  are connected again. Each macro gate is then sized up, because a macro
-  clock pin loads 25 fF, which the RTL's x1 gate drives in about 190 ps at
-  SS, and it is moved one level up the tree. The macro clock then arrives
-  near the mean of the registers, which gains the read paths out of the
-  bitmap about 50 ps and spares hold buffers at the macro inputs.
-* Every trunk net, from the root to the last buffer before the flops, gets
-  the router's per-net layer range of M5 and M6. The global router otherwise
-  leaves a short net between a gate and its first buffer on the pin layers
-  when both lie in one routing cell.
+Once the balanced tree stands, a few groups of sinks are moved on it for
+hold. A hold cell costs area, leakage and a place in a crowded row, while an
+offset in the tree costs a little setup on paths that have plenty. The
+groups and their limits follow.
+
+Register files
+~~~~~~~~~~~~~~
+
+The macro clock pins are taken off their nets while the register tree is
+built, because the builder would otherwise give the register files a tree of
+their own, clocked well ahead of the flops. Once the tree stands they are
+connected again, and each macro gate is sized up to ICGx4, because a macro
+clock pin loads 25 fF, which the RTL's x1 gate drives in about 190 ps at SS.
+
+The read gates are moved one level up the tree from their leaf. The read
+clock then arrives near the mean of the registers, which gains the read
+paths out of the bitmap about 50 ps. Those paths end in the steer decision,
+the tightest stage.
+
+The write side is the other way round. The register files' view is typical
+only and asks for 50 ps of hold on every write pin, the largest hold in the
+block, while the write paths have setup to spare. In route-D1 the worst
+write setup slacks at SS were 325 ps (copy-buffer mask), 390 ps
+(copy-buffer data), 152 ps (bitmap mask) and 177 ps (bitmap data), and the
+write gates' enables had 250 ps. Each write gate is therefore clocked from
+the deepest net of the ungated tree that at least half of the registers
+writing that macro share. That is a branch of the writers' own clock, so the
+write clock arrives ahead of the data by most of the branch below it, and
+the shared part gives reconvergence credit back on hold. As an example, the
+copy-buffer slices are written from the steer unit's egress registers and
+from the east response skid buffer, and 422 of their 713 writers share
+``clknet_2_1__f_core_clk``. The write clock then arrives about 70 ps before
+those writers at SS and the data needs no hold cell, while the data path
+keeps over 250 ps of setup. The bitmap macros are written from the
+sequencer and the steer unit. With half of the writers as the rule, a
+macro whose writers share only the first branch is clocked from there.
+
+Port inputs
+~~~~~~~~~~~
+
+A port input's hold check counts from the reference register that
+``at_mean_arrival`` names, at its early clock, to the capturing register at
+its late clock. The timer gives that check no reconvergence credit, however
+much of the tree the two share. On ``rp_drs_data[199]`` in route-D1 the
+reference and the skid register share the root and two buffers (72.7 ps at
+FF), and the check shows 0.0 ps of credit. The 5% derates on both clock
+paths therefore cost about a tenth of the latency, 16 ps at FF. With the
+10 ps of uncertainty and 5.5 ps of flop hold, the data needs 32 ps from the
+pin, and the port buffer gives 14.
+
+Sharing more of the tree gains nothing, so the only lever in the tree is
+skew. The registers that take a port input within three cells (2,493 of
+them, mostly skid-buffer data) must be clocked about 18 ps ahead of the
+reference at FF to need no cell, or about 30 ps at SS. Sign-off holds every
+register on a port path within 5% of the period (47.2 ps) of the mean, at
+every corner. The input registers are a sixth of all registers, so the mean
+moves a sixth of the way towards them, and the output registers, which stay
+put, move off the mean by the same sixth.
+
+The clock gates of these registers are moved one level up the tree, as the
+read gates are, where half of the registers behind a gate take port inputs.
+That moves whole gated branches by one buffer (about 27 ps at FF and 45 ps
+at SS) without changing the balance inside them. Other ways were tried and
+are in the run record *Clock structure of release 1.1*: a latency target on
+the input registers, which the tree builder met by making every other
+branch later, and hanging the input registers' leaf buffers one level up,
+which loaded the upper nets so much that those registers came later, not
+earlier.
+
+Scan seams
+~~~~~~~~~~
+
+The chains are stitched by location before there is a tree. After the tree,
+each chain is reordered so that flops on one leaf clock net follow each
+other. Within a leaf net a seam has no skew and needs no cell. Between leaf
+nets it needs 10 ps of uncertainty and about 8 ps of scan-input hold beyond
+the clock-to-output, so a seam whose capturing leaf is clocked later than
+its launching one misses. The leaf groups of each chain are therefore joined
+in falling order of clock arrival. From the group that the chain reaches
+first, each step goes to the latest of the eight nearest groups not yet
+taken that is clocked no later than the present one, or, if there is none,
+to the latest of the eight. A seam then mostly goes from a later clock to an
+earlier one, and the chain stays within its own strip. A full sort by
+arrival over the strip made scan wires long enough to need about 700 slew
+buffers.
+
+Hold estimates
+~~~~~~~~~~~~~~
+
+Hold is repaired to 0 ps after the tree on the placement estimate, to a
+margin on global routes, and to a smaller margin on the routed block. The
+estimates on global routes read the extraction rules. Without them they
+price wires by the platform's layer values, which read the clock nets 10 to
+26% heavier than extraction, so a capturing register on a longer branch
+looked about 5 ps later than it is. In route-D1 that put 109 hold cells on
+register-to-register paths that met hold without them after routing.
 
 Routing layers and manufacturability rules
 ------------------------------------------
