@@ -32,8 +32,11 @@ PNR_CTS_ARGS := -max_skew 30 -clone_clock_gates
 # coupling that sign-off does not time (980 hold cells in the ECO of route-C3 left the worst end as it
 # was). Only ends under the margin are repaired.
 PNR_HOLD_ARGS := -hold_missed_only
-# Sourced just before global routing, to hold the clock trunks on their layers
+# Sourced just before global routing, to hold the clock trunks on their layers and to have the
+# estimates on global routes read the extraction rules
 PRE_GLOBAL_ROUTE_TCL := $(abspath tools/pre_global_route.tcl)
+# The hold analysis reads global routes the same way
+GLOBAL_ROUTE_ESTIMATE_TCL := $(abspath tools/estimate_rules.tcl)
 
 # Simulation, four-state: file list, top
 SIM := poppy
