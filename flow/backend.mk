@@ -118,6 +118,7 @@ hold-cells: $(FLOW_DIR)/9_final.odb scripts/hold_cells.tcl
 # Stage, parasitics, name
 define hold_slacks
 	$(FLOW_ENV) HOLD_STAGE=$(1) HOLD_PARASITICS=$(2) HOLD_SLACKS=$(abspath $(HOLD_DIR))/$(3).txt \
+	  GLOBAL_ROUTE_ESTIMATE_TCL=$(GLOBAL_ROUTE_ESTIMATE_TCL) \
 	  $(PNR) $(abspath scripts/hold_slacks.tcl) > $(HOLD_DIR)/$(3).log 2>&1 || { tail -20 $(HOLD_DIR)/$(3).log; exit 1; }
 endef
 

@@ -58,7 +58,7 @@ foreach entry $macro_clocks {
 # A macro clock pin loads 25 fF, which the RTL's x1 gate drives in about 190 ps at the slow corner, so
 # each gate is sized up. The gate then still adds about 55 ps behind its leaf buffer, so it is moved one
 # level up the tree, which brings the macro's clock near the mean arrival of the registers. That gains
-# the read paths out of the bitmap 50 ps and spares hold buffers on the macro inputs.
+# the read paths out of the bitmap 50 ps.
 foreach entry $macro_clocks {
   set gate [[[lindex $entry 1] getFirstOutput] getInst]
   replace_cell [$gate getName] $::env(MACRO_CLOCK_GATE)
@@ -75,6 +75,27 @@ foreach entry $macro_clocks {
     odb::dbInst_destroy $leaf_buffer
     odb::dbNet_destroy $leaf_net
   }
+}
+
+# Macro write clocks
+# The register files ask 50 ps of hold on every write pin, and their write paths have over 150 ps of
+# setup to spare at SS. Each write gate goes one more level up, so that the write clock arrives about a
+# buffer ahead of the registers that write it and the write pins need no hold cells.
+foreach entry $macro_clocks {
+  lassign $entry iterm net
+  if {[[$iterm getMTerm] getName] ne "wclk"} {
+    continue
+  }
+  set gate [[$net getFirstOutput] getInst]
+  set gate_clock [$gate findITerm CLK]
+  set driver [[[$gate_clock getNet] getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set driver_net [[$gate_clock getNet] getName]
+  $gate_clock disconnect
+  $gate_clock connect [[$driver findITerm A] getNet]
+  puts "cts: [[$iterm getInst] getName] write gate moved from $driver_net to [[[$driver findITerm A] getNet] getName]"
 }
 
 # ref_clk buffer

@@ -2,8 +2,8 @@
 # Sourced by cts.tcl once the tree stands. The chains were stitched by location before there was a
 # tree, so neighbours on a chain often hang on different leaf nets or gated subtrees, and each such hop
 # needs hold buffers. Each chain is reordered so that flops on one leaf clock net follow each other,
-# the groups in the order in which the chain first reached them. The last flop stays last, because
-# stitching chose it so that no chain ends on a synchronizer's first stage.
+# and the groups join in falling order of clock arrival among near neighbours. The last flop stays
+# last, because stitching chose it so that no chain ends on a synchronizer's first stage.
 
 set block [ord::get_db_block]
 
@@ -54,6 +54,57 @@ proc scan_predecessor {inst} {
   return ""
 }
 
+# Leaf groups in falling clock order
+# From the group that the chain reaches first, each step goes to one of the nearest groups not yet
+# taken: the latest one that is clocked no later than the present group, or, if there is none, the
+# latest of them. A seam then mostly goes from a later clock to an earlier one and gains hold, while the
+# chain stays within its own area. A full sort by arrival made scan wires long enough to need about 700
+# slew buffers.
+proc seam_order {groups} {
+  set nearest 8
+  set info [dict create]
+  dict for {net members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] inst_x inst_y
+      set x [expr {$x + $inst_x}]
+      set y [expr {$y + $inst_y}]
+    }
+    set count [llength $members]
+    set arrival [get_property [sta::db_to_sta_pin [[lindex $members 0] findITerm CLK]] arrival_max]
+    dict set info $net [list [expr {$x / $count}] [expr {$y / $count}] $arrival]
+  }
+  set left [dict keys $groups]
+  set present [lindex $left 0]
+  set left [lrange $left 1 end]
+  set ordered [list [dict get $groups $present]]
+  while {[llength $left]} {
+    lassign [dict get $info $present] x y arrival
+    set ranked {}
+    foreach net $left {
+      lassign [dict get $info $net] other_x other_y
+      lappend ranked [list [expr {hypot($other_x - $x, $other_y - $y)}] $net]
+    }
+    set candidates [lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$nearest - 1}]] {lindex $entry 1}]
+    set best ""
+    set fallback ""
+    foreach net $candidates {
+      set other [lindex [dict get $info $net] 2]
+      if {$other <= $arrival && ($best eq "" || $other > [lindex [dict get $info $best] 2])} {
+        set best $net
+      }
+      if {$fallback eq "" || $other > [lindex [dict get $info $fallback] 2]} {
+        set fallback $net
+      }
+    }
+    set present [expr {$best ne "" ? $best : $fallback}]
+    lappend ordered [dict get $groups $present]
+    set left [lsearch -all -inline -not -exact $left $present]
+  }
+  return $ordered
+}
+
 # Chains as found
 set flops {}
 set successor [dict create]
@@ -97,6 +148,9 @@ proc leaf_hops {chains} {
 }
 set hops_before [leaf_hops $chains]
 
+# Leaf arrivals on the placement estimate
+estimate_parasitics -placement
+
 # New order and wiring
 # The head keeps the net that fed the chain's first SI pin. Repeaters left without loads on the old
 # scan paths are removed.
@@ -108,7 +162,7 @@ foreach chain $chains {
   foreach inst [lrange $chain 0 end-1] {
     dict lappend groups [[$inst findITerm CLK] getNet] $inst
   }
-  set order [concat {*}[dict values $groups] [list $last]]
+  set order [concat {*}[seam_order $groups] [list $last]]
 
   set head_net [[[lindex $chain 0] findITerm SI] getNet]
   foreach inst $chain {

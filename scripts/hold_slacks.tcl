@@ -16,6 +16,10 @@ set parasitics $::env(HOLD_PARASITICS)
 switch -- $parasitics {
   placement - global_routing {
     source $::env(SET_RC_TCL)
+    # The flow's repair on global routes estimates with the extraction rules.
+    if {$parasitics eq "global_routing" && [info exists ::env(GLOBAL_ROUTE_ESTIMATE_TCL)]} {
+      source $::env(GLOBAL_ROUTE_ESTIMATE_TCL)
+    }
     estimate_parasitics -$parasitics
   }
   extract {
