@@ -140,9 +140,16 @@ levels per stage. The RTL is written for 15 to 18.
        registers
      - 300
    * - E
-     - merge from the E registers into the copy buffer through two hold
-       cells (about 60 ps each at SS) and the macro's setup
-     - 370
+     - merge from the E registers into the copy buffer and the macro's
+       setup, with the write clock about 45 ps ahead of the E registers
+       (see *Register files* under *Clock tree*)
+     - 300
+
+Where a path ends on a clock gate's enable, as the enables of the E
+registers, queue and table do, the check is made at the gate's clock pin,
+which leads its flops by about one level (45 ps at SS), so that row has about
+33 ps less than the table gives. Sign-off times these enables in its setup
+check, and route-D1 met them with the block's worst slack of +36.1 ps.
 
 S is the tightest stage by estimate, because the steer decision merges a
 wide address compare with a bit read from the bitmap macros and the pointers
@@ -186,6 +193,12 @@ arrival.
    * - ready from one edge to the other
      - 65
      - not used, all readies come from flops
+
+These figures count from the mean arrival before derates. A port path gets
+no reconvergence credit between the reference register's clock and its own
+(see *Port inputs* under *Clock tree*), so the 5% derates on the two clock
+paths take about 27 ps more at SS, and 508 ps (west) and 418 ps (east) are
+left. The minimum input and output delays are 0 ps.
 
 A combinational ready across the block would need about 155 ps of buffers and
 115 µm of wire, which is why each input has a skid buffer and each output
@@ -883,10 +896,12 @@ M5 and M6, because the global router otherwise leaves a short net between a
 gate and its first buffer on the pin layers when both lie in one routing
 cell.
 
-Once the balanced tree stands, a few groups of sinks are moved on it for
-hold. A hold cell costs area, leakage and a place in a crowded row, while an
-offset in the tree costs a little setup on paths that have plenty. The
-groups and their limits follow.
+Once the balanced tree stands, some sinks are moved on it for hold. A hold
+cell costs area, leakage and a place in a crowded row, while an offset in the
+tree costs a little setup on paths that have plenty. The hold cells of
+release 1.0 (3,027 in route-D1) fell into four classes, and each is treated
+below. The run record *Clock structure of release 1.1* has the runs behind
+each step.
 
 Register files
 ~~~~~~~~~~~~~~
@@ -903,78 +918,91 @@ paths out of the bitmap about 50 ps. Those paths end in the steer decision,
 the tightest stage.
 
 The write side is the other way round. The register files' view is typical
-only and asks for 50 ps of hold on every write pin, the largest hold in the
-block, while the write paths have setup to spare. In route-D1 the worst
-write setup slacks at SS were 325 ps (copy-buffer mask), 390 ps
-(copy-buffer data), 152 ps (bitmap mask) and 177 ps (bitmap data), and the
-write gates' enables had 250 ps. Each write gate is therefore clocked from
-the deepest net of the ungated tree that at least half of the registers
-writing that macro share. That is a branch of the writers' own clock, so the
-write clock arrives ahead of the data by most of the branch below it, and
-the shared part gives reconvergence credit back on hold. As an example, the
-copy-buffer slices are written from the steer unit's egress registers and
-from the east response skid buffer, and 422 of their 713 writers share
-``clknet_2_1__f_core_clk``. The write clock then arrives about 70 ps before
-those writers at SS and the data needs no hold cell, while the data path
-keeps over 250 ps of setup. The bitmap macros are written from the
-sequencer and the steer unit. With half of the writers as the rule, a
-macro whose writers share only the first branch is clocked from there.
+only and asks for 50 ps of hold on every write pin at every corner, the
+largest hold in the block, while the write paths have setup to spare. In
+route-D1 the worst write setup slacks at SS were 325 ps (copy-buffer mask),
+390 ps (copy-buffer data), 152 ps (bitmap mask) and 177 ps (bitmap data),
+and the write gates' enables had 250 ps. Each write gate is therefore moved
+one level further up than the read gate, so that the write clock arrives
+about one buffer (25 to 30 ps at FF, 45 ps at SS) ahead of the registers that
+write it. That removed 500 of the 502 hold cells on the write pins.
+
+We first clocked each write gate from the deepest net that at least half of
+its writers share, for the reconvergence credit on that branch. The writers
+of a copy-buffer slice are the steer unit's egress registers and the east
+response skid buffer, and they share only the upper levels, so the gates
+landed on nets far from the macros. The long wire to them slowed those nets
+and every branch below, the port-input registers among them, and the block
+ended with more hold cells than before.
 
 Port inputs
 ~~~~~~~~~~~
 
-A port input's hold check counts from the reference register that
-``at_mean_arrival`` names, at its early clock, to the capturing register at
-its late clock. The timer gives that check no reconvergence credit, however
-much of the tree the two share. On ``rp_drs_data[199]`` in route-D1 the
-reference and the skid register share the root and two buffers (72.7 ps at
-FF), and the check shows 0.0 ps of credit. The 5% derates on both clock
-paths therefore cost about a tenth of the latency, 16 ps at FF. With the
-10 ps of uncertainty and 5.5 ps of flop hold, the data needs 32 ps from the
-pin, and the port buffer gives 14.
+The port budgets count from the mean clock arrival, both ways, with a
+minimum input and output delay of 0 ps. A port input's hold check counts
+from the reference register that ``at_mean_arrival`` names, at its early
+clock, to the capturing register at its late clock. The reference is picked
+again from the built tree each time the constraints are read. The timer
+gives that check no reconvergence credit, however much of the tree the two
+share. On ``rp_drs_data[199]`` in route-D1 the reference and the skid
+register share the root and two buffers (72.7 ps at FF), and the check shows
+0.0 ps of credit. The 5% derates on both clock paths therefore cost about a
+tenth of the latency, 16 ps at FF and 27 ps at SS, and the same cost comes
+off the setup budgets of the ports. With the 10 ps of uncertainty and 5.5 ps
+of flop hold, the data needs 32 ps from the pin, and the port buffer gives
+14.
 
 Sharing more of the tree gains nothing, so the only lever in the tree is
-skew. The registers that take a port input within three cells (2,493 of
-them, mostly skid-buffer data) must be clocked about 18 ps ahead of the
-reference at FF to need no cell, or about 30 ps at SS. Sign-off holds every
-register on a port path within 5% of the period (47.2 ps) of the mean, at
-every corner. The input registers are a sixth of all registers, so the mean
-moves a sixth of the way towards them, and the output registers, which stay
-put, move off the mean by the same sixth.
-
-The clock gates of these registers are moved one level up the tree, as the
-read gates are, where half of the registers behind a gate take port inputs.
-That moves whole gated branches by one buffer (about 27 ps at FF and 45 ps
-at SS) without changing the balance inside them. Other ways were tried and
-are in the run record *Clock structure of release 1.1*: a latency target on
-the input registers, which the tree builder met by making every other
-branch later, and hanging the input registers' leaf buffers one level up,
-which loaded the upper nets so much that those registers came later, not
-earlier.
+skew. A register that takes a port input must be clocked about 18 ps ahead
+of the reference at FF to need no cell, or about 30 ps at SS. Sign-off holds
+every register on a port path within 5% of the period (47.2 ps) of the mean,
+at every corner. The input registers (2,493 take a port input within three
+cells) are a sixth of all registers, so a move of 37.5 ps at SS leaves the
+mean 7.5 ps behind it. The window in which a register both needs no cell and
+stays within the bound is then 17 ps wide at SS, while the tree's own skew
+bound is 30 ps. Three ways of moving the input registers were built and
+judged on global routes and in the final hold cells: a latency target on
+their clock pins, hanging their leaf buffers one level up, and hanging their
+clock gates one level up. None lowered the count of the whole block, for the
+reasons in the run record. The port inputs keep the balanced tree, and their
+hold cells stay.
 
 Scan seams
 ~~~~~~~~~~
 
 The chains are stitched by location before there is a tree. After the tree,
 each chain is reordered so that flops on one leaf clock net follow each
-other. Within a leaf net a seam has no skew and needs no cell. Between leaf
-nets it needs 10 ps of uncertainty and about 8 ps of scan-input hold beyond
-the clock-to-output, so a seam whose capturing leaf is clocked later than
-its launching one misses. The leaf groups of each chain are therefore joined
-in falling order of clock arrival. From the group that the chain reaches
-first, each step goes to the latest of the eight nearest groups not yet
-taken that is clocked no later than the present one, or, if there is none,
-to the latest of the eight. A seam then mostly goes from a later clock to an
-earlier one, and the chain stays within its own strip. A full sort by
-arrival over the strip made scan wires long enough to need about 700 slew
-buffers.
+other. Every seam has the 10 ps of hold uncertainty and about 8 ps of
+scan-input hold to cover. Within a leaf net the rest is the clock-to-output
+and the wire, and no seam there needs a cell. Between leaf nets the skew and
+the derate on the uncommon part of the two clock paths come on top, so a
+seam whose capturing leaf is clocked later than its launching one misses.
+
+The leaf groups of each chain are therefore joined in falling order of clock
+arrival. From the group that the chain reaches first, each step goes to the
+latest of the eight nearest groups not yet taken that is clocked no later
+than the present one, or, if there is none, to the latest of the eight. A
+seam then mostly goes from a later clock to an earlier one, and the chain
+stays within its own strip. Some seams still rise: where all eight
+neighbours are later, and into the last flop, which stays last so that no
+chain ends on a synchronizer's first stage. These keep their hold cells. A
+full sort by arrival over the strip made scan wires long enough to need about
+700 slew buffers.
 
 Hold estimates
 ~~~~~~~~~~~~~~
 
-Hold is repaired to 0 ps after the tree on the placement estimate, to a
-margin on global routes, and to a smaller margin on the routed block. The
-estimates on global routes read the extraction rules. Without them they
+The flow repairs hold three times. After the tree and on global routes it
+repairs only the ends that its estimate reads short (0 ps margin), and on
+the routed block, with extracted wires, it keeps 5 ps, which covers the
+largest difference between the flow's extraction and sign-off's near hold
+(4.2 ps in route-D1). The estimate on global routes reads 99% of the ends
+near hold within 6.7 ps of the routed extraction, either way, so a margin
+there pads as many ends that are met as it saves. In route-D1 it was 7 ps;
+at 0 ps the global routes added 80 hold cells in place of 471, the routed
+block 261 in place of 7, and the block ended with 137 fewer.
+
+The estimates on global routes read the extraction rules. Without them they
 price wires by the platform's layer values, which read the clock nets 10 to
 26% heavier than extraction, so a capturing register on a longer branch
 looked about 5 ps later than it is. In route-D1 that put 109 hold cells on

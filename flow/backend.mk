@@ -6,12 +6,13 @@
 # among them, and PRE_GLOBAL_ROUTE_TCL, which holds the clock trunks to their layers.
 MACRO_CLOCK_GATE := ICGx4_ASAP7_75t_L
 SETUP_MARGIN := 10
-# Hold margins follow the flow's own estimates against the routed extraction (run record "Hold cells").
-# At the tree the placement estimate is followed by a repair on global routes, so nothing is kept in
-# hand there. On global routes 99% of the endpoints near hold read within 7 ps of the extraction after
-# detailed routing.
+# Hold margins follow the flow's own estimates against the extraction after them (run records "Hold
+# cells" and "Clock structure of release 1.1"). The tree and global routes repair only ends that their
+# estimate reads short, and the ECO on extracted wires, which reads within 4.2 ps of sign-off near hold,
+# adds the rest. A 7 ps margin on global routes, the estimate's 99th percentile near hold, padded ends
+# that the extraction then showed were met: 471 hold cells there against 80 with no margin.
 CTS_HOLD_MARGIN := 0
-ROUTE_HOLD_MARGIN := 7
+ROUTE_HOLD_MARGIN := 0
 
 # Routing
 ROUTE_ADJUSTMENTS := M2 0.2 M3 0.2 M4 0.2 M5 0.2 M6 0.1 M7 0.1
@@ -19,8 +20,8 @@ ROUTE_SLACK_LIMIT := 30
 ROUTE_THREADS := 8
 
 # ECO and finish
-# The flow's extraction reads hold within 5.3 ps of sign-off's at 99.9% of the endpoints, and within
-# 3.6 ps at every endpoint near hold.
+# The flow's extraction reads hold within 5.6 ps of sign-off's at 99.9% of the endpoints, and within
+# 4.2 ps at every endpoint near hold (route-D1).
 ECO_HOLD_MARGIN := 5
 # Each threshold flavour takes fillers of its own implant.
 FINISH_FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
