@@ -21,8 +21,9 @@ ROUTE_THREADS := 8
 
 # ECO and finish
 # The flow's extraction reads hold within 5.6 ps of sign-off's at 99.9% of the endpoints, and within
-# 4.2 ps at every endpoint near hold (route-D1).
-ECO_HOLD_MARGIN := 5
+# 4.2 ps at every endpoint near hold (route-D1). Release 1.1 keeps at least release 1.0's +2.3 ps at
+# sign-off, so the ECO keeps 7 ps. With 5 ps a trial of route-E1 ended at +2.2 ps.
+ECO_HOLD_MARGIN := 7
 # Each threshold flavour takes fillers of its own implant.
 FINISH_FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
@@ -110,11 +111,18 @@ HOLD_DIR := $(FLOW_DIR)/hold
 SIGNOFF_FAST_SPEF := build/signoff/$(TOP)/parasitics/FF.spef
 .PHONY: hold-cells hold-correlation
 
+# Release 1.1 allows at most this many hold cells in the final DEF.
+HOLD_CELL_TARGET := 1200
+
 hold-cells: $(FLOW_DIR)/9_final.odb scripts/hold_cells.tcl
 	mkdir -p $(HOLD_DIR)
 	$(FLOW_ENV) HOLD_REPORT=$(abspath $(HOLD_DIR))/hold_cells.txt $(PNR) $(abspath scripts/hold_cells.tcl) \
 	  > $(HOLD_DIR)/hold_cells.log 2>&1 || { tail -20 $(HOLD_DIR)/hold_cells.log; exit 1; }
 	cat $(HOLD_DIR)/hold_cells.txt
+	@count=$$(sed -n 's/^hold cells \([0-9]*\)$$/\1/p' $(HOLD_DIR)/hold_cells.txt); \
+	  if [ -z "$$count" ]; then echo "hold-cells: no count in $(HOLD_DIR)/hold_cells.txt"; exit 1; fi; \
+	  if [ $$count -le $(HOLD_CELL_TARGET) ]; then verdict=PASS; else verdict=MISS; fi; \
+	  echo "hold-cells: $$count hold cells, target at most $(HOLD_CELL_TARGET): $$verdict"; [ $$verdict = PASS ]
 
 # Stage, parasitics, name
 define hold_slacks

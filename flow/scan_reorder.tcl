@@ -55,13 +55,15 @@ proc scan_predecessor {inst} {
 }
 
 # Leaf groups in falling clock order
-# From the group that the chain reaches first, each step goes to one of the nearest groups not yet
-# taken: the latest one that is clocked no later than the present group, or, if there is none, the
-# latest of them. A seam then mostly goes from a later clock to an earlier one and gains hold, while the
-# chain stays within its own area. A full sort by arrival made scan wires long enough to need about 700
-# slew buffers.
+# From the group that the chain reaches first, each step goes to one of the eight nearest groups not
+# yet taken within 20 um: the latest one that is clocked no later than the present group, or, if there
+# is none, the latest of them. Where none lies within 20 um the nearest is taken. A seam then mostly
+# goes from a later clock to an earlier one and gains hold, while the chain stays within its own area.
+# A full sort by arrival made scan wires long enough to need about 700 slew buffers, and the eight
+# nearest without a bound still 43.
 proc seam_order {groups} {
   set nearest 8
+  set reach [expr {20.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set info [dict create]
   dict for {net members} $groups {
     set x 0.0
@@ -86,7 +88,13 @@ proc seam_order {groups} {
       lassign [dict get $info $net] other_x other_y
       lappend ranked [list [expr {hypot($other_x - $x, $other_y - $y)}] $net]
     }
-    set candidates [lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$nearest - 1}]] {lindex $entry 1}]
+    set ranked [lsort -real -index 0 $ranked]
+    set candidates [lmap entry [lrange $ranked 0 [expr {$nearest - 1}]] {
+      expr {[lindex $entry 0] <= $reach ? [lindex $entry 1] : [continue]}
+    }]
+    if {![llength $candidates]} {
+      set candidates [list [lindex $ranked 0 1]]
+    }
     set best ""
     set fallback ""
     foreach net $candidates {
