@@ -245,3 +245,107 @@ entries, so during a migration sustained live writes to the old set are
 limited to 32 per round trip of the old targets. The interface states this
 bound beside the throughput target, and the workload run states the
 root-port latency that it models.
+
+Clock structure of release 1.1
+------------------------------
+
+The clock section of the plan was rewritten for release 1.1 before the
+layout runs that built it, and given with the requirements to a reviewer who
+had no part in it. The review worked port budgets at SS and FF, the macro
+write and bitmap read paths, scan shift at FF and the port-skew bound through
+the first version, in which the write gates hung on their writers' shared
+branch and the port-input clock gates moved one level up. The table keeps
+its findings. The layout runs then showed the faults of C1, C5 and C6 in
+practice, and the plan now describes the structure that was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Port-input gates one level up put the input registers 37.5 ps ahead
+       of the mean at SS. The window in which a register needs no hold cell
+       and stays within the 47.2 ps port-skew bound is 17 ps wide, against
+       the tree's 30 ps of skew, so a register 15 ps early ends 52.5 ps from
+       the mean.
+     - serious
+     - The port inputs keep the balanced tree. The gate move was built and
+       judged in layout (trials T6 to T8) and not kept.
+     - run record *Clock structure of release 1.1*, sign-off clocks check
+       of the whole run
+   * - C2
+     - The S stage ends on clock-gate enables, which are checked at the
+       gate's clock, one level ahead of its flops and with a larger setup,
+       so the budget's 700 ps row has about 33 ps less than it shows.
+     - moderate
+     - The budget states it. Sign-off times the enables in its setup check,
+       and the routed block meets them.
+     - sign-off slack check (route-D1 +36.1 ps, route-E1 in the whole run)
+   * - C3
+     - The greedy seam order leaves rising seams: where all eight nearest
+       groups are later, and into the last flop of each chain. A random
+       model of the rule gave 3 to 9 a chain.
+     - serious
+     - Rising seams keep their hold cells, and the plan says so. A backward
+       walk from the last flop was not tried.
+     - hold cells of route-E1 (scan class), scan flush and shift hold at FF
+       in the whole run
+   * - C4
+     - With the write clock 70 ps ahead at SS, hold binds at FF, where the
+       offset is about 42 ps against the macros' 65 ps of hold and
+       uncertainty, so the merge path from the E registers still needs a
+       cell.
+     - moderate
+     - Write hold is judged at FF on the built tree. The write gates sit one
+       level above the read gates.
+     - hold cells of route-E1 (macro write data and address)
+   * - C5
+     - A write gate on the writers' shared branch arrives about 100 ps
+       ahead at SS, not 70, and a bitmap whose writers share only the first
+       branch keeps about 0 ps of mask setup. "At least half" is ambiguous
+       on an even split.
+     - serious
+     - The writers' branch rule was dropped after trials T9 and T10, where
+       the long wires to those nets also slowed other branches. Each write
+       gate now goes one level above its read gate.
+     - run record *Clock structure of release 1.1*, sign-off slack check
+   * - C6
+     - Registers moved ahead of the mean lose the same offset in hold on the
+       paths that they launch, such as the write-data skid buffer into the
+       steer unit, and the plan does not count it.
+     - moderate
+     - Measured in trials T6 to T8, where the register-to-register class
+       rose to 405 to 823 cells. No register group is moved.
+     - run record *Clock structure of release 1.1*
+   * - C7
+     - The port budget table leaves out the derates on the two clock paths,
+       about 27 ps at SS, so 508 ps (west) and 418 ps (east) are left, not
+       535 and 445.
+     - moderate
+     - The budget states the derate and the figures left.
+     - sign-off slack check (port paths)
+   * - C8
+     - The plan does not say which register the port budgets count from
+       after registers move, and a reference behind a moved gate would fail
+       every input.
+     - moderate
+     - The plan states that the reference is picked again from the built
+       tree each time the constraints are read. No gate moves.
+     - every stage reads the constraints after the tree, whole run
+   * - C9
+     - The seam text puts the 10 ps of uncertainty on seams between leaves
+       only, where it applies to every seam.
+     - minor
+     - Text corrected.
+     - plan
+   * - C10
+     - The minimum port delays are not stated, and with 380 and 470 ps as
+       the minimum too the port hold problem would not exist.
+     - minor
+     - The plan states 0 ps.
+     - ``constraints/func.sdc``, sign-off sdc check

@@ -963,8 +963,9 @@ stays within the bound is then 17 ps wide at SS, while the tree's own skew
 bound is 30 ps. Three ways of moving the input registers were built and
 judged on global routes and in the final hold cells: a latency target on
 their clock pins, hanging their leaf buffers one level up, and hanging their
-clock gates one level up. None lowered the count of the whole block, for the
-reasons in the run record. The port inputs keep the balanced tree, and their
+clock gates one level up. None gave the whole block fewer hold cells than
+leaving the port inputs alone, because the need moved to the paths that the
+moved registers launch. The run record gives the figures. The port inputs keep the balanced tree, and their
 hold cells stay.
 
 Scan seams
@@ -980,27 +981,36 @@ seam whose capturing leaf is clocked later than its launching one misses.
 
 The leaf groups of each chain are therefore joined in falling order of clock
 arrival. From the group that the chain reaches first, each step goes to the
-latest of the eight nearest groups not yet taken that is clocked no later
-than the present one, or, if there is none, to the latest of the eight. A
-seam then mostly goes from a later clock to an earlier one, and the chain
-stays within its own strip. Some seams still rise: where all eight
-neighbours are later, and into the last flop, which stays last so that no
-chain ends on a synchronizer's first stage. These keep their hold cells. A
-full sort by arrival over the strip made scan wires long enough to need about
-700 slew buffers.
+latest of the eight nearest groups within 20 µm, not yet taken, that is
+clocked no later than the present one, or, if there is none, to the latest
+of them. Where no group lies within 20 µm the nearest is taken. A seam then
+mostly goes from a later clock to an earlier one, and the chain stays within
+its own strip. Some seams still rise: where every neighbour is later, and
+into the last flop, which stays last so that no chain ends on a
+synchronizer's first stage. These keep their hold cells (253 in route-E1,
+against 524 in route-D1).
+
+The order costs wire. Measured between consecutive flops, the chains of
+route-E1 are 46,800 µm long, where route-D1's order gives 35,900 µm on the
+same tree, and the block has about 10,000 µm more wire than route-D1. A full
+sort by arrival over the strip made scan wires long enough to need about 700
+slew buffers. Shortening route-D1's order without adding a rising seam gave
+less wire than route-D1 but more hold cells and less setup, so route-E1
+keeps the falling order.
 
 Hold estimates
 ~~~~~~~~~~~~~~
 
 The flow repairs hold three times. After the tree and on global routes it
-repairs only the ends that its estimate reads short (0 ps margin), and on
-the routed block, with extracted wires, it keeps 5 ps, which covers the
-largest difference between the flow's extraction and sign-off's near hold
-(4.2 ps in route-D1). The estimate on global routes reads 99% of the ends
-near hold within 6.7 ps of the routed extraction, either way, so a margin
-there pads as many ends that are met as it saves. In route-D1 it was 7 ps;
-at 0 ps the global routes added 80 hold cells in place of 471, the routed
-block 261 in place of 7, and the block ended with 137 fewer.
+repairs only the ends that its estimate reads short (0 ps margin). The
+estimate on global routes reads 99% of the ends near hold within 6.7 ps of
+the routed extraction, either way, so a margin there pads as many ends that
+are met as it saves. In route-D1 it was 7 ps. At 0 ps the global routes added
+80 hold cells in place of 471 and the routed block 261 in place of 7, and the
+block ended with 137 fewer. On the routed block, with extracted wires, the
+flow keeps 7 ps. The flow's extraction reads hold within 4.2 ps of
+sign-off's near hold (route-D1), and the release keeps at least release
+1.0's +2.3 ps at sign-off. With 5 ps a trial ended at +2.2 ps.
 
 The estimates on global routes read the extraction rules. Without them they
 price wires by the platform's layer values, which read the clock nets 10 to
