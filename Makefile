@@ -8,7 +8,7 @@ include tools/tools.mk
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all synth equiv-synth vt-share vt-share-placed placed-checks equiv-place model bench early ci signoff clean FORCE
+.PHONY: all synth equiv-synth vt-share vt-share-placed placed-checks equiv-place model bench early ci signoff release-targets clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -122,6 +122,10 @@ signoff: $(NETLIST) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/fina
 	$(MAKE) --no-print-directory rule-check || status=1; \
 	python3 scripts/vt_share.py $(FLOW_DIR)/final.def || status=1; \
 	exit $$status
+
+# Release 1.1's targets against release 1.0, from the whole run above and its final DEF
+release-targets: $(FLOW_DIR)/final.def
+	python3 scripts/release_targets.py --report build/signoff/$(TOP)/report.json --def $(FLOW_DIR)/final.def
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) build/equiv build/ci
