@@ -669,6 +669,11 @@ and route-D1* gives them by class.
    * - Total
      - 67,326
 
+Route-E1, the layout of release 1.1, has 66,677 instances on the same
+netlist, 649 fewer. Its hold cells fell to 2,384 (macro inputs 2, port inputs
+2,107, scan 253, others 22), and every other group is within a few dozen of
+route-D1's (run record *Clock structure of release 1.1*).
+
 The estimate stays where the statement of work puts it. The function is
 neither padded nor cut to meet it.
 
