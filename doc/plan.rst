@@ -970,8 +970,8 @@ judged on global routes and in the final hold cells: a latency target on
 their clock pins, hanging their leaf buffers one level up, and hanging their
 clock gates one level up. None gave the whole block fewer hold cells than
 leaving the port inputs alone, because the need moved to the paths that the
-moved registers launch. The run record gives the figures. The port inputs keep the balanced tree, and their
-hold cells stay.
+moved registers launch. The run record gives the figures. The port inputs
+keep the balanced tree, and their hold cells stay.
 
 Scan seams
 ~~~~~~~~~~

@@ -119,3 +119,91 @@ without fill.
      - 9,871 and 2,809 of macros, 56.5%
      - 67,326
      - 06_hold_cells, 07_whole_signoff
+   * - T1
+     - as D1, latency target -25 ps on port-input registers
+     - final DEF
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - not read
+     - 68,081
+     - 08_clock_structure
+   * - T5
+     - as D1, port-input leaf buffers one level up
+     - final DEF
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - not read
+     - 68,079
+     - 08_clock_structure
+   * - T6
+     - as D1, port-input clock gates one level up, write gates above read gates
+     - final DEF
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - not read
+     - 66,862
+     - 08_clock_structure
+   * - T9
+     - as D1, write gates on their writers' branch
+     - final DEF
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - not read
+     - 67,973
+     - 08_clock_structure
+   * - T12
+     - as D1, scan seams fully sorted by clock arrival
+     - final DEF
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - not read
+     - 67,875
+     - 08_clock_structure
+   * - T18
+     - as E1, route-D1's seam order shortened by 2-opt
+     - final DEF
+     - 0 (+27.2 at sign-off's slack check)
+     - 0
+     - +5.2 at sign-off's slack check
+     - 0
+     - 0
+     - not read
+     - 67,130
+     - 08_clock_structure
+   * - T20
+     - as T18, leaf clusters of up to 24
+     - final DEF
+     - 0 (+20.2 at sign-off's slack check)
+     - 0
+     - +3.9 at sign-off's slack check
+     - 0
+     - 0
+     - not read
+     - 66,966
+     - 08_clock_structure
+   * - route-E1
+     - as D1, write gates above read gates, seams in falling clock order, estimates from the extraction rules, hold margins 0 / 0 / 7 ps
+     - GDS
+     - 0 (+45.0 at sign-off)
+     - 0
+     - +4.6 at sign-off
+     - 0
+     - 0
+     - 9,692 and 2,809 of macros, 56.4%
+     - 66,677
+     - 08_clock_structure, 09_whole_signoff

@@ -3,16 +3,16 @@ dhole_ire,bench_cycles,8044
 dhole_ire,bench_idle_copy_per_kcycle,500
 dhole_ire,bench_live_latency_cycles,4
 dhole_ire,bench_live_per_kcycle,1000
-dhole_ire,cell_area_um2,9732.31
+dhole_ire,cell_area_um2,9691.87
 dhole_ire,core_area_um2,22426.4
 dhole_ire,die_area_um2,23091.5
 dhole_ire,excepted_endpoints,5796
 dhole_ire,exceptions,10
-dhole_ire,hold_slack_ns,0.002306
+dhole_ire,hold_slack_ns,0.004583
 dhole_ire,max_delays_ns,5.943
 dhole_ire,period_ns,0.943
-dhole_ire,power_mw,56.3152
-dhole_ire,setup_slack_ns,0.036123
+dhole_ire,power_mw,56.3063
+dhole_ire,setup_slack_ns,0.045048
 dhole_ire,synth_cells,52080
 dhole_ire,timed_endpoints,62960
-dhole_ire,wire_length_um,552120
+dhole_ire,wire_length_um,562294
