@@ -176,10 +176,10 @@ across. In the sign-off configuration the first VDD bump is at
 (5.9, 2.88) µm and the first VSS bump at (28.4, 25.38) µm, which leaves no
 strip wider than about 28 µm in x and 25 µm in y between a die edge and the
 nearest bump row of either net, and another placement of the array must
-leave no wider strip. With that feed the whole sign-off run of release 1.0
-on route-D1 gave a static drop of 2.36% on VDD and 2.31% on VSS at 56.3 mW
-(run record *Whole sign-off run on route-D1 (release 1.0)*; the method is in
-*Static IR drop from the chip's bumps*).
+leave no wider strip. With that feed the whole sign-off run of release 1.1
+on route-E1 gave a static drop of 2.36% on VDD and 2.31% on VSS at 56.3 mW,
+as release 1.0's did on route-D1 (run record *Whole sign-off run on route-E1
+(release 1.1)*; the method is in *Static IR drop from the chip's bumps*).
 
 That figure counts each macro twice. The kit's Liberty view of
 ``fakeregfile_128x64`` carries placeholder power: 1.345 pJ for each edge of
@@ -187,7 +187,8 @@ That figure counts each macro twice. The kit's Liberty view of
 input, and 128.9 µW of leakage. Sign-off takes that power and then adds the
 specification's 2 mW for each macro, which stands for a macro's whole power.
 The power report of the whole sign-off run on route-D1 gives the ten macros
-40.06 mW at the workload's activity (mW):
+40.06 mW at the workload's activity (mW), and route-E1's run the same to
+0.01 mW:
 
 .. list-table::
    :header-rows: 1
@@ -260,12 +261,12 @@ paths see the edge when the block's mean register does. The top should
 therefore clock them at the arrival at the block's ``core_clk`` pin plus the
 mean insertion delay of the first table. The second table reads a few ps
 higher because the SDC's BUFx2 adds its own delay from an ideal edge at its
-input. The port registers lie within 11 ps of the mean at every
-corner.
+input. The port registers of route-E1 lie within 12.9 ps of the mean at
+every corner.
 
 The sign-off command extracts the layout with via resistances of its own.
-In the whole run on route-D1 it put the mean ``core_clk`` arrival at
-271.7 ps at SS and 163.4 ps at FF, so the two extractions differ by a few
+In the whole run on route-E1 it put the mean ``core_clk`` arrival at
+274.8 ps at SS and 165.1 ps at FF, so the two extractions differ by a few
 ps.
 
 Each output comes from a flop and each input goes into a skid buffer, so no
@@ -385,7 +386,7 @@ the core, and the one ``ref_clk`` chain holds the three flops of that
 domain. The kit's scan flop has only an inverted output, so every flop
 inverts and a chain of odd length returns its input inverted. The lengths
 and polarities below are those that ``make scan-flush`` traced in the final
-netlist of route-D1 during the whole sign-off run, where every chain
+netlist of route-E1 during the whole sign-off run, where every chain
 shifted correctly.
 
 .. list-table::

@@ -1,5 +1,148 @@
-Dhole-IRE release 1.0
-=====================
+Dhole-IRE releases
+==================
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``c32c2cb``. A clean clone of ``0473cad``, whose
+design files ``c32c2cb`` holds unchanged, built layout route-E1 to GDS with
+``make gds final-picture`` and gave SIGNOFF PASS in ``make signoff
+SIGNOFF_FLAGS=--record``, with every check of the project that follows it
+passing (run record *Whole sign-off run on route-E1 (release 1.1)*). That
+run wrote route-E1's figures to ``runs/signoff.csv``, and ``c32c2cb`` is the
+first commit that holds them, so a plain ``make signoff`` on it passes the
+record check. Two of the release's own targets are missed and stand in
+``signoff/pending``: the hold-cell count and the wire length. The views and
+their checks are those listed under release 1.0, rebuilt from route-E1.
+
+What changed
+~~~~~~~~~~~~
+
+The RTL, the outline, the macro and pin placement, the constraints and the
+locked limits are those of release 1.0, and so is the testbench, which is now
+locked too. Only the clock structure and the hold repair changed (*Dhole-IRE
+specification*, Clock tree, and run record *Clock structure of release 1.1*):
+
+- Each register file's write gate hangs one level above its read gate, so
+  the write clock arrives about a buffer ahead of the registers that write
+  it. The write pins keep 2 hold cells of 502.
+- After the tree, the leaf groups of each scan chain are joined in falling
+  order of clock arrival among near neighbours. The seams keep 253 hold
+  cells of 524.
+- The estimates on global routes read the extraction rules, and the flow
+  repairs hold with no margin after the tree and on global routes and with
+  7 ps on the routed block.
+- ``make signoff`` shows the rule report's verdict every time, from the DEF
+  that it signs off, and ``make release-targets`` compares a whole run with
+  release 1.0.
+
+The port inputs keep the balanced tree. The timer gives their hold checks
+no reconvergence credit against the register that the budgets count from,
+and the three ways of clocking their registers ahead of the mean that were
+built moved the need to the registers that they feed.
+
+Figures against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's figures come from its whole sign-off run on route-E1 (run
+record *Whole sign-off run on route-E1 (release 1.1)*), and release 1.0's
+from its own on route-D1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target of 1.1
+     - Release 1.0 (route-D1)
+     - Release 1.1 (route-E1)
+   * - Hold cells in the final DEF
+     - at most 1,200
+     - 3,027
+     - 2,384 (missed)
+   * - Placed instances, with taps and macros
+     - fall by at least the hold cells spared
+     - 67,326
+     - 66,677 (649 fewer, 643 hold cells spared)
+   * - Setup, ``func`` at SS
+     - at least +30 ps
+     - +36.1 ps
+     - +45.0 ps
+   * - Hold at FF
+     - at least +2.3 ps
+     - +2.3 ps
+     - +4.6 ps
+   * - Power (``func``, workload activity)
+     - lower
+     - 56.315 mW
+     - 56.306 mW
+   * - Cell area, without macros
+     - lower
+     - 9,732.3 µm²
+     - 9,691.9 µm²
+   * - Wire length
+     - lower
+     - 552,120 µm
+     - 562,294 µm (missed)
+   * - Static IR drop
+     - 3% per rail
+     - VDD 2.36%, VSS 2.31%
+     - VDD 2.36%, VSS 2.31%
+   * - SLVT share
+     - at most 25%
+     - 8.2% of 62,462
+     - 4.4% of 61,813
+   * - Port skew at SS
+     - 47.2 ps
+     - 11.0 ps
+     - 12.9 ps
+   * - Rule report
+     - 0 violations
+     - 0
+     - 0
+   * - DRC and LVS
+     - no rule beyond a stock block's
+     - pass (27,183 stock markers)
+     - pass (27,011 stock markers)
+   * - Equivalence, scan flush, four-state reset check
+     - pass
+     - pass
+     - pass
+   * - Mutants, coverage
+     - 85% and 70%, 90%
+     - 29 of 30, 19 of 20, 100%
+     - 29 of 30, 19 of 20, 100%
+
+The macro power is counted as in release 1.0: the register files' Liberty
+view and then the specification's 2 mW for each macro, 40.06 mW for the ten,
+so each macro is counted twice (*Dhole-IRE integration notes*, Power). The
+IR result rests on at least the specification's 2 mW for each macro. With
+one count route-E1 draws about 36.3 mW.
+
+Not checked
+~~~~~~~~~~~
+
+- The limits on DRC windows, LVS and the register files' views are those of
+  release 1.0, listed below.
+- The port-skew bound was checked only on route-E1. The trials that moved
+  registers ahead of the mean were judged on hold cells and slack only.
+- Setup moves by 10 to 20 ps between layouts that differ only in the
+  repair's sizing, so route-E1's +45.0 ps is not a margin that a small
+  change of the flow keeps.
+
+Open
+~~~~
+
+- Hold cells: 2,384 against release 1.1's target of 1,200 (pending). The
+  port inputs keep 2,107 of them.
+- Wire length: 562,294 µm against release 1.0's 552,120 µm (pending). The
+  falling seam order lengthens the scan chains; the shorter orders that were
+  tried gave more hold cells or missed the setup floor.
+- Mutants 26 and 110 survive. No port or register shows either one.
+- The IR-drop figure needs the chip's bumps to land on the block's own M9
+  straps at 45 µm for each net (*Dhole-IRE integration notes*, Power).
+
+Release 1.0
+-----------
 
 Release 1.0 is commit ``cb2eaad``. Its design files are those of
 ``5ae6320``, from which a clean checkout built layout route-D1 to GDS with
@@ -16,7 +159,7 @@ signoff`` on it fails the record check (cell area 9,732.3 µm² against the
 its own recorded figures, so that a plain ``make signoff`` on it passes.
 
 Contents
---------
+~~~~~~~~
 
 The release holds the RTL of ``dhole_ire`` with its testbench, protocol
 models and reference model, the constraints for the ``func`` and ``shift``
@@ -55,7 +198,7 @@ checkout under ``build/flow/views/``:
      - none
 
 Figures
--------
+~~~~~~~
 
 All figures come from the whole sign-off run of release 1.0 on route-D1,
 unless the last column names another run.
@@ -116,7 +259,7 @@ for each macro. With one count the block draws about 36.3 mW.
 *Dhole-IRE integration notes* (Power) breaks the figure down.
 
 Not checked
------------
+~~~~~~~~~~~
 
 - DRC runs on the windows that the sign-off command draws (50 of 247), and
   LVS traces the GDS's metal to the cells' pins, since the kit has no LVS
@@ -133,7 +276,7 @@ Not checked
   largest gap on route-D1 is 1.84 ps.
 
 Open
-----
+~~~~
 
 - The placed count is about a third above the statement of work's estimate
   of 50,000. Port inputs take most of the hold cells, and the run record

@@ -11,63 +11,83 @@ for the done bitmap.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed layout of run route-D1, drawn by
+The picture is the routed layout of run route-E1, drawn by
 `scripts/layout_picture.py` from `build/flow/final.def` (`make final-picture`).
 
-**Release 1.0 is commit `cb2eaad`, and it is signed off.** Its design files
-are those of `5ae6320`, from which a clean checkout built layout route-D1 and
-gave SIGNOFF PASS in `func` and `shift` at SS, TT and FF in
+**Release 1.1 is commit `c32c2cb`, and it is signed off.** A clean clone of
+`0473cad`, whose design files `c32c2cb` holds unchanged, built layout
+route-E1 and gave SIGNOFF PASS in `func` and `shift` at SS, TT and FF in
 `make signoff SIGNOFF_FLAGS=--record`, and every check of the project that
-follows it passed (run record *Whole sign-off run on route-D1 (release 1.0)*).
-That run wrote route-D1's figures to `runs/signoff.csv`, and `cb2eaad` is the
-first commit that holds them. The release is not named at `5ae6320` because
-its recorded figures are still those of route-C3, so a plain `make signoff`
-there fails the record check (cell area 9,732.3 µm² against 10,176.3 µm²).
-Each later release is named at a commit that holds its own recorded figures,
-so that a plain `make signoff` on it passes. No item is pending. The release
-notes are *Dhole-IRE release 1.0*.
+follows it passed (run record *Whole sign-off run on route-E1 (release 1.1)*). `c32c2cb` is the first
+commit that holds route-E1's recorded figures, so a plain `make signoff` on
+it passes. Release 1.1 changes only the clock structure and the hold repair.
+Two of its own targets are missed and listed under Open: the hold-cell count
+and the wire length.
+
+Release 1.0 is commit `cb2eaad` (layout route-D1), also signed off. Its
+design files are those of `5ae6320`, but that commit still holds route-C3's
+recorded figures, so a plain `make signoff` there fails the record check
+(cell area 9,732.3 µm² against 10,176.3 µm²). Each release is named at a
+commit that holds its own recorded figures. The release notes are
+*Dhole-IRE releases*.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of release 1.0 on layout route-D1,
-unless the last column names another run. Records are under `runs/`.
+Figures come from the whole sign-off run of release 1.1 on layout route-E1,
+unless the last column names another run. Release 1.0's are from its own
+whole run on route-D1. Run records are under `runs/`.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| core_clk setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 943 ps | +36.1 ps (func), +4,326 ps (shift, 10 ns) | whole sign-off, route-D1 |
-| Hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | +2.3 ps (FF, func and shift) | whole sign-off, route-D1 |
-| Port budgets | 380 ps west, 470 ps east, scan 30% | in the SDC from the mean clock arrival; sdc passes, and port registers lie within 11.0 ps of the mean | whole sign-off, route-D1 |
-| Latency, west arrival to east edge | at most 7 cycles | 4 cycles | whole sign-off, bench run workload |
-| Live requests per 1,000 cycles | at least 1,000 | 1,000 | whole sign-off, bench run workload |
-| Idle copy, lines per 1,000 cycles | at least 500 | 500 | whole sign-off, bench run workload |
-| SLVT share of instances | at most 25% | 8.2% of 62,462 | whole sign-off, route-D1 (`scripts/vt_share.py`) |
-| Outline | 1.5:1, long side north-south, 52% start, fixed at RTL freeze | core 122.148 x 183.600 µm, die 124.308 x 185.760 µm (locked goal) | whole sign-off, route-D1 |
-| Static IR drop | 3% per rail | VDD 2.36%, VSS 2.31% at 56.3 mW | whole sign-off, route-D1 |
-| Reserved M7 tracks, clock layers, padding | zero violations | 0, 0, 0 | rule report, whole sign-off run |
-| Router DRC and global-route overflow | none | 0 and 0 | route-D1 |
-| DRC and LVS of the GDS | no rule beyond a stock block's | 0 (27,183 markers in rules that stock blocks break too, on 50 of 247 windows), LVS clean | whole sign-off, route-D1 |
-| Mutants | 85% of 30, and 70% of 20 in control | 29 of 30, 19 of 20 | whole sign-off |
-| Coverage | 90% of lines and branches | 900 of 900 lines, 417 of 417 branches | whole sign-off |
-| Placed cell count | about 50,000 (the statement of work's estimate) | 67,326 with taps and macros, 3,027 of them hold cells | route-D1 (`runs/06_hold_cells.rst`) |
+| Target | Specification | Release 1.1, route-E1 | Release 1.0, route-D1 | Run |
+|---|---|---|---|---|
+| core_clk setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 943 ps | +45.0 ps (func), +4,317 ps (shift, 10 ns) | +36.1 ps, +4,326 ps | whole sign-off |
+| Hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | +4.6 ps (FF, func and shift) | +2.3 ps | whole sign-off |
+| Port budgets | 380 ps west, 470 ps east, scan 30% | in the SDC from the mean clock arrival; sdc passes, and port registers lie within 12.9 ps of the mean | within 11.0 ps | whole sign-off |
+| Latency, west arrival to east edge | at most 7 cycles | 4 cycles | 4 cycles | whole sign-off, bench run workload |
+| Live requests per 1,000 cycles | at least 1,000 | 1,000 | 1,000 | whole sign-off, bench run workload |
+| Idle copy, lines per 1,000 cycles | at least 500 | 500 | 500 | whole sign-off, bench run workload |
+| SLVT share of instances | at most 25% | 4.4% of 61,813 | 8.2% of 62,462 | whole sign-off (`scripts/vt_share.py`) |
+| Outline | 1.5:1, long side north-south, 52% start, fixed at RTL freeze | core 122.148 x 183.600 µm, die 124.308 x 185.760 µm (locked goal) | the same | whole sign-off |
+| Static IR drop | 3% per rail | VDD 2.36%, VSS 2.31% at 56.3 mW | VDD 2.36%, VSS 2.31% at 56.3 mW | whole sign-off |
+| Reserved M7 tracks, clock layers, padding | zero violations | 0, 0, 0 | 0, 0, 0 | rule report, whole sign-off run |
+| Router DRC and global-route overflow | none | 0 and 0 | 0 and 0 | layout run |
+| DRC and LVS of the GDS | no rule beyond a stock block's | 0 (27,011 markers in rules that stock blocks break too, on 50 of 247 windows), LVS clean | 0 (27,183 markers), LVS clean | whole sign-off |
+| Mutants | 85% of 30, and 70% of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | whole sign-off |
+| Coverage | 90% of lines and branches | 900 of 900 lines, 417 of 417 branches | the same | whole sign-off |
+| Placed cell count | about 50,000 (the statement of work's estimate) | 66,677 with taps and macros, 2,384 of them hold cells | 67,326, 3,027 hold cells | final DEF |
+| Release 1.1: hold cells | at most 1,200 | 2,384 (missed) | 3,027 | `make hold-cells` |
+| Release 1.1: power, cell area, wire length | lower than release 1.0 | 56.306 mW, 9,691.9 µm², 562,294 µm (wire missed) | 56.315 mW, 9,732.3 µm², 552,120 µm | whole sign-off, `make release-targets` |
 
 ## Closed and open
 
 Closed: the specification and interface (`doc/`), the protocol models and
 reference model (`model/`), the full-size RTL (`rtl/`, `HELD_DEPTH` = 16),
 the testbench with every run passing on the RTL and on both netlists
-(`tb/`), equivalence of the synthesized, placed and final netlists to the
-RTL, the floorplan and scan targets, the routed layout with no router
-violation, the power grid with straps on M8 and M9 only, the
+(`tb/`, locked since release 1.1), equivalence of the synthesized, placed and
+final netlists to the RTL, the floorplan and scan targets, the routed layout
+with no router violation, the power grid with straps on M8 and M9 only, the
 manufacturability rule report, the whole sign-off run with its figures
 recorded, the project's own checks that `make signoff` runs after it (scan
-flush, four-state reset check, rule report and SLVT share), and the hand-off
-views that `make handoff` builds, with their checks (`doc/integration.rst`).
+flush, four-state reset check, rule report and SLVT share), the hand-off
+views that `make handoff` builds, with their checks (*Dhole-IRE integration
+notes*), and the clock structure of release 1.1 with its review
+(*Dhole-IRE specification*, Clock tree, and *Dhole-IRE design review*).
 
 Open:
 
-- The placed count is 67,326 instances with taps and macros, about a third
-  above the statement of work's estimate. The hold-cell record gives the
-  classes and what a change of the clock tree could still spare.
+- Release 1.1's hold-cell target is missed: route-E1 has 2,384 hold cells
+  against at most 1,200 (`signoff/pending`, row `hold-cells`). The port
+  inputs keep 2,107 of them. Their hold checks get no reconvergence credit
+  against the register that the budgets count from, and the three ways of
+  clocking their registers ahead of the mean that were built moved the need
+  to the registers that they feed (run record *Clock structure of release
+  1.1*).
+- Release 1.1's wire-length target is missed: 562,294 µm against release
+  1.0's 552,120 µm (row `release-targets`). The falling seam order that
+  spares 271 scan hold cells lengthens the chains, and the shorter orders
+  and larger leaf clusters that were tried gave more hold cells or missed
+  the setup floor. `make release-targets` shows both misses.
+- The placed count is 66,677 instances with taps and macros, about a third
+  above the statement of work's estimate.
 - Mutant 26 survives. It leaves one entry of one bitmap write queue without
   its forced write, so that row waits until the copy marks pause while later
   rows use the other three entries. The queue never fills and stall cycles
@@ -79,9 +99,11 @@ Open:
   of time, so it stays listed.
 - DRC samples 50 of the 247 windows, LVS traces metal to pins without
   device extraction, and the macros' power and timing are estimates from
-  typical-only views with 2 mW each added.
+  typical-only views. Sign-off counts each macro's power twice (its Liberty
+  view and the 2 mW that the configuration adds), which the integration
+  notes break down.
 
-The review table in `doc/design_review.rst` names the run that covers each
+The review table in *Dhole-IRE design review* names the run that covers each
 finding.
 
 The RTL is frozen with the outline above (core 122.148 x 183.600 µm, set in
@@ -102,7 +124,8 @@ project needs for its checks (only SIGNOFF PASS is signed off).
 | `make place`, `make gds` | layout through placement, then to the routed GDS |
 | `make handoff` | the hand-off views under `build/flow/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the func and shift SDC and the rule report, with the LEF, SDC and Liberty read-back checks |
 | `make signoff` | the whole sign-off run and the project's own checks (scan flush, four-state reset check, rule report, SLVT share) |
-| `make hold-cells`, `make hold-correlation` | hold cells by endpoint class, and each stage's hold estimate against the extraction after it (the second after `make signoff`) |
+| `make hold-cells`, `make hold-correlation` | hold cells by endpoint class against release 1.1's target, and each stage's hold estimate against the extraction after it (the second after `make signoff`) |
+| `make release-targets` | release 1.1's targets against release 1.0, from the whole run's figures and the final DEF (after `make signoff`) |
 | `make integration-tables LAYOUT_RUN=NAME` | the pin table, reserved M7 tracks and clock insertion tables of the integration notes |
 | `make model` | the protocol models, outside CI |
 
