@@ -213,9 +213,9 @@ dict for {class names} $untimed {
   puts $report "$class: [llength $names] endpoints without a hold check, for example [lrange $names 0 2]"
 }
 puts $report "columns: slack in ps at the fast corner, worst now and worst and median without the hold cells;"
-puts $report "launch and capture are the median clock arrivals at the start and end of the worst hold path of"
-puts $report "each endpoint (a port starts at its input delay), lib hold the endpoint's own hold time, and"
-puts $report "skew the median of capture less launch"
+puts $report "launch is the median arrival at the start of the worst hold path of each endpoint (a register's"
+puts $report "output, after its clock to output, or a port's input delay), capture the median clock arrival at"
+puts $report "its end, lib hold the endpoint's own hold time, and skew the median of capture less launch"
 
 # Scan pairs on one leaf net or two
 if {[dict exists $figures "scan inputs"]} {
@@ -238,7 +238,7 @@ if {[dict exists $figures "scan inputs"]} {
   }
   puts $report "scan pairs on one leaf clock net: $same, on two: $apart"
   if {[llength $skew_apart]} {
-    puts $report [format "capture after launch on those, median %.1f ps, largest %.1f ps" \
+    puts $report [format "capture clock after launch output on those, median %.1f ps, largest %.1f ps" \
       [median $skew_apart] [lindex [lsort -real $skew_apart] end]]
   }
 }
