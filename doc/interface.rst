@@ -380,7 +380,18 @@ response on ``rp_ndr`` as the completion of a write.
 
 The copy uses MemRd (``4'h1`` on ``rp_req``) to the old target and MemWr
 (``4'h1`` on ``rp_rwd``, all byte enables set, poison from the entry's poison
-flag) to the new target. The opcode of a copy response is not checked.
+flag) to the new target.
+
+A copy read answered on ``rp_drs`` with any opcode other than MemData is an
+error answer. Its data is taken as poisoned old data, whatever its poison
+bit, so the entry's poison flag follows the poison table's rows for poisoned
+old data, and the line reaches the new target poisoned unless a full-line
+write covers it. A copy write answered on ``rp_ndr`` with any opcode other
+than Cmp is an error answer too, and it completes the write as a Cmp does.
+Each error answer that carries the current migration number is counted in
+COPY_ERRORS in the cycle after it is taken from the port, whether or not its
+entry is still waiting for it. Releases 1.0 and 1.1 check no copy response
+opcode and have no COPY_ERRORS.
 
 Tags
 ----
@@ -458,8 +469,8 @@ request are ignored.
      - 0
      - ID
      - RO
-     - ``0x0000_0001_4952_4500``
-     - constant
+     - ``0x0000_0002_4952_4500``
+     - constant, ``0x0000_0001_4952_4500`` in releases 1.0 and 1.1
    * - 0x08
      - 1
      - CTRL
@@ -539,12 +550,33 @@ request are ignored.
      - RO
      - 0
      - [45:0] lines written to the new set by the copy in this migration
+   * - 0x70
+     - 14
+     - COPY_ERRORS
+     - RO
+     - 0
+     - [15:0] copy reads answered with an error, [31:16] copy writes
+       answered with an error
 
 The reset value of OLD_SET and NEW_SET is 1 way, ``g`` of 8 and SET_ID 0.
 Reserved bits read 0 and are ignored on write. STATUS[1:0] reads 0 for IDLE,
 1 for SWEEP, 2 for RUN and 3 for DONE. The outstanding-write field shows the
 count saturated at 255. LINES_COPIED counts completions of copy writes
 without redo, so a line written twice counts once. It is cleared by START.
+Both COPY_ERRORS counts stop at ``0xFFFF``. START clears them in the cycle
+after its CfgWr is taken, and a CfgRd of COPY_ERRORS taken in that cycle
+reads 0. An error answer taken from the port in the cycle of the START
+write or earlier is not counted in the new migration.
+
+Firmware reads COPY_ERRORS once the state is DONE and before it writes
+COMMIT. A count of 0 means that every line of the range reached the new
+set as it was read from the old one. With a non-zero count, some lines of
+the range hold poisoned data in the new set, and the engine does not say
+which. Firmware must then not COMMIT as if the copy were clean. It either
+reports the range as damaged and commits knowing that reads of those lines
+return poison, or it rebuilds the range: a further migration of the same
+range, with a new MIG_ID, copies the lines again once the old target
+answers without error.
 
 A CfgWr is refused with Err, and the register keeps its value, in these
 cases:
@@ -799,6 +831,10 @@ its copy write.
      - ORed with the write's poison
    * - full-line merge
      - replaced by the write's poison
+   * - old data arrives with an error opcode, with some byte to fill
+     - set
+   * - old data arrives with an error opcode, all bytes already merged
+     - unchanged
    * - entry freed
      - cleared
 
@@ -975,7 +1011,9 @@ copy tag is dropped, because its migration number differs from the new
 ``MIG_ID`` or its entry is FREE, so firmware must give the next migration a
 number different from the one in use at the reset and must keep that number
 itself. A live response is forwarded to the home agent unchanged, and the
-count of outstanding writes never steps below zero.
+count of outstanding writes never steps below zero. The reset clears
+COPY_ERRORS. A left-over error answer whose migration number equals the
+reset value of MIG_ID (0) is counted, and START clears that count again.
 
 Reference reset alone
 ~~~~~~~~~~~~~~~~~~~~~
@@ -984,7 +1022,8 @@ A reset of ``ref_clk`` alone stops the pacing ticks. Credits already held
 are kept and spent, then a paced migration waits, and an unpaced one goes
 on. The reset can add one tick as it begins. Ticks resume within four
 ``ref_clk`` cycles after ``ref_rst_n`` rises. No port belongs to the
-``ref_clk`` domain, so traffic and configuration are not affected.
+``ref_clk`` domain, so traffic and configuration are not affected, and
+COPY_ERRORS keeps its counts.
 
 Performance
 -----------

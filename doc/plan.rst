@@ -1358,3 +1358,112 @@ cases.
    * - messages-reset, 4
      - copy responses are taken whatever their migration number (D5)
      - ``cex_stale_copy_data_after_core_reset.txt``
+
+ECO 1: copy error answers
+-------------------------
+
+Release 1.1 takes every copy response as good. A copy read that the old
+target answers with an error opcode is written to the new target as clean
+data, which is silent corruption, and firmware cannot see that a copy
+failed. ECO 1 makes such data poisoned, counts the error answers of both
+copy channels in a new register, COPY_ERRORS, and raises the ID to revision
+2. The interface gives the behaviour in full. Release 1.2 is route-E1 with
+this change made as an ECO on its routed database, so the released design
+files stay as they are and make still builds route-E1 from them.
+
+Logic
+~~~~~
+
+Three modules change, and each change lands on registers that the layout
+already has or on a few new ones:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Change
+   * - ``ire_response``
+     - The poison bit that enters the ``rp_drs`` input buffer is ORed with
+       the error of a copy read (tag bits 15 and 14 at 1 and 0, opcode not
+       MemData). A copy read's response never goes west, so live responses
+       are unchanged. Two new registers, ``copy_read_error`` and
+       ``copy_write_error``, are set for one cycle after a port takes an
+       error answer whose migration number equals ``MIG_ID``.
+   * - ``ire_config``
+     - Two 16-bit saturating counts, cleared by reset and by the start
+       pulse, and index 14 in the read decode, which answers 0 while the
+       start pulse is high. ``ID_VALUE`` becomes ``0x0000_0002_4952_4500``.
+   * - ``dhole_ire``
+     - ``mig_id`` to ``ire_response``, and the two error registers to
+       ``ire_config``.
+
+We fold the error into the buffered poison bit, rather than after the
+buffer, because the two poison flops of the buffer are then the only
+existing registers on the copy buffer's side whose input changes. The 128
+entry poison flags and their logic stay as they are. The counts take their
+events from the ports and the buffer's registered ready, for the same
+reason. Counting at the port also counts an error answer whose entry no
+longer waits for it (a duplicate answer), which firmware should know of in
+any case.
+
+Patch
+~~~~~
+
+No tool computes a functional patch, and the block has no spare cells, so a
+metal-only ECO is not possible. The patch is a small netlist, written by
+hand in ``eco/patch.sv`` and synthesized on its own with the block's
+libraries. Its inputs are nets that the routed database already has, each
+found by query from a register, a port or a pin:
+
+* the outputs of the registers that the new logic reads, among them
+  ``MIG_ID``, the start pulse, the configuration answer's valid, the ``req``
+  skid buffer's valid, opcode and address bits 9 to 3, the ``rwd`` skid
+  buffer's valid, the turn register of the west arbiter and the held
+  queue's output valid and write flag,
+* the buffered ports ``rp_drs_*`` and ``rp_ndr_*`` that the error
+  detection needs, and the buffer's registered ready of each channel,
+* the present data inputs of the configuration answer's registers
+  (``cfg_drs_data[33:0]`` and ``cfg_drs_opcode``), which the patch passes
+  on unless the read is of index 14 (or of ID, for bits 32 and 33),
+* the synchronized core reset, rebuilt from ``core_rst_n``, ``scan_mode``
+  and the synchronizer's second flop as the reset module builds it.
+
+A CfgRd is taken from the ``req`` skid buffer when no replay is ready, the
+``rwd`` buffer does not have its turn, the opcode is CfgRd and no answer
+waits. The patch recomputes that condition from the registers above,
+because the database has no net of that name. The new registers keep the
+names that synthesis of the patched RTL gives them, so that the
+equivalence checks match them by name.
+
+Layout
+~~~~~~
+
+The ECO stage reads route-E1's final database and changes nothing else:
+
+1. Every existing cell is locked where it is. The patch cells are created,
+   the moved loads are connected to the patch outputs, and the new flops
+   are scan flops of the block's kind.
+2. Each new flop is clocked from the nearest leaf net of ``core_clk`` that
+   has no clock gate, and joins the scan chain of its nearest flop, between
+   that flop and its successor. The chain list of the ECO records the new
+   lengths.
+3. Fillers are taken out under the new cells only. The new cells are
+   placed at the centre of their pins and legalized with the one-site
+   padding of the block's rules, and the other fillers keep their names
+   and places. The gaps that are left get fillers of their own.
+4. Setup and hold are repaired on the ECO's nets with extracted wires and
+   the hold margin of the routed stage (7 ps). Repair may add buffers and
+   size new cells, and never sizes an existing one.
+5. The wires of every net with a changed pin are taken out, and global and
+   detailed routing run incrementally. The M8 and M9 grid is not touched.
+
+Sign-off
+~~~~~~~~
+
+``signoff/dhole_ire_eco1.toml`` signs the ECO off with the block's limits
+and three of its own: at most 1,000 cells added, setup at SS of at least
++30 ps and hold at FF of at least +2.3 ps. Its ``[frozen]`` table starts
+from route-E1's final DEF and keeps the ports, pins, pin order, outline,
+placement and clock tree, except for what the ECO must change, each listed
+with its reason.
