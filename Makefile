@@ -110,18 +110,30 @@ early: $(PLACED_DEF)
 ci:
 	.ci/run
 
-# The whole run reads the files of [files] in the configuration, which the layout stages write. The
-# project's own checks of the final layout follow: every one runs, and the target fails if any failed.
-# SIGNOFF_FLAGS passes options to the command, such as --record once the figures settle.
+# The whole run reads the files of [files] in each configuration, which the layout stages and the ECO
+# write: route-E1 (release 1.1) and ECO 1 on it (release 1.2). The two sign-off runs go side by side,
+# and the project's own checks of each final layout follow: every one runs, and the target fails if
+# any failed. SIGNOFF_FLAGS passes options to the command, such as --record once the figures settle.
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS := build/signoff-logs
 
-signoff: $(NETLIST) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v
+signoff: $(NETLIST) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v \
+  $(ECO_DESIGN) $(ECO_NETLIST) $(ECO_FINAL) $(ECO_FLOW_DIR)/final.gds
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(TOP).log 2>&1 & released=$$!; \
+	sleep 60; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(TOP)_eco1.log 2>&1 & eco=$$!; \
+	wait $$released || status=1; \
+	wait $$eco || status=1; \
+	cat $(SIGNOFF_LOGS)/$(TOP).log $(SIGNOFF_LOGS)/$(TOP)_eco1.log; \
+	echo "signoff: route-E1"; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory rule-check || status=1; \
 	python3 scripts/vt_share.py $(FLOW_DIR)/final.def || status=1; \
+	echo "signoff: ECO 1"; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # Release 1.1's targets against release 1.0, from the whole run above and its final DEF

@@ -359,7 +359,7 @@ Opcodes
    * - NDR
      - ``3'h0``
      - Cmp
-     - completion
+     - completion; on a copy write, any other opcode is an error answer
    * - NDR
      - ``3'h7``
      - Err
@@ -367,7 +367,7 @@ Opcodes
    * - DRS
      - ``3'h0``
      - MemData
-     - read data
+     - read data; on a copy read, any other opcode is an error answer
    * - DRS
      - ``3'h7``
      - Err
@@ -387,11 +387,18 @@ error answer. Its data is taken as poisoned old data, whatever its poison
 bit, so the entry's poison flag follows the poison table's rows for poisoned
 old data, and the line reaches the new target poisoned unless a full-line
 write covers it. A copy write answered on ``rp_ndr`` with any opcode other
-than Cmp is an error answer too, and it completes the write as a Cmp does.
-Each error answer that carries the current migration number is counted in
-COPY_ERRORS in the cycle after it is taken from the port, whether or not its
-entry is still waiting for it. Releases 1.0 and 1.1 check no copy response
-opcode and have no COPY_ERRORS.
+than Cmp is an error answer too. It completes the write as a Cmp does, so
+the line is marked done although the new target may not hold it, and it is
+undefined in the new set. Only the ``rp_drs`` answer of a copy read (tag bits
+15 and 14 at 1 and 0) and the ``rp_ndr`` answer of a copy write (1 and 1)
+are error answers. An answer on the wrong channel is dropped as before and
+is not counted, so its entry still waits.
+
+Each error answer whose migration number equals ``MIG_ID`` is counted in
+COPY_ERRORS, whether or not its entry is still waiting for it, so a duplicate
+answer counts too. A CfgRd taken by the register file two cycles after the
+port took the answer, or later, sees the count. Releases 1.0 and 1.1 check no
+copy response opcode and have no COPY_ERRORS.
 
 Tags
 ----
@@ -555,28 +562,32 @@ request are ignored.
      - COPY_ERRORS
      - RO
      - 0
-     - [15:0] copy reads answered with an error, [31:16] copy writes
-       answered with an error
+     - [15:0] error answers to copy reads, [31:16] error answers to copy
+       writes
 
 The reset value of OLD_SET and NEW_SET is 1 way, ``g`` of 8 and SET_ID 0.
 Reserved bits read 0 and are ignored on write. STATUS[1:0] reads 0 for IDLE,
 1 for SWEEP, 2 for RUN and 3 for DONE. The outstanding-write field shows the
 count saturated at 255. LINES_COPIED counts completions of copy writes
-without redo, so a line written twice counts once. It is cleared by START.
-Both COPY_ERRORS counts stop at ``0xFFFF``. START clears them in the cycle
-after its CfgWr is taken, and a CfgRd of COPY_ERRORS taken in that cycle
-reads 0. An error answer taken from the port in the cycle of the START
-write or earlier is not counted in the new migration.
+without redo, error answers included, so a line written twice counts once.
+It is cleared by START.
+
+Both COPY_ERRORS counts stop at ``0xFFFF``. START clears them. An error
+answer taken at the port no later than the cycle in which the register file
+takes the START CfgWr is not counted in the new migration, and a CfgRd sent
+after the START's Cmp has arrived reads only the counts of the new
+migration. When a clear and a count fall on the same edge, the count is
+lost.
 
 Firmware reads COPY_ERRORS once the state is DONE and before it writes
-COMMIT. A count of 0 means that every line of the range reached the new
-set as it was read from the old one. With a non-zero count, some lines of
-the range hold poisoned data in the new set, and the engine does not say
-which. Firmware must then not COMMIT as if the copy were clean. It either
-reports the range as damaged and commits knowing that reads of those lines
-return poison, or it rebuilds the range: a further migration of the same
-range, with a new MIG_ID, copies the lines again once the old target
-answers without error.
+COMMIT. A count of 0 proves that no copy answer of the migration was an
+error answer. A non-zero count means that up to that many lines of the
+range may be poisoned (read errors) or undefined (write errors) in the new
+set. The engine does not say which lines, and live traffic has used the new
+set for each line since ``wm`` passed it. Firmware must report the count
+and the range to the host's error handling before it writes COMMIT, which
+is the only way out of DONE, and must not report the migration as clean.
+Reads of a poisoned line then return poison to their requester.
 
 A CfgWr is refused with Err, and the register keeps its value, in these
 cases:
@@ -1012,8 +1023,12 @@ copy tag is dropped, because its migration number differs from the new
 number different from the one in use at the reset and must keep that number
 itself. A live response is forwarded to the home agent unchanged, and the
 count of outstanding writes never steps below zero. The reset clears
-COPY_ERRORS. A left-over error answer whose migration number equals the
-reset value of MIG_ID (0) is counted, and START clears that count again.
+COPY_ERRORS, so the errors of lines already copied are lost with it.
+Firmware therefore reads COPY_ERRORS each time it reads WATERMARK. Because a
+line passes ``wm`` only after its copy answers, a count read after WATERMARK
+covers every line below the watermark read before it. A left-over error
+answer whose migration number equals the reset value of MIG_ID (0) is
+counted, and START clears that count again.
 
 Reference reset alone
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1439,31 +1439,52 @@ equivalence checks match them by name.
 Layout
 ~~~~~~
 
-The ECO stage reads route-E1's final database and changes nothing else:
+The ECO stage (``flow/eco1.tcl``) reads route-E1's final database and sets
+the block's routing layers, clock layers, layer adjustments and cell padding
+as the routed stages do. It then works in two rounds:
 
-1. Every existing cell is locked where it is. The patch cells are created,
-   the moved loads are connected to the patch outputs, and the new flops
-   are scan flops of the block's kind.
-2. Each new flop is clocked from the nearest leaf net of ``core_clk`` that
-   has no clock gate, and joins the scan chain of its nearest flop, between
-   that flop and its successor. The chain list of the ECO records the new
-   lengths.
-3. Fillers are taken out under the new cells only. The new cells are
-   placed at the centre of their pins and legalized with the one-site
-   padding of the block's rules, and the other fillers keep their names
-   and places. The gaps that are left get fillers of their own.
-4. Setup and hold are repaired on the ECO's nets with extracted wires and
-   the hold margin of the routed stage (7 ps). Repair may add buffers and
-   size new cells, and never sizes an existing one.
-5. The wires of every net with a changed pin are taken out, and global and
-   detailed routing run incrementally. The M8 and M9 grid is not touched.
+1. Patch. Every filler is taken out and its name and place are kept. The
+   patch cells are created and connected, and the moved loads go to the
+   patch outputs. Each new cell starts at the mean place of the cells that
+   it connects to, taken over eight passes so that cells between new cells
+   find a place too. Only the new cells are then legalized, with every
+   released cell locked.
+2. Clock and scan. Each new flop is clocked from the nearest leaf net of
+   ``core_clk`` whose path to the root has no clock gate. The flops are
+   taken in order of name, and each one joins the core_clk chain of its
+   nearest flop, between that flop and the flop whose scan input it drives.
+   Its scan enable comes from the same flop's net. The chains are walked
+   from their scan inputs before and after, and the ECO's chain list is
+   written from the second walk. All new flops sit near the configuration
+   registers, so a few chains take them all (the run record gives the
+   lengths). The shift takes that many more cycles.
+3. Patch nets with too high a fanout are buffered on placement estimates.
+   The wires of every net with a changed pin (clock leaves and scan enable
+   nets included) are taken out, and global and detailed routing run
+   incrementally.
+4. Repair. The routed database is extracted, setup and hold are repaired
+   with the routed stage's hold margin (7 ps), the new buffers are
+   legalized, and the touched nets are routed again. Released cells are
+   marked don't-touch through both rounds, so repair never sizes or moves
+   them. It can buffer any net, released ones included. The stage reports
+   setup and hold on extracted wires after each round.
+5. Fill. The released fillers go back under their own names wherever no
+   new cell took their sites, and the gaps left get new fillers.
+
+The new flops and the error registers are reset by the core reset, which
+the patch builds again from ``core_rst_n``, ``scan_mode`` and the
+synchronizer's flop. That is one more reset gate next to the released one.
+
+The ECO's DEF, GDS, netlist and constraints are the inputs of its sign-off,
+its rule report, its scan flush and its hand-off views.
 
 Sign-off
 ~~~~~~~~
 
 ``signoff/dhole_ire_eco1.toml`` signs the ECO off with the block's limits
 and three of its own: at most 1,000 cells added, setup at SS of at least
-+30 ps and hold at FF of at least +2.3 ps. Its ``[frozen]`` table starts
++30 ps and hold at FF of at least +2.3 ps. Route-E1 signed off at +45.0 ps
+and +4.6 ps, so the ECO may give away 15 ps of setup and 2.3 ps of hold. Its ``[frozen]`` table starts
 from route-E1's final DEF and keeps the ports, pins, pin order, outline,
 placement and clock tree, except for what the ECO must change, each listed
 with its reason.

@@ -27,3 +27,99 @@ eco-sources: $(ECO_DESIGN)
 
 eco-bench: $(ECO_DESIGN)
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_DIR)/ci/bench
+
+# Synthesis of the patched RTL
+# Sign-off's equivalence compares the ECO's final netlist with this one, register by register.
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_RUN := $(ECO_SYNTH_DIR)/run
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+stamp_inputs_eco_synth = --text "$(SYNTH_VERSION)" $(RTL) design.json $(ECO_PATCHES) constraints/func.sdc \
+  $(SYNTH_SCRIPT) tools/tools.mk
+
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_SYNTH_RUN)/done: $(STAMPS)/eco_synth.sum $(ECO_DESIGN)
+	rm -rf $(ECO_SYNTH_RUN)
+	mkdir -p $(ECO_SYNTH_RUN)
+	$(call synth_command,$(ECO_SYNTH_RUN),$(TOP),$(ECO_RTL)) > $(ECO_SYNTH_RUN)/synth.log 2>&1 \
+		|| { tail -40 $(ECO_SYNTH_RUN)/synth.log; exit 1; }
+	grep -h '^\(cells\|registers\|area\|worst\)' $(ECO_SYNTH_RUN)/results.txt
+	cmp -s $(ECO_SYNTH_RUN)/$(TOP).v $(ECO_NETLIST) || cp $(ECO_SYNTH_RUN)/$(TOP).v $(ECO_NETLIST)
+	touch $@
+
+$(ECO_NETLIST): $(ECO_SYNTH_RUN)/done ;
+
+# Patch netlist
+# The ECO's own logic, synthesized alone, and its cells as a list for the layout stage, with the
+# new registers under the names that synthesis of the patched RTL gives them
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_CELLS := $(ECO_PATCH_DIR)/cells.tcl
+stamp_inputs_eco_patch = --text "$(SYNTH_VERSION)" eco/patch.sv eco/patch.sdc tools/patch_synth.tcl tools/tools.mk
+
+$(ECO_PATCH_DIR)/eco1_patch.v: $(STAMPS)/eco_patch.sum
+	rm -rf $(ECO_PATCH_DIR)
+	mkdir -p $(ECO_PATCH_DIR)
+	$(call patch_synth_command,$(ECO_PATCH_DIR),eco1_patch,eco/patch.sdc,eco/patch.sv) \
+	  > $(ECO_PATCH_DIR)/synth.log 2>&1 || { tail -40 $(ECO_PATCH_DIR)/synth.log; exit 1; }
+	grep -h '^\(cells\|registers\|area\|worst\)' $(ECO_PATCH_DIR)/results.txt
+
+$(ECO_CELLS): $(ECO_PATCH_DIR)/eco1_patch.v $(ECO_NETLIST) eco/patch_netlist.py
+	python3 eco/patch_netlist.py --patch $(ECO_PATCH_DIR)/eco1_patch.v --block $(ECO_NETLIST) -o $@
+
+# Layout
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_FINAL := $(ECO_FLOW_DIR)/final.def
+# The ECO's setup floor at sign-off is +30 ps. The flow's extraction read route-E1's worst path 14 ps
+# below sign-off (+31.2 against +45.0), so a 30 ps margin here leaves that much in hand.
+ECO_SETUP_MARGIN := 30
+.PHONY: eco eco-gds eco-picture
+
+eco: $(ECO_FINAL)
+eco-gds: $(ECO_FLOW_DIR)/final.gds
+eco-picture: $(ECO_FLOW_DIR)/final.png
+
+$(ECO_FLOW_DIR)/%: export SCAN_PINS_FREE := 1
+stamp_inputs_eco_layout = --text 'ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)'
+
+$(ECO_FLOW_DIR)/eco1.odb $(ECO_FINAL) $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/final.sdc \
+  $(ECO_FLOW_DIR)/scan_chains.txt &: $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/final.sdc $(FLOW_DIR)/rules.tcl \
+  $(FLOW_DIR)/scan_chains.txt \
+  $(ECO_CELLS) flow/eco1.tcl $(STAMPS)/backend.sum $(STAMPS)/eco_layout.sum
+	mkdir -p $(ECO_FLOW_DIR)/reports
+	$(FLOW_ENV) $(BACKEND_ENV) FLOW_DIR=$(abspath $(ECO_FLOW_DIR)) ECO_START=$(abspath $(FLOW_DIR))/9_final.odb \
+	  ECO_RULES=$(abspath $(FLOW_DIR))/rules.tcl ECO_CELLS=$(abspath $(ECO_CELLS)) \
+	  ECO_CHAINS_IN=$(abspath $(FLOW_DIR))/scan_chains.txt ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  $(PNR) $(abspath flow/eco1.tcl) > $(ECO_FLOW_DIR)/eco1.log 2>&1 || { tail -40 $(ECO_FLOW_DIR)/eco1.log; exit 1; }
+	cp $(FLOW_DIR)/final.sdc $(ECO_FLOW_DIR)/final.sdc
+	cat $(ECO_FLOW_DIR)/reports/eco1.txt
+
+$(ECO_FLOW_DIR)/final.gds: $(ECO_FINAL) flow/gds.py
+	$(FLOW_ENV) && $(KLAYOUT_PYTHON) flow/gds.py --def $(ECO_FINAL) \
+	  --lyt "$$PLATFORM_DIR/KLayout/$$PLATFORM.lyt" -o $@ > $(ECO_FLOW_DIR)/gds.log 2>&1 || \
+	  { tail -20 $(ECO_FLOW_DIR)/gds.log; exit 1; }
+
+$(ECO_FLOW_DIR)/final.png: $(ECO_FINAL) scripts/layout_picture.py
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -python scripts/layout_picture.py \
+	  $(ECO_FINAL) $@ 330 > $(ECO_FLOW_DIR)/final_picture.log 2>&1 || \
+	  { tail -20 $(ECO_FLOW_DIR)/final_picture.log; exit 1; }
+
+# The project's own checks of the ECO layout, as make signoff runs them for route-E1
+ECO_DFT_DIR := $(ECO_DIR)/dft
+.PHONY: eco-checks eco-rule-check
+
+eco-checks: $(ECO_FINAL) $(ECO_DESIGN)
+	status=0; \
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_FLOW_DIR)/final.v \
+	  SCAN_CHAIN_LIST=$(ECO_FLOW_DIR)/scan_chains.txt DFT_DIR=$(ECO_DFT_DIR) || status=1; \
+	$(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(ECO_FLOW_DIR)/final.v \
+	  XCHECK_DESIGN=$(ECO_DESIGN) DFT_DIR=$(ECO_DFT_DIR) || status=1; \
+	$(MAKE) --no-print-directory eco-rule-check || status=1; \
+	python3 scripts/vt_share.py $(ECO_FINAL) || status=1; \
+	exit $$status
+
+eco-rule-check: $(ECO_FINAL) $(FLOW_DIR)/rules.tcl
+	mkdir -p $(ECO_FLOW_DIR)/reports
+	$(FLOW_ENV) && python3 flow/rule_report.py --def $(ECO_FINAL) --rules $(FLOW_DIR)/rules.tcl \
+	  -o $(ECO_FLOW_DIR)/reports/rule_report.txt

@@ -30,6 +30,7 @@ def main():
     parser.add_argument("--platform", required=True, help="the kit's platform folder")
     parser.add_argument("--out", required=True)
     parser.add_argument("--netlist", help="check this netlist instead of the RTL")
+    parser.add_argument("--design", default="design.json", help="design file that lists the RTL, from the root")
     parser.add_argument("--drop-reset", metavar="FILE:REGISTER",
                         help="check a copy of the RTL in which REGISTER of FILE is not reset")
     args = parser.parse_args()
@@ -46,7 +47,7 @@ def main():
             write_empty_models(netlist, model_pins(models), physical)
             files += [physical.resolve(), Path(args.netlist).resolve()]
         else:
-            design = json.loads((ROOT / "design.json").read_text())
+            design = json.loads((ROOT / args.design).read_text())
             sources = [ROOT / name for name in design["files"]]
             if args.drop_reset:
                 name, register = args.drop_reset.split(":")

@@ -38,13 +38,14 @@ scan-flush-selftest: $(SCAN_NETLIST)
 
 # Four-state reset
 XCHECK_NETLIST ?= $(PLACED_NETLIST)
+XCHECK_DESIGN ?= design.json
 XCHECK_MUTANT := rtl/ire_skid.sv:out_valid
 
 reset-xcheck: reset-xcheck-rtl reset-xcheck-netlist
 
 reset-xcheck-rtl:
 	$(call require_simulator,sim_command)
-	python3 scripts/reset_xcheck.py --platform $(KIT_PLATFORM) --out $(DFT_DIR)/reset_rtl
+	python3 scripts/reset_xcheck.py --platform $(KIT_PLATFORM) --out $(DFT_DIR)/reset_rtl --design $(XCHECK_DESIGN)
 	$(call sim_command,$(DFT_DIR)/reset_rtl/files.f,reset_xcheck_tb) > $(DFT_DIR)/reset_rtl/sim.log 2>&1 \
 		|| { tail -25 $(DFT_DIR)/reset_rtl/sim.log; exit 1; }
 	grep '^xcheck\|^RESET XCHECK' $(DFT_DIR)/reset_rtl/sim.log
