@@ -43,6 +43,8 @@ GLOBAL_ROUTE_ESTIMATE_TCL := $(abspath tools/estimate_rules.tcl)
 # Simulation, four-state: file list, top
 SIM := poppy
 sim_command = $(SIM) sim --threads $(THREADS) --top $(2) -f $(1)
+# One run of a mutated copy in the ECO's mutation check; eco/mutants.py fills in the braces
+mutant_run_command := $(SIM) sim --threads 1 -f {files} --top {top} {plusargs} +period_ns=0.943
 # A netlist with the kit's cell models, with timing paths and checks off
 sim_netlist_command = $(SIM) sim --threads $(THREADS) -nospecify --top $(2) -f $(1)
 
