@@ -349,3 +349,133 @@ practice, and the plan now describes the structure that was built.
      - minor
      - The plan states 0 ps.
      - ``constraints/func.sdc``, sign-off sdc check
+
+ECO 1 of release 1.2
+--------------------
+
+The interface sections that ECO 1 changes and the plan's section on it were
+given with the requirements to a reviewer who had no part in them. The
+review worked error answers on a READING entry with a held partial write,
+with all bytes merged, in the cycle of a merge and at a redo, the counts at
+saturation and across START, a reset of each domain in mid-traffic, a CfgRd
+of index 14 right after reset, and the layout steps of the plan. The cases
+not listed below worked as written. The table keeps the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A copy write answered with an error completes like a Cmp, so the line
+       is marked done, and a read of it returns whatever the new target
+       held, with poison clear.
+     - serious
+     - None in the logic: the change request makes such a write complete
+       as before and be counted. The interface now says that the line is
+       undefined in the new set and that the count is the only sign of it.
+     - ECO bench run ``test=copy_errors`` (error answer at a redo)
+   * - E2
+     - The firmware advice to rebuild the range with a further migration
+       either copies the new set onto itself or overwrites live writes,
+       because DONE is left only by COMMIT.
+     - serious
+     - The advice is removed. Firmware reports the count and the range to
+       the host's error handling before COMMIT and never reports the
+       migration as clean.
+     - interface, section *Configuration registers*
+   * - E3
+     - A non-zero count does not prove a poisoned line: a full-line merge
+       ahead of the error answer, or a duplicate answer, counts without
+       damage.
+     - moderate
+     - The interface says that a count of 0 proves no error answer and a
+       non-zero count means up to that many lines may be damaged.
+     - ``test=copy_errors`` (all bytes merged, duplicate answer)
+   * - E4
+     - A core reset clears the count, so errors on lines already below the
+       watermark are lost and a restarted migration can read 0 at DONE.
+     - moderate
+     - Firmware reads COPY_ERRORS each time it reads WATERMARK. The count
+       read after a watermark covers every line below it.
+     - interface, section *Core reset alone*; ``test=copy_error_counts``
+       (core reset in mid-traffic)
+   * - E5
+     - A copy answer on the wrong channel is dropped, its entry waits for
+       ever, and the count stays 0.
+     - moderate
+     - None in the logic: release 1.1 drops such answers, and the change
+       request does not change that. The interface states that they are
+       not counted.
+     - ``test=copy_errors`` (answers on the wrong channel)
+   * - E6
+     - The START clear and the first cycle that sees a count are tied to
+       internal events, and a clear against a count on one edge is not
+       given.
+     - moderate
+     - Stated at the ports: answers taken up to the cycle in which START is
+       taken are cleared, a CfgRd sent after START's Cmp reads the new
+       migration's counts, the clear wins, and a count is seen two cycles
+       after its answer.
+     - ``test=copy_error_counts`` (counts across START)
+   * - E7
+     - The layout steps repair timing before the ECO's nets are routed and
+       check nothing after routing.
+     - moderate
+     - The plan now routes the patch, extracts, repairs and routes again,
+       and reports both rounds.
+     - run record *ECO 1*, ECO sign-off slack check
+   * - E8
+     - Rerouted released nets and clock leaves may lose slack on released
+       paths, and the plan lets repair touch only new cells.
+     - moderate
+     - Repair may buffer any net, and released cells on failing paths may
+       change threshold flavour, which keeps footprint and wires.
+     - run record *ECO 1*, ECO sign-off slack check
+   * - E9
+     - The locked testbench expects the old ID and Err at index 14, and the
+       plan names no test of the change.
+     - moderate
+     - The testbench change is a patch in ``eco/`` with the new directed
+       runs, and the locked runs pass on the patched RTL.
+     - ECO sign-off bench check
+   * - E10
+     - "Centre of their pins" and taking the fillers out first cannot be
+       carried out as written.
+     - moderate
+     - The plan gives the mean place of connected cells over eight passes,
+       and fillers taken out first and put back by name.
+     - ECO sign-off frozen check (no released cell moved)
+   * - E11
+     - The ECO route is not held to the block's routing rules, and the
+       rule report is not run on the ECO.
+     - moderate
+     - The stage sets the same layers and padding, and ``make signoff``
+       runs the rule report on the ECO's DEF.
+     - rule report of the ECO in the whole run
+   * - E12
+     - The scan insertion order is undefined and one chain grows by about
+       26 flops.
+     - minor
+     - Order by name, each flop after its nearest flop. The lengths are
+       recorded, and the longest chain grows from 894 to 917 flops.
+     - scan flush of the ECO
+   * - E13
+     - The +30 ps setup floor is not derived from route-E1's figures.
+     - minor
+     - The plan gives route-E1's +45.0 ps and +4.6 ps.
+     - plan
+   * - E14
+     - The opcode table and LINES_COPIED still read as in release 1.1.
+     - minor
+     - Both corrected.
+     - interface
+   * - E15
+     - The reset of the new flags and the second reset gate are not stated.
+     - minor
+     - Stated in the plan.
+     - reset check of the ECO netlist

@@ -577,7 +577,10 @@ answer taken at the port no later than the cycle in which the register file
 takes the START CfgWr is not counted in the new migration, and a CfgRd sent
 after the START's Cmp has arrived reads only the counts of the new
 migration. When a clear and a count fall on the same edge, the count is
-lost.
+lost. With the pipeline empty the register file takes a configuration
+request in the cycle after it crosses the west edge, so a CfgRd that
+crosses in the cycle after the START CfgWr is taken while the counts are
+being cleared, and it reads 0.
 
 Firmware reads COPY_ERRORS once the state is DONE and before it writes
 COMMIT. A count of 0 proves that no copy answer of the migration was an

@@ -1478,6 +1478,61 @@ synchronizer's flop. That is one more reset gate next to the released one.
 The ECO's DEF, GDS, netlist and constraints are the inputs of its sign-off,
 its rule report, its scan flush and its hand-off views.
 
+Verification
+~~~~~~~~~~~~
+
+The testbench change is ``eco/tb.patch``. The locked runs keep their
+stimulus, and two expectations change: ID reads revision 2, and a CfgRd of
+index 14 is answered Cmp with the counts. Two directed runs are new.
+``test=copy_errors`` covers error answers on READING entries with and without
+a held partial write, full-line merges ahead of the error, the error answer
+from three cycles before to eight after a held write to the same entry,
+write errors alone, on a redo and on both redo writes, stale migration
+numbers, wrong channels, duplicates in every entry state, live responses
+with every error opcode, ID, index 15 and a refused CfgWr to index 14, and
+random error answers under traffic to DONE with the new set compared line by
+line. ``test=copy_error_counts`` covers a CfgRd of index 14 in the first
+cycle after reset, answers that wait at stalled ports, saturation of each
+count, START with a CfgRd one, two and three cycles behind under a stream of
+error answers, a reset of each domain in mid-traffic, and answers left over
+from before a core reset. The bench models COPY_ERRORS cycle by cycle and
+checks every CfgRd of index 14 against it.
+
+A design's bench holds twelve runs, so the patched design file runs the ten
+locked tests and the two new runs, and gate-level simulation of the ECO
+netlist runs them all. The locked tests' second seeds run as an extra bench
+in the coverage and mutant checks, which need every run to pass.
+
+``eco/mutants.py`` (``make eco-mutants``) plants 16 hand-written faults in
+the new logic, one at a time, and each must fail one of the two new runs.
+They include counts that wrap, START or reset that does not clear, write
+errors in the read count, no migration number compare, the decode at index
+15, the old ID, error data taken as clean and counts repeated while an
+answer waits at the port.
+
+``eco/model.patch`` adds the error answer to the reference model's copy
+entry and a cycle model of the two counts. The self-test adds 2,000 random
+error-answer sequences against the writes applied in order, 40 random
+sequences of answers, STARTs and reads against the counting rule, and nine
+hand-worked count cases. Three new planted faults must fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 54 24
+
+   * - Planted fault
+     - What it breaks
+     - Mismatches
+   * - ``error-clean``
+     - old data with an error opcode is taken as clean
+     - 587
+   * - ``count-wraps``
+     - a count wraps past ``0xFFFF``
+     - 1
+   * - ``stale-counted``
+     - error answers of another migration are counted
+     - 1,823
+
 Sign-off
 ~~~~~~~~
 

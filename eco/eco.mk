@@ -83,7 +83,7 @@ eco-picture: $(ECO_FLOW_DIR)/final.png
 $(ECO_FLOW_DIR)/%: export SCAN_PINS_FREE := 1
 stamp_inputs_eco_layout = --text 'ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)'
 
-$(ECO_FLOW_DIR)/eco1.odb $(ECO_FINAL) $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/final.sdc \
+$(ECO_FLOW_DIR)/9_final.odb $(ECO_FINAL) $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/final.sdc \
   $(ECO_FLOW_DIR)/scan_chains.txt &: $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/final.sdc $(FLOW_DIR)/rules.tcl \
   $(FLOW_DIR)/scan_chains.txt \
   $(ECO_CELLS) flow/eco1.tcl $(STAMPS)/backend.sum $(STAMPS)/eco_layout.sum
@@ -92,7 +92,7 @@ $(ECO_FLOW_DIR)/eco1.odb $(ECO_FINAL) $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/fi
 	  ECO_RULES=$(abspath $(FLOW_DIR))/rules.tcl ECO_CELLS=$(abspath $(ECO_CELLS)) \
 	  ECO_CHAINS_IN=$(abspath $(FLOW_DIR))/scan_chains.txt ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  $(PNR) $(abspath flow/eco1.tcl) > $(ECO_FLOW_DIR)/eco1.log 2>&1 || { tail -40 $(ECO_FLOW_DIR)/eco1.log; exit 1; }
-	cp $(FLOW_DIR)/final.sdc $(ECO_FLOW_DIR)/final.sdc
+	cp $(FLOW_DIR)/final.sdc $(FLOW_DIR)/vars.sh $(FLOW_DIR)/rules.tcl $(ECO_FLOW_DIR)/
 	cat $(ECO_FLOW_DIR)/reports/eco1.txt
 
 $(ECO_FLOW_DIR)/final.gds: $(ECO_FINAL) flow/gds.py
@@ -117,9 +117,34 @@ eco-checks: $(ECO_FINAL) $(ECO_DESIGN)
 	  XCHECK_DESIGN=$(ECO_DESIGN) DFT_DIR=$(ECO_DFT_DIR) || status=1; \
 	$(MAKE) --no-print-directory eco-rule-check || status=1; \
 	python3 scripts/vt_share.py $(ECO_FINAL) || status=1; \
+	$(MAKE) --no-print-directory eco-mutants || status=1; \
 	exit $$status
 
-eco-rule-check: $(ECO_FINAL) $(FLOW_DIR)/rules.tcl
+# As for route-E1, only a passing report becomes rule_report.txt, the file that the hand-off copies.
+define eco_rule_report
 	mkdir -p $(ECO_FLOW_DIR)/reports
 	$(FLOW_ENV) && python3 flow/rule_report.py --def $(ECO_FINAL) --rules $(FLOW_DIR)/rules.tcl \
-	  -o $(ECO_FLOW_DIR)/reports/rule_report.txt
+	  -o $(ECO_FLOW_DIR)/reports/rule_report.log; status=$$?; \
+	  if [ $$status -eq 0 ]; then cp $(ECO_FLOW_DIR)/reports/rule_report.log $(ECO_FLOW_DIR)/reports/rule_report.txt; fi; \
+	  exit $$status
+endef
+
+$(ECO_FLOW_DIR)/reports/rule_report.txt: $(ECO_FINAL) $(FLOW_DIR)/rules.tcl flow/rule_report.py
+	$(eco_rule_report)
+
+eco-rule-check: $(ECO_FINAL) $(FLOW_DIR)/rules.tcl
+	$(eco_rule_report)
+
+# Hold cells of the ECO layout, by the endpoints they serve, as make hold-cells gives them for route-E1
+.PHONY: eco-hold-cells
+eco-hold-cells: $(ECO_FLOW_DIR)/9_final.odb scripts/hold_cells.tcl
+	mkdir -p $(ECO_FLOW_DIR)/hold
+	$(FLOW_ENV) HOLD_DB=$(abspath $(ECO_FLOW_DIR))/9_final.odb HOLD_REPORT=$(abspath $(ECO_FLOW_DIR))/hold/hold_cells.txt \
+	  $(PNR) $(abspath scripts/hold_cells.tcl) > $(ECO_FLOW_DIR)/hold/hold_cells.log 2>&1 || \
+	  { tail -20 $(ECO_FLOW_DIR)/hold/hold_cells.log; exit 1; }
+	cat $(ECO_FLOW_DIR)/hold/hold_cells.txt
+
+# Hand-written mutations of the new logic, each of which the two directed runs must catch
+.PHONY: eco-mutants
+eco-mutants: $(ECO_DESIGN) eco/mutants.py
+	MUTANT_RUN='$(mutant_run_command)' python3 eco/mutants.py --source $(ECO_SRC) --work $(ECO_DIR)/mutants --jobs 8

@@ -79,7 +79,7 @@ proc port_input {name} {
   set sinks [$net getITerms]
   if {[llength $sinks] == 1} {
     set inst [[lindex $sinks 0] getInst]
-    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       return [output_net $inst]
     }
   }
@@ -586,7 +586,7 @@ puts $report "after repair $after_repair"
 close $report
 puts "eco1: cells added $added, resized $resized, fillers restored $restored of [llength $fillers]"
 
-write_db $::env(FLOW_DIR)/eco1.odb
+write_db $::env(FLOW_DIR)/9_final.odb
 write_def $::env(FLOW_DIR)/final.def
 
 # Netlist without the physical cells

@@ -1,8 +1,12 @@
 # Hand-off views of the routed block
 # Included from flow/backend.mk, whose late_stage, FLOW_ENV and rule-report target it uses.
+# Release 1.2 hands off the layout of ECO 1 (eco/eco.mk), whose stage writes the same final files as the
+# finish stage. HANDOFF_FLOW=build/flow gives the views of route-E1 itself.
 
-VIEW_DIR := $(FLOW_DIR)/views
-HANDOFF_DIR := $(FLOW_DIR)/handoff
+HANDOFF_FLOW ?= build/eco/flow
+VIEW_DIR := $(HANDOFF_FLOW)/views
+HANDOFF_DIR := $(HANDOFF_FLOW)/handoff
+HANDOFF_ENV = FLOW_DIR=$(abspath $(HANDOFF_FLOW))
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 VIEW_LIBS_ss := WC_NLDM_LIB_FILES
@@ -20,26 +24,26 @@ handoff: $(VIEWS) lef-check lef-check-bloated sdc-check
 	python3 scripts/view_list.py --dir $(VIEW_DIR) -o $(VIEW_DIR)/views.txt $(notdir $(VIEWS))
 
 # Layout and netlist as signed off
-$(VIEW_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+$(VIEW_DIR)/$(TOP).gds: $(HANDOFF_FLOW)/final.gds
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-$(VIEW_DIR)/$(TOP).v: $(FLOW_DIR)/final.v
+$(VIEW_DIR)/$(TOP).v: $(HANDOFF_FLOW)/final.v
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
 
 # Parasitics and the abstract as the router writes it
 # The kit has one set of extraction rules, so one SPEF serves all three corners.
-$(VIEW_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP)_bloated.lef &: $(FLOW_DIR)/9_final.odb flow/views_layout.tcl
+$(VIEW_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP)_bloated.lef &: $(HANDOFF_FLOW)/9_final.odb flow/views_layout.tcl
 	mkdir -p $(VIEW_DIR) $(HANDOFF_DIR)
-	$(call late_stage,views_layout,VIEW_DIR=$(abspath $(VIEW_DIR)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)),views_layout)
+	$(call late_stage,views_layout,$(HANDOFF_ENV) VIEW_DIR=$(abspath $(VIEW_DIR)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)),views_layout)
 
 # Reserved M7 tracks
 # The router's abstract covers every used layer whole, M7 too. The M7 cover is swapped for one over the
 # free tracks between the reserved ones, so the top can route on those.
-$(VIEW_DIR)/$(TOP).lef: $(HANDOFF_DIR)/$(TOP)_bloated.lef $(FLOW_DIR)/final.def $(FLOW_DIR)/rules.tcl \
+$(VIEW_DIR)/$(TOP).lef: $(HANDOFF_DIR)/$(TOP)_bloated.lef $(HANDOFF_FLOW)/final.def $(FLOW_DIR)/rules.tcl \
   scripts/lef_tracks.py scripts/lef_check.py flow/rule_report.py
-	$(FLOW_ENV) && python3 scripts/lef_tracks.py $< --def $(FLOW_DIR)/final.def --rules $(FLOW_DIR)/rules.tcl -o $@
+	$(FLOW_ENV) && python3 scripts/lef_tracks.py $< --def $(HANDOFF_FLOW)/final.def --rules $(FLOW_DIR)/rules.tcl -o $@
 
 lef-check: $(VIEW_DIR)/$(TOP).lef
 	$(FLOW_ENV) && python3 scripts/lef_check.py $< --rules $(FLOW_DIR)/rules.tcl
@@ -61,14 +65,14 @@ $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 # Liberty, one corner a session
 # With several corners loaded, the fast view took the slow clock-to-output. SS picks the port arcs that
 # the readback compares, and TT and FF time the same ones.
-$(VIEW_DIR)/$(TOP)_ss.lib $(HANDOFF_DIR)/arcs.tsv $(HANDOFF_DIR)/block_ss.tsv &: $(FLOW_DIR)/9_final.odb \
+$(VIEW_DIR)/$(TOP)_ss.lib $(HANDOFF_DIR)/arcs.tsv $(HANDOFF_DIR)/block_ss.tsv &: $(HANDOFF_FLOW)/9_final.odb \
   $(VIEW_DIR)/$(TOP).spef $(HANDOFF_DIR)/func.sdc flow/views.tcl
-	$(call late_stage,views,VIEW_CORNER=ss VIEW_LIBS=$(VIEW_LIBS_ss) VIEW_DIR=$(abspath $(VIEW_DIR)) \
+	$(call late_stage,views,$(HANDOFF_ENV) VIEW_CORNER=ss VIEW_LIBS=$(VIEW_LIBS_ss) VIEW_DIR=$(abspath $(VIEW_DIR)) \
 	  HANDOFF_DIR=$(abspath $(HANDOFF_DIR)),views_ss)
 
-$(VIEW_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/block_%.tsv &: $(FLOW_DIR)/9_final.odb $(VIEW_DIR)/$(TOP).spef \
+$(VIEW_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/block_%.tsv &: $(HANDOFF_FLOW)/9_final.odb $(VIEW_DIR)/$(TOP).spef \
   $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/arcs.tsv flow/views.tcl
-	$(call late_stage,views,VIEW_CORNER=$* VIEW_LIBS=$(VIEW_LIBS_$*) VIEW_DIR=$(abspath $(VIEW_DIR)) \
+	$(call late_stage,views,$(HANDOFF_ENV) VIEW_CORNER=$* VIEW_LIBS=$(VIEW_LIBS_$*) VIEW_DIR=$(abspath $(VIEW_DIR)) \
 	  HANDOFF_DIR=$(abspath $(HANDOFF_DIR)),views_$*)
 
 # Each Liberty read back by the open timer, against the block's own timing of the same arcs
@@ -82,9 +86,9 @@ $(VIEW_DIR)/readback.txt: $(VIEW_CORNERS:%=$(HANDOFF_DIR)/readback_%.tsv) script
 	python3 scripts/readback_table.py $(VIEW_CORNERS:%=$(HANDOFF_DIR)/readback_%.tsv) -o $@
 
 # Constraints as the integrator reads them, after the tree, with the test pins held as in sign-off
-$(VIEW_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/9_final.odb $(VIEW_DIR)/$(TOP).spef $(HANDOFF_DIR)/%.sdc flow/views_sdc.tcl \
+$(VIEW_DIR)/$(TOP)_%.sdc: $(HANDOFF_FLOW)/9_final.odb $(VIEW_DIR)/$(TOP).spef $(HANDOFF_DIR)/%.sdc flow/views_sdc.tcl \
   scripts/sdc_reasons.py
-	$(call late_stage,views_sdc,VIEW_MODE=$* VIEW_DIR=$(abspath $(VIEW_DIR)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)),views_sdc_$*)
+	$(call late_stage,views_sdc,$(HANDOFF_ENV) VIEW_MODE=$* VIEW_DIR=$(abspath $(VIEW_DIR)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)),views_sdc_$*)
 	python3 scripts/sdc_reasons.py --source constraints/$*.sdc --calls $(HANDOFF_DIR)/$*_calls.tsv \
 	  $(HANDOFF_DIR)/$*_written.sdc -o $@
 
@@ -99,7 +103,7 @@ sdc-check: $(VIEW_MODES:%=$(VIEW_DIR)/$(TOP)_%.sdc) $(VIEW_DIR)/$(TOP).v scripts
 	done; true
 
 # Rule report and the scripts that derive and check the rules
-$(VIEW_DIR)/rule_report.txt: $(FLOW_DIR)/reports/rule_report.txt
+$(VIEW_DIR)/rule_report.txt: $(HANDOFF_FLOW)/reports/rule_report.txt
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
 

@@ -6,7 +6,7 @@ define_corners fast
 foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
-read_db $::env(FLOW_DIR)/9_final.odb
+read_db [expr {[info exists ::env(HOLD_DB)] ? $::env(HOLD_DB) : "$::env(FLOW_DIR)/9_final.odb"}]
 set ::env(SCAN_PINS_FREE) 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
