@@ -116,14 +116,16 @@ ci:
 # any failed. SIGNOFF_FLAGS passes options to the command, such as --record once the figures settle.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := build/signoff-logs
+# Each run gets half the cores, so that the two fit the machine's memory side by side.
+SIGNOFF_CORES ?= 7
 
 signoff: $(NETLIST) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v \
   $(ECO_DESIGN) $(ECO_NETLIST) $(ECO_FINAL) $(ECO_FLOW_DIR)/final.gds
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(TOP).log 2>&1 & released=$$!; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(TOP).log 2>&1 & released=$$!; \
 	sleep 60; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(TOP)_eco1.log 2>&1 & eco=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(TOP)_eco1.log 2>&1 & eco=$$!; \
 	wait $$released || status=1; \
 	wait $$eco || status=1; \
 	cat $(SIGNOFF_LOGS)/$(TOP).log $(SIGNOFF_LOGS)/$(TOP)_eco1.log; \
