@@ -1,0 +1,110 @@
+ECO 1 on route-E1 (release 1.2)
+===============================
+
+ECO 1 adds the copy error answers and COPY_ERRORS (*Dhole-IRE
+specification*, ECO 1) to route-E1's routed database. The stage
+``flow/eco1.tcl`` reads ``build/flow/9_final.odb``, builds the patch netlist
+from ``eco/patch.sv`` into it, and routes and repairs it in two rounds. Each
+trial below started again from the same database, so only the patch and the
+stage changed between them. The flow's figures are on its own extraction at
+SS (setup) and FF (hold).
+
+A metal-only ECO was not possible. The block has no spare cells, and the
+change needs 34 new flops.
+
+Trials
+------
+
+eco1-A put a two-input mux (AO32) in front of each changed answer register,
+with the released next state on one side and the new value on the other.
+The read decode of the configuration answer arrives 1,086 ps into the
+slow-corner cycle, and the mux added 66 ps on top:
+
+::
+
+    1085.9 ^ _077353_/Y (OAI22x1_ASAP7_75t_R)
+    1152.4 ^ eco1_cell_310_/Y (AO32x1_ASAP7_75t_SL)
+    1155.5 ^ u_config.cfg_drs_data[13]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+     -22.9   slack (VIOLATED)
+
+Repair of the new cells alone left -24.6 ps at 27 ends. On a read of index
+14 the released logic already gives data 0 and opcode Err, and on a read of
+ID the released value, so eco1-B sets or clears each changed bit with one
+two-input gate after the released next state. The patch netlist is now
+synthesized with those inputs 90 ps before the edge, so that they get the
+last gate. Setup repair first sized and buffered the new cells, and then let
+released cells on the paths that still missed 30 ps change threshold
+flavour, which keeps their footprint, pins and wires. That reached +32.8 ps
+with 8 released cells swapped. A trial sign-off of eco1-B passed frozen,
+slack (+35.9 ps at SS, +4.6 ps at FF), routing, drc, lvs, power and ir, and
+failed electrical:
+
+::
+
+    fail port_buffers: 4 ports meet logic with no buffer or pad between:
+         rp_ndr_opcode[0], rp_ndr_opcode[1], rp_ndr_opcode[2], rp_ndr_tag[11]
+
+Those four ports reach their input buffers through a hold buffer, and the
+stage took a port's net as its tap whenever the port did not drive a plain
+buffer. eco1-C taps the output of the hold buffer as well. It ended at
++27.0 ps, on the write count's carry chain, which the patch's synthesis at
+943 ps had built as a ripple across 14 gates, with its flops 37 ps apart on
+two leaves:
+
+::
+
+     303.6   clock network delay (propagated), u_config.copy_write_errors[0]
+    1173.3 v u_config.copy_write_errors[14]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+      27.0   slack (MET)
+
+eco1-D synthesizes the patch at 743 ps, 200 ps short of the block's period,
+which gave 245 cells instead of 256 and ends at +30.7 ps with no released
+cell swapped. Its worst path is a released one, the same path that route-E1
+read at +31.2 ps in the flow and +45.0 ps at sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Setup after the patch (ps)
+     - Setup after repair (ps)
+     - Hold (ps)
+     - Cells added
+     - Released cells swapped
+   * - eco1-A
+     - AO32 mux ahead of each answer register
+     - -308.2 (60 ends)
+     - -24.6 (27 ends)
+     - +7.1
+     - 267
+     - none allowed
+   * - eco1-B
+     - one gate after the released next state, threshold swaps
+     - -206.6 (32 ends)
+     - +32.8
+     - +7.1
+     - 266
+     - 8
+   * - eco1-C
+     - port taps behind hold buffers
+     - -218.0 (32 ends)
+     - +27.0
+     - +7.1
+     - 267
+     - 5
+   * - eco1-D
+     - patch synthesized at 743 ps
+     - -10.9 (1 end)
+     - +30.7
+     - +7.1
+     - 272
+     - 0
+
+The stage of eco1-D is the one that ``make`` runs. Its scan insertion put 23
+new flops into chain 5 and 11 into chain 6, so the longest chain grows from
+894 to 917 flops. The scan flush passes through all 17 chains, the reset
+check passes on the patched RTL and on the ECO netlist, and the rule report
+of the ECO's DEF has no violation (30,327 padded cells, no clock shape off
+M5 and M6). ``make eco-hold-cells`` counts 2,393 hold cells against
+route-E1's 2,384: 3 more at the port inputs and 6 more at scan inputs.
