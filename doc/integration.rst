@@ -82,6 +82,10 @@ A migration is run as follows, in IDLE.
      - STATUS
      - poll until the state field reads DONE (3)
    * - 9
+     - COPY_ERRORS
+     - read, and report a non-zero value with the range to the host's
+       error handling
+   * - 10
      - CTRL
      - COMMIT
 
@@ -97,14 +101,55 @@ After COMMIT the old descriptor equals the new one, including its SET_ID,
 and the storage that the targets kept under the other SET_ID is no longer
 addressed.
 
+Copy errors
+-----------
+
+Release 1.2 adds ECO 1. A copy read that the old target answers on
+``rp_drs`` with any opcode other than MemData now fills its line as poisoned
+data, and a copy write that the new target answers on ``rp_ndr`` with any
+opcode other than Cmp completes as before. Both kinds of error answer are
+counted in a new read-only register, and ID tells the releases apart:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 6 16 16 54
+
+   * - Offset
+     - Index
+     - Name
+     - Reset
+     - Fields
+   * - 0x00
+     - 0
+     - ID
+     - ``0x0000_0002_4952_4500``
+     - ``0x0000_0001_4952_4500`` in releases 1.0 and 1.1
+   * - 0x70
+     - 14
+     - COPY_ERRORS
+     - 0
+     - [15:0] error answers to copy reads, [31:16] error answers to copy
+       writes, each stopping at ``0xFFFF`` and cleared by START
+
+A CfgWr to index 14 is refused with Err, and index 15 still reads Err.
+Firmware reads COPY_ERRORS before COMMIT (step 9 above) and each time it
+reads WATERMARK, because a core reset clears it. A count of 0 proves that
+no copy answer of the migration was an error. With a non-zero count, up to
+that many lines of the range are poisoned or undefined in the new set, the
+engine does not say which, and firmware must not report the migration as
+clean. The targets should answer a failed read with an error opcode or with
+poison, because a read answered MemData with bad data passes as good.
+Live responses pass from east to west unchanged, whatever their opcode.
+
 Physical integration
 --------------------
 
 The block is a rectangle with an aspect ratio of 1.5 to 1, its long side
 north-south. Its outline is frozen in ``flow/config.mk``, with a core of
 122.148 x 183.600 µm inside a margin of 1.08 µm, which makes the die
-124.308 x 185.760 µm. Layout route-E1 (release 1.1) is built to this
-outline, and the figures of this section come from it. The positions below are given from
+124.308 x 185.760 µm. Release 1.2 is layout eco1-D, which is route-E1
+(release 1.1) with ECO 1 added in place, and the figures of this section
+come from it. The positions below are given from
 the die's lower left corner with the block placed in R0.
 
 Pins
@@ -272,6 +317,18 @@ ps.
 Each output comes from a flop and each input goes into a skid buffer, so no
 path crosses the block combinationally.
 
+ECO 1 moved some port arcs of the Liberty views. The error detection now
+reads ``rp_drs_valid``, ``rp_drs_opcode``, ``rp_drs_tag[15:7]``,
+``rp_drs_poison``, ``rp_ndr_valid``, ``rp_ndr_opcode`` and
+``rp_ndr_tag[15:7]``, so their setup arcs grew by up to 149 ps and their
+hold arcs fell, and the new loads on clock leaves and the hold cells that
+the ECO moved changed some others by a few ps. The table lists every arc
+whose value at the ports' operating point moved by 5 ps or more. A top that
+was timed against release 1.1's views should be timed again against
+release 1.2's.
+
+.. include:: port_arcs.inc
+
 Resets
 ------
 
@@ -386,8 +443,10 @@ the core, and the one ``ref_clk`` chain holds the three flops of that
 domain. The kit's scan flop has only an inverted output, so every flop
 inverts and a chain of odd length returns its input inverted. The lengths
 and polarities below are those that ``make scan-flush`` traced in the final
-netlist of route-E1 during the whole sign-off run, where every chain
-shifted correctly.
+netlist of release 1.2 (layout eco1-D, route-E1 with ECO 1), where every
+chain shifted correctly. ECO 1 put 23 new flops into chain 5 and 11 into
+chain 6, which changes both lengths and polarities from release 1.1 (894
+true and 893 inverted).
 
 .. list-table::
    :header-rows: 1
@@ -426,13 +485,13 @@ shifted correctly.
    * - ``scan_in[5]``
      - ``scan_out[5]``
      - ``core_clk``
-     - 894
-     - true
+     - 917
+     - inverted
    * - ``scan_in[6]``
      - ``scan_out[6]``
      - ``core_clk``
-     - 893
-     - inverted
+     - 904
+     - true
    * - ``scan_in[7]``
      - ``scan_out[7]``
      - ``core_clk``
@@ -509,12 +568,26 @@ only its corner's libraries loaded, and carries the clock insertion delay in
 its timing arcs. ``make handoff`` also reads each Liberty view back into the
 open timer and compares one port-to-register arc of each edge, setup and
 hold, with the block's own timing of the same path at that corner
-(``readback.txt``). On route-E1 the largest gap is 4.08 ps, on the setup arc
-of ``rp_req_ready`` at SS (1.84 ps on route-D1). The limit of that
-comparison, 5 ps, was set after a first gap of 4.3 ps on route-C3, and the
-cause of the gap on that arc is not known. The models are meant for a propagated
-clock at the top: with an ideal clock the open timer takes the model's clock
-insertion off both checks a second time.
+(``readback.txt``). The limit of that comparison is 5 ps. The models are
+meant for a propagated clock at the top: with an ideal clock the open timer
+takes the model's clock insertion off both checks a second time.
+
+The largest gap, 4.08 ps on route-E1 (1.84 ps on route-D1), is on the setup
+arc of ``rp_req_ready`` at SS, and the model is optimistic there. The
+Liberty views are written as if the arc from CON to SN of the kit's full
+adder (FAx1) did not exist, while the block's own timing takes it. The worst
+path from ``rp_req_ready`` to ``u_egress.live_count[2]`` runs into adder
+``_079070_`` and reaches SN through CON, 4.08 ps later than the direct arc
+to SN that the model keeps. With that one arc disabled in the block, the
+block and the model agree within 0.005 ps at all three corners. No other
+port's worst path uses such an arc (the kit's only output-to-output arcs
+are in FAx1 and HAxp5, and the block has 20 FAx1 and no HAxp5). The gap grew
+because route-D1's repair had made that adder SLVT, whose CON-to-SN delay is
+shorter, and route-E1 keeps it LVT. Over input transitions up to 160 ps the
+gap stays at most 4.18 ps at SS. The block has 81.5 ps of setup slack on this
+port at SS, so the integrator should take 4.2 ps off the model's setup slack
+for ``rp_req_ready``, or time that port flat. An RVT adder there would make
+the gap about 7.4 ps, over the comparison's limit.
 
 The LEF check (``scripts/lef_check.py``) reads the abstract back and fails
 if any M7 obstruction touches a reserved track. ``make handoff`` runs it on

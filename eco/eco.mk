@@ -148,3 +148,10 @@ eco-hold-cells: $(ECO_FLOW_DIR)/9_final.odb scripts/hold_cells.tcl
 .PHONY: eco-mutants
 eco-mutants: $(ECO_DESIGN) eco/mutants.py
 	MUTANT_RUN='$(mutant_run_command)' python3 eco/mutants.py --source $(ECO_SRC) --work $(ECO_DIR)/mutants --jobs 8
+
+# Port arcs of the ECO's SS Liberty that moved from route-E1's, for the integration notes. Route-E1's
+# views come from make handoff HANDOFF_FLOW=build/flow.
+.PHONY: eco-port-arcs
+eco-port-arcs: $(ECO_FLOW_DIR)/views/$(TOP)_ss.lib build/flow/views/$(TOP)_ss.lib scripts/liberty_compare.py
+	python3 scripts/liberty_compare.py build/flow/views/$(TOP)_ss.lib $(ECO_FLOW_DIR)/views/$(TOP)_ss.lib \
+	  --limit 5 --run "route-E1 at SS, both on the ports' operating point (20 ps, 4 fF)" -o doc/port_arcs.inc
