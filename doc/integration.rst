@@ -321,8 +321,9 @@ ECO 1 moved some port arcs of the Liberty views. The error detection now
 reads ``rp_drs_valid``, ``rp_drs_opcode``, ``rp_drs_tag[15:7]``,
 ``rp_drs_poison``, ``rp_ndr_valid``, ``rp_ndr_opcode`` and
 ``rp_ndr_tag[15:7]``, so their setup arcs grew by up to 149 ps and their
-hold arcs fell, and the new loads on clock leaves and the hold cells that
-the ECO moved changed some others by a few ps. The table lists every arc
+hold arcs fell. Others moved by a few ps to 30 ps, where the ECO added
+loads to clock leaves, rerouted nets or added hold cells (the west arcs of
+``ha_req_valid`` and ``ha_rwd_data[155]``, for example). The table lists every arc
 whose value at the ports' operating point moved by 5 ps or more. A top that
 was timed against release 1.1's views should be timed again against
 release 1.2's.
