@@ -207,3 +207,69 @@ without fill.
      - 9,692 and 2,809 of macros, 56.4%
      - 66,677
      - 08_clock_structure, 09_whole_signoff
+   * - eco1-A
+     - route-E1 with ECO 1, a mux ahead of each changed answer register
+     - ECO stage
+     - -24.6
+     - not read
+     - +7.1
+     - 0
+     - 0
+     - not read
+     - 66,944
+     - 10_eco1
+   * - eco1-B
+     - one gate after the released next state, threshold swaps of released cells
+     - ECO stage, trial sign-off
+     - 0 (+32.8; +35.9 at sign-off)
+     - 0
+     - +7.1 (+4.6 at sign-off)
+     - 0
+     - 0
+     - 9,725 and 2,809 of macros
+     - 66,943
+     - 10_eco1
+   * - eco1-C
+     - as eco1-B, port taps behind hold buffers
+     - ECO stage
+     - 0 (+27.0)
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - not read
+     - 66,944
+     - 10_eco1
+   * - eco1-D
+     - as eco1-C, patch synthesized at 743 ps
+     - GDS (release 1.2)
+     - 0 (+30.7; +44.5 at sign-off)
+     - 0
+     - +7.1 (+4.6 at sign-off)
+     - 0
+     - 0
+     - see run record
+     - 66,949
+     - 10_eco1, 11_whole_signoff
+   * - eco1-G
+     - as eco1-D, one clock gate for the 34 new flops (trial)
+     - ECO stage, trial sign-off
+     - 0 (+30.5; +37.4 at sign-off)
+     - 0
+     - +7.1 (+4.6 at sign-off)
+     - 0
+     - 0
+     - not read
+     - 66,957
+     - 10_eco1
+   * - eco1-P
+     - as eco1-G, power recovery on released cells with matching footprints (trial)
+     - stopped at the fill's placement check (497 overlaps)
+     - +35.3
+     - 0
+     - +6.6
+     - not run
+     - not run
+     - not read
+     - not read
+     - 10_eco1
