@@ -105,6 +105,61 @@ The stage of eco1-D is the one that ``make`` runs. Its scan insertion put 23
 new flops into chain 5 and 11 into chain 6, so the longest chain grows from
 894 to 917 flops. The scan flush passes through all 17 chains, the reset
 check passes on the patched RTL and on the ECO netlist, and the rule report
-of the ECO's DEF has no violation (30,327 padded cells, no clock shape off
-M5 and M6). ``make eco-hold-cells`` counts 2,393 hold cells against
-route-E1's 2,384: 3 more at the port inputs and 6 more at scan inputs.
+of the ECO's DEF has no violation (30,318 padded cells, no clock shape off
+M5 and M6, none of 38,357 M7 shapes on a reserved track).
+
+Power
+-----
+
+Release 1.1's power target (lower than release 1.0's 56.315 mW) does not
+hold on eco1-D, which draws 56.376 mW, 0.070 mW more than route-E1. From
+sign-off's power report by instance, the 34 new flops take 0.0435 mW, the
+other new cells 0.006 mW, the clock leaves that now drive them 0.013 mW
+more, and the rerouted nets the rest. Two further layouts were tried:
+
+- eco1-G gates the clock of all 34 new flops with one clock gate
+  (ICGx4), enabled on an error answer, START or reset, because the counts
+  and the flags hold their value in every other cycle. Its trial sign-off of
+  power, slack and electrical gave 56.323 mW, +37.4 ps at SS and +4.6 ps at
+  FF, and the frozen check failed only on the new gate, which its
+  configuration did not list. It is still 0.008 mW above release 1.0.
+- eco1-P adds to eco1-G the router's power recovery on released cells,
+  limited to cells of matching footprint. It resized 2,211 cells, 1,546 of
+  them to other widths, and the fill's placement check then found 497
+  overlaps, so the released placement cannot keep it.
+
+Neither was taken into the release, which would have needed another whole
+run. The miss stands in ``signoff/pending`` (row ``release-targets``) with
+eco1-G's figure as the best one. Only a power recovery that swaps threshold
+flavours alone, or a block-level change, could take back the rest.
+
+Hold cells
+----------
+
+``make eco-hold-cells`` counts 2,392 hold cells in eco1-D against 2,384 in
+route-E1. The ECO's repair added 5 at the port inputs and 3 at scan inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - route-E1 cells
+     - eco1-D cells
+   * - macro write data
+     - 1
+     - 1
+   * - macro address
+     - 1
+     - 1
+   * - port inputs
+     - 2,107
+     - 2,112
+   * - scan inputs
+     - 253
+     - 256
+   * - register to register
+     - 22
+     - 22
+   * - total
+     - 2,384
+     - 2,392
