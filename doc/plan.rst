@@ -1413,7 +1413,8 @@ Patch
 No tool computes a functional patch, and the block has no spare cells, so a
 metal-only ECO is not possible. The patch is a small netlist, written by
 hand in ``eco/patch.sv`` and synthesized on its own with the block's
-libraries. Its inputs are nets that the routed database already has, each
+libraries, at 743 ps rather than 943 ps, because its flops end up on clock
+leaves up to 40 ps apart and its counts' carry chains need the room. Its inputs are nets that the routed database already has, each
 found by query from a register, a port or a pin:
 
 * the outputs of the registers that the new logic reads, among them

@@ -1,6 +1,77 @@
 Dhole-IRE releases
 ==================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``XXREL``, layout eco1-D: route-E1 with ECO 1 added
+in place. A clean clone of ``XXRUN`` built route-E1, applied the ECO and
+gave SIGNOFF PASS for ``dhole_ire`` (route-E1) and ``dhole_ire_eco1``
+(eco1-D) in one ``make signoff SIGNOFF_FLAGS=--record``, with every check of
+the project that follows them passing on both layouts (run records *ECO 1
+on route-E1 (release 1.2)* and *Whole sign-off run of release 1.2*). That
+run wrote both configurations' figures to ``runs/signoff.csv``, and
+``XXREL`` is the first commit that holds them. ``make handoff`` builds the
+views of eco1-D, with the same files and checks as before.
+
+What changed
+~~~~~~~~~~~~
+
+A copy read that the old target answers with an error opcode was taken as
+good data in releases 1.0 and 1.1 and written to the new target clean.
+Release 1.2 takes it as poisoned old data, and counts the error answers of
+copy reads and copy writes in COPY_ERRORS (index 14, offset 0x70). ID reads
+``0x0000_0002_4952_4500``. The interface states the rules, the timing of the
+counts and what firmware must do with a non-zero count before COMMIT, and
+the integration notes add the firmware step.
+
+The change is an ECO. ``rtl/``, ``tb/``, ``tests/cases/``, ``model/`` and the
+flow that builds route-E1 are unchanged, and ``make`` still builds route-E1
+byte for byte. The patched RTL, testbench, model and bench list are patches
+in ``eco/``, applied to a copy under ``build/eco/src/``. The stage
+``flow/eco1.tcl`` builds a hand-written patch netlist into route-E1's final
+database: 272 cells, 34 of them new scan flops, placed in freed sites with
+every released cell where it was, clocked from the nearest ungated leaf and
+stitched into the nearest chain. A metal-only ECO was not possible, because
+the block has no spare cells. The plan's ECO section was reviewed by a
+reviewer who had no part in it, and the 15 findings stand in *Dhole-IRE
+design review* with their fixes and the runs that cover them.
+
+Figures against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+XXTABLE
+
+Not checked
+~~~~~~~~~~~
+
+- The limits on DRC windows, LVS and the register files' views are those of
+  release 1.0.
+- The ECO's setup figure rests on sign-off's extraction. The flow's own
+  extraction read +30.7 ps on a released path that sign-off reads at
+  +44.5 ps, and the two agreed within 3 ps on the ECO's own paths in trial
+  eco1-B.
+- The port arcs that moved are listed from the SS view only (*Dhole-IRE
+  integration notes*, Clocks and port timing).
+- The new directed runs rely on the register file taking a configuration
+  request one cycle after it crosses the west edge, which the interface
+  states for an empty pipeline only, so their exact checks of the START
+  clear run without live traffic.
+
+Open
+~~~~
+
+- Hold cells: XXHOLD against release 1.1's target of 1,200 (pending).
+- Wire length: XXWIRE µm against release 1.0's 552,120 µm (pending).
+- Power: XXPOWER mW against release 1.0's 56.315 mW (pending), because the
+  ECO adds 34 flops that are clocked in every cycle. Trial eco1-G with one
+  clock gate for them reached 56.323 mW and was not taken in.
+- Mutants 26 and 110 survive. No port or register shows either one.
+- The Liberty views leave out the full adder's CON-to-SN arc, which makes
+  the model of ``rp_req_ready`` 4.08 ps optimistic at SS. The cause is now
+  known (*Dhole-IRE integration notes*, Hand-off views), and the writer is
+  not changed.
+
 Release 1.1
 -----------
 

@@ -11,25 +11,29 @@ for the done bitmap.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed layout of run route-E1, drawn by
-`scripts/layout_picture.py` from `build/flow/final.def` (`make final-picture`).
+The picture is the routed layout of release 1.2 (layout eco1-D, route-E1
+with ECO 1), drawn by `scripts/layout_picture.py` from
+`build/eco/flow/final.def` (`make eco-picture`).
 
-**Release 1.1 is commit `c32c2cb`, and it is signed off.** A clean clone of
-`0473cad`, whose design files `c32c2cb` holds unchanged, built layout
-route-E1 and gave SIGNOFF PASS in `func` and `shift` at SS, TT and FF in
-`make signoff SIGNOFF_FLAGS=--record`, and every check of the project that
-follows it passed (run record *Whole sign-off run on route-E1 (release 1.1)*). `c32c2cb` is the first
-commit that holds route-E1's recorded figures, so a plain `make signoff` on
-it passes. Release 1.1 changes only the clock structure and the hold repair.
-Two of its own targets are missed and listed under Open: the hold-cell count
-and the wire length.
+**Release 1.2 is commit `XXREL`, and it is signed off.** It adds ECO 1:
+a copy read that the old target answers with an error opcode now fills its
+line as poisoned data, and the error answers of copy reads and copy writes
+are counted in a new register, COPY_ERRORS (*Dhole-IRE interface*). The
+change is made as an ECO on route-E1's routed database, so the released
+RTL, testbench, model and flow are unchanged and still build route-E1 byte
+for byte. A clean clone of `XXRUN` built route-E1, applied the ECO and gave
+SIGNOFF PASS for both configurations, `dhole_ire` (route-E1) and
+`dhole_ire_eco1` (eco1-D), in `make signoff SIGNOFF_FLAGS=--record`, and
+every check of the project that follows them passed on both layouts (run
+records *ECO 1 on route-E1 (release 1.2)* and *Whole sign-off run of
+release 1.2*). `XXREL` holds the figures that run recorded. Two targets of
+release 1.1 still miss on route-E1 and on the ECO layout, and release 1.1's
+power target misses on the ECO layout; all three are listed under Open.
 
-Release 1.0 is commit `cb2eaad` (layout route-D1), also signed off. Its
-design files are those of `5ae6320`, but that commit still holds route-C3's
-recorded figures, so a plain `make signoff` there fails the record check
-(cell area 9,732.3 µm² against 10,176.3 µm²). Each release is named at a
-commit that holds its own recorded figures. The release notes are
-*Dhole-IRE releases*.
+Release 1.1 is commit `c32c2cb` (layout route-E1) and release 1.0 is commit
+`cb2eaad` (layout route-D1), both signed off. Each release is named at a
+commit that holds its own recorded figures, so a plain `make signoff` on it
+passes. The release notes are *Dhole-IRE releases*.
 
 ## Targets and results
 
@@ -65,33 +69,46 @@ the testbench with every run passing on the RTL and on both netlists
 (`tb/`, locked since release 1.1), equivalence of the synthesized, placed and
 final netlists to the RTL, the floorplan and scan targets, the routed layout
 with no router violation, the power grid with straps on M8 and M9 only, the
-manufacturability rule report, the whole sign-off run with its figures
-recorded, the project's own checks that `make signoff` runs after it (scan
-flush, four-state reset check, rule report and SLVT share), the hand-off
-views that `make handoff` builds, with their checks (*Dhole-IRE integration
-notes*), and the clock structure of release 1.1 with its review
-(*Dhole-IRE specification*, Clock tree, and *Dhole-IRE design review*).
+manufacturability rule report, the clock structure of release 1.1 with its
+review, and ECO 1 with its review (*Dhole-IRE specification*, ECO 1, and
+*Dhole-IRE design review*): the patched RTL, testbench and model as patches
+in `eco/`, the layout stage `flow/eco1.tcl`, its sign-off configuration with
+the frozen check, and the mutation check of the new logic. The whole
+sign-off run of both configurations passed with its figures recorded, and
+so did the project's own checks that `make signoff` runs after it on both
+layouts (scan flush, four-state reset check on RTL and netlist, rule
+report, SLVT share, and the ECO's mutation check). The hand-off views of
+release 1.2 come from the ECO layout with their checks (*Dhole-IRE
+integration notes*), and the cause of the Liberty read-back gap on
+`rp_req_ready` is found and stated there.
 
 Open:
 
 - Release 1.1's hold-cell target is missed: route-E1 has 2,384 hold cells
-  against at most 1,200 (`signoff/pending`, row `hold-cells`). The port
-  inputs keep 2,107 of them. Their hold checks get no reconvergence credit
-  against the register that the budgets count from, and the three ways of
-  clocking their registers ahead of the mean that were built moved the need
-  to the registers that they feed (run record *Clock structure of release
-  1.1*).
-- Release 1.1's wire-length target is missed: 562,294 µm against release
-  1.0's 552,120 µm (row `release-targets`). The falling seam order that
-  spares 271 scan hold cells lengthens the chains, and the shorter orders
-  and larger leaf clusters that were tried gave more hold cells or missed
-  the setup floor. `make release-targets` shows both misses.
-- The placed count is 66,677 instances with taps and macros, about a third
-  above the statement of work's estimate.
-- Mutant 26 survives. It leaves one entry of one bitmap write queue without
-  its forced write, so that row waits until the copy marks pause while later
-  rows use the other three entries. The queue never fills and stall cycles
-  only drop, which the interface's upper bounds cannot catch.
+  and the ECO layout 2,392, against at most 1,200 (`signoff/pending`, row
+  `hold-cells`). The port inputs keep 2,107 and 2,112 of them. Their hold
+  checks get no reconvergence credit against the register that the budgets
+  count from, and the three ways of clocking their registers ahead of the
+  mean that were built moved the need to the registers that they feed (run
+  record *Clock structure of release 1.1*).
+- Release 1.1's wire-length target is missed on both layouts (row
+  `release-targets`). The falling seam order that spares 271 scan hold
+  cells lengthens the chains, and the shorter orders and larger leaf
+  clusters that were tried gave more hold cells or missed the setup floor.
+- Release 1.1's power target (lower than release 1.0) is missed on the ECO
+  layout: XXPOWER mW against 56.315 mW (row `release-targets`). The 34 new
+  flops and the clock leaves that drive them take most of the 0.070 mW
+  that the ECO adds. A trial with one clock gate for them reached
+  56.323 mW, and a trial of power recovery on released cells broke the
+  released placement (run record *ECO 1 on route-E1 (release 1.2)*).
+  `make release-targets` and `make eco-release-targets` show these misses.
+- The placed count is XXINST instances with taps and macros on the ECO
+  layout, about a third above the statement of work's estimate.
+- Mutant 26 survives in both configurations. It leaves one entry of one
+  bitmap write queue without its forced write, so that row waits until the
+  copy marks pause while later rows use the other three entries. The queue
+  never fills and stall cycles only drop, which the interface's upper
+  bounds cannot catch.
 - Mutant 110 survives. It sets the copy buffer's poison flags at reset and
   START instead of clearing them, which no port or register can show: an
   entry leaves FREE only through its copy read, which clears the flag, and
@@ -102,6 +119,9 @@ Open:
   typical-only views. Sign-off counts each macro's power twice (its Liberty
   view and the 2 mW that the configuration adds), which the integration
   notes break down.
+- The hand-off Liberty views leave out the full adder's CON-to-SN arc, so
+  the model of `rp_req_ready` is 4.08 ps optimistic at SS. The integration
+  notes give the correction.
 
 The review table in *Dhole-IRE design review* names the run that covers each
 finding.
@@ -117,16 +137,29 @@ equivalence as listed in `tools/README.rst`, the OpenROAD flow scripts and the
 ASAP7 kit under `$FLOW_HOME`, and the sign-off command `signoff`, which the
 project needs for its checks (only SIGNOFF PASS is signed off).
 
+Each release builds from its own commit with `make signoff`, which builds
+everything from a clean checkout first. On release 1.2 (`XXREL`) that is
+route-E1 and then ECO 1 on it, and the two sign-off runs go side by side
+(about two hours). On release 1.1 (`c32c2cb`) and release 1.0 (`cb2eaad`) it
+builds and signs off route-E1 and route-D1. `make gds` stops at route-E1's
+GDS, and `make eco-gds` at the ECO's.
+
 | Command | What it does |
 |---|---|
-| `make ci` | the landing check (`.ci/run`): lock, design, bench, coverage and mutants; synthesis; layout through placement; legality and supplies; equivalence; early sign-off; floorplan and scan targets |
+| `make ci` | the landing check (`.ci/run`): lock, design, bench, coverage and mutants; the ECO's patched copy with lock, design and bench, and its mutation check; synthesis; layout through placement; legality and supplies; equivalence; early sign-off; floorplan and scan targets |
 | `make synth` | synthesis at the slow corner |
-| `make place`, `make gds` | layout through placement, then to the routed GDS |
-| `make handoff` | the hand-off views under `build/flow/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the func and shift SDC and the rule report, with the LEF, SDC and Liberty read-back checks |
-| `make signoff` | the whole sign-off run and the project's own checks (scan flush, four-state reset check, rule report, SLVT share) |
-| `make hold-cells`, `make hold-correlation` | hold cells by endpoint class against release 1.1's target, and each stage's hold estimate against the extraction after it (the second after `make signoff`) |
-| `make release-targets` | release 1.1's targets against release 1.0, from the whole run's figures and the final DEF (after `make signoff`) |
-| `make integration-tables LAYOUT_RUN=NAME` | the pin table, reserved M7 tracks and clock insertion tables of the integration notes |
+| `make place`, `make gds` | layout through placement, then to route-E1's routed GDS |
+| `make eco-sources` | the patched copy of the sources under `build/eco/src/`, from `eco/*.patch` |
+| `make eco`, `make eco-gds` | ECO 1 on route-E1's routed database, then its GDS, under `build/eco/flow/` |
+| `make handoff` | the hand-off views of release 1.2 under `build/eco/flow/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the func and shift SDC and the rule report, with the LEF, SDC and Liberty read-back checks (`HANDOFF_FLOW=build/flow` gives route-E1's under `build/flow/views/`) |
+| `make signoff` | both whole sign-off runs and the project's own checks of both layouts (scan flush, four-state reset check, rule report, SLVT share, the ECO's mutation check) |
+| `make eco-bench`, `make eco-mutants`, `make eco-checks` | the ECO's bench runs, its 16 hand-written mutations, and its own layout checks |
+| `make hold-cells`, `make eco-hold-cells`, `make hold-correlation` | hold cells by endpoint class on route-E1 (against release 1.1's target) and on the ECO layout, and each stage's hold estimate against the extraction after it (the last after `make signoff`) |
+| `make release-targets`, `make eco-release-targets` | release 1.1's targets against release 1.0 on either layout, from the whole run's figures (after `make signoff`) |
+| `make integration-tables LAYOUT_RUN=NAME` | the pin table, reserved M7 tracks and clock insertion tables of the integration notes (`INTEGRATION_FLOW=build/eco/flow` for the ECO layout), and `make eco-port-arcs` the table of moved port arcs |
 | `make model` | the protocol models, outside CI |
 
-The test command that CI runs is `make ci`.
+The test command that CI runs is `make ci`. CI runs the ECO's twelve bench
+runs on the patched RTL; the locked tests' second seeds of the patched
+design, its coverage and mutants, and everything on the layouts run only in
+`make signoff`.
