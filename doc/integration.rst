@@ -221,10 +221,10 @@ across. In the sign-off configuration the first VDD bump is at
 (5.9, 2.88) µm and the first VSS bump at (28.4, 25.38) µm, which leaves no
 strip wider than about 28 µm in x and 25 µm in y between a die edge and the
 nearest bump row of either net, and another placement of the array must
-leave no wider strip. With that feed the whole sign-off run of release 1.1
-on route-E1 gave a static drop of 2.36% on VDD and 2.31% on VSS at 56.3 mW,
-as release 1.0's did on route-D1 (run record *Whole sign-off run on route-E1
-(release 1.1)*; the method is in *Static IR drop from the chip's bumps*).
+leave no wider strip. With that feed the whole sign-off run of release 1.2
+gave eco1-D a static drop of 2.36% on VDD and 2.31% on VSS at 56.4 mW, as
+route-E1 and route-D1 had at 56.3 mW (run record *Whole sign-off run of
+release 1.2*; the method is in *Static IR drop from the chip's bumps*).
 
 That figure counts each macro twice. The kit's Liberty view of
 ``fakeregfile_128x64`` carries placeholder power: 1.345 pJ for each edge of
@@ -232,8 +232,8 @@ That figure counts each macro twice. The kit's Liberty view of
 input, and 128.9 µW of leakage. Sign-off takes that power and then adds the
 specification's 2 mW for each macro, which stands for a macro's whole power.
 The power report of the whole sign-off run on route-D1 gives the ten macros
-40.06 mW at the workload's activity (mW), and route-E1's run the same to
-0.01 mW:
+40.06 mW at the workload's activity (mW), and the runs of route-E1 and
+eco1-D the same to 0.01 mW:
 
 .. list-table::
    :header-rows: 1
@@ -266,9 +266,9 @@ The power report of the whole sign-off run on route-D1 gives the ten macros
 
 The IR analysis of the same run loaded each macro with these totals. The
 drop above therefore rests on at least the specification's 2 mW for each
-macro, with 1.2 to 2.2 mW more from the Liberty view. About 20 mW of the
-56.3 mW is the second count, and with one count the block draws about
-36.3 mW.
+macro, with 1.2 to 2.2 mW more from the Liberty view. About 20 mW of
+eco1-D's 56.4 mW is the second count, and with one count the block draws
+about 36.4 mW.
 
 Clocks and port timing
 ----------------------
@@ -306,13 +306,13 @@ paths see the edge when the block's mean register does. The top should
 therefore clock them at the arrival at the block's ``core_clk`` pin plus the
 mean insertion delay of the first table. The second table reads a few ps
 higher because the SDC's BUFx2 adds its own delay from an ideal edge at its
-input. The port registers of route-E1 lie within 12.9 ps of the mean at
-every corner.
+input. The port registers of eco1-D lie within 12.9 ps of the mean at
+every corner, as route-E1's did.
 
 The sign-off command extracts the layout with via resistances of its own.
-In the whole run on route-E1 it put the mean ``core_clk`` arrival at
-274.8 ps at SS and 165.1 ps at FF, so the two extractions differ by a few
-ps.
+In the whole run of release 1.2 it put the mean ``core_clk`` arrival of
+eco1-D at 275.2 ps at SS and 165.3 ps at FF (route-E1 274.8 and 165.1 ps),
+so the two extractions differ by a few ps.
 
 Each output comes from a flop and each input goes into a skid buffer, so no
 path crosses the block combinationally.

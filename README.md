@@ -37,29 +37,34 @@ passes. The release notes are *Dhole-IRE releases*.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of release 1.1 on layout route-E1,
-unless the last column names another run. Release 1.0's are from its own
-whole run on route-D1. Run records are under `runs/`.
+Release 1.2's figures come from its whole sign-off run on layout eco1-D
+(configuration `dhole_ire_eco1`), and release 1.1's from route-E1
+(configuration `dhole_ire`), which that run signed off again with the same
+figures. Release 1.0's are from its own whole run on route-D1. Run records
+are under `runs/`.
 
-| Target | Specification | Release 1.1, route-E1 | Release 1.0, route-D1 | Run |
-|---|---|---|---|---|
-| core_clk setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 943 ps | +45.0 ps (func), +4,317 ps (shift, 10 ns) | +36.1 ps, +4,326 ps | whole sign-off |
-| Hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | +4.6 ps (FF, func and shift) | +2.3 ps | whole sign-off |
-| Port budgets | 380 ps west, 470 ps east, scan 30% | in the SDC from the mean clock arrival; sdc passes, and port registers lie within 12.9 ps of the mean | within 11.0 ps | whole sign-off |
-| Latency, west arrival to east edge | at most 7 cycles | 4 cycles | 4 cycles | whole sign-off, bench run workload |
-| Live requests per 1,000 cycles | at least 1,000 | 1,000 | 1,000 | whole sign-off, bench run workload |
-| Idle copy, lines per 1,000 cycles | at least 500 | 500 | 500 | whole sign-off, bench run workload |
-| SLVT share of instances | at most 25% | 4.4% of 61,813 | 8.2% of 62,462 | whole sign-off (`scripts/vt_share.py`) |
-| Outline | 1.5:1, long side north-south, 52% start, fixed at RTL freeze | core 122.148 x 183.600 µm, die 124.308 x 185.760 µm (locked goal) | the same | whole sign-off |
-| Static IR drop | 3% per rail | VDD 2.36%, VSS 2.31% at 56.3 mW | VDD 2.36%, VSS 2.31% at 56.3 mW | whole sign-off |
-| Reserved M7 tracks, clock layers, padding | zero violations | 0, 0, 0 | 0, 0, 0 | rule report, whole sign-off run |
-| Router DRC and global-route overflow | none | 0 and 0 | 0 and 0 | layout run |
-| DRC and LVS of the GDS | no rule beyond a stock block's | 0 (27,011 markers in rules that stock blocks break too, on 50 of 247 windows), LVS clean | 0 (27,183 markers), LVS clean | whole sign-off |
-| Mutants | 85% of 30, and 70% of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | whole sign-off |
-| Coverage | 90% of lines and branches | 900 of 900 lines, 417 of 417 branches | the same | whole sign-off |
-| Placed cell count | about 50,000 (the statement of work's estimate) | 66,677 with taps and macros, 2,384 of them hold cells | 67,326, 3,027 hold cells | final DEF |
-| Release 1.1: hold cells | at most 1,200 | 2,384 (missed) | 3,027 | `make hold-cells` |
-| Release 1.1: power, cell area, wire length | lower than release 1.0 | 56.306 mW, 9,691.9 µm², 562,294 µm (wire missed) | 56.315 mW, 9,732.3 µm², 552,120 µm | whole sign-off, `make release-targets` |
+| Target | Specification | Release 1.2, eco1-D | Release 1.1, route-E1 | Release 1.0, route-D1 | Run |
+|---|---|---|---|---|---|
+| core_clk setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 943 ps | +44.5 ps (func), +4,303 ps (shift, 10 ns) | +45.0 ps, +4,317 ps | +36.1 ps, +4,326 ps | whole sign-off |
+| Hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | +4.6 ps (FF, func and shift) | +4.6 ps | +2.3 ps | whole sign-off |
+| Port budgets | 380 ps west, 470 ps east, scan 30% | in the SDC from the mean clock arrival; sdc passes, and port registers lie within 12.9 ps of the mean | within 12.9 ps | within 11.0 ps | whole sign-off |
+| Latency, west arrival to east edge | at most 7 cycles | 4 cycles | 4 cycles | 4 cycles | whole sign-off, bench run workload |
+| Live requests per 1,000 cycles | at least 1,000 | 1,000 | 1,000 | 1,000 | whole sign-off, bench run workload |
+| Idle copy, lines per 1,000 cycles | at least 500 | 500 | 500 | 500 | whole sign-off, bench run workload |
+| SLVT share of instances | at most 25% | 4.5% of 62,085 | 4.4% of 61,813 | 8.2% of 62,462 | whole sign-off (`scripts/vt_share.py`) |
+| Outline | 1.5:1, long side north-south, 52% start, fixed at RTL freeze | core 122.148 x 183.600 µm, die 124.308 x 185.760 µm (locked goal) | the same | the same | whole sign-off |
+| Static IR drop | 3% per rail | VDD 2.36%, VSS 2.31% at 56.4 mW | VDD 2.36%, VSS 2.31% at 56.3 mW | VDD 2.36%, VSS 2.31% at 56.3 mW | whole sign-off |
+| Reserved M7 tracks, clock layers, padding | zero violations | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | rule report, whole sign-off run |
+| Router DRC and global-route overflow | none | 0 and 0 | 0 and 0 | 0 and 0 | layout run |
+| DRC and LVS of the GDS | no rule beyond a stock block's | 0 (27,648 markers in rules that stock blocks break too, on 50 of 247 windows), LVS clean | 0 (27,011 markers), LVS clean | 0 (27,183 markers), LVS clean | whole sign-off |
+| Mutants | 85% of 30, and 70% of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | whole sign-off |
+| Coverage | 90% of lines and branches | 917 of 917 lines, 428 of 428 branches | 900 of 900, 417 of 417 | the same | whole sign-off |
+| Placed cell count | about 50,000 (the statement of work's estimate) | 66,949 with taps and macros, 2,392 of them hold cells | 66,677, 2,384 hold cells | 67,326, 3,027 hold cells | final DEF |
+| ECO 1: cells added | at most 1,000 | 272 (none removed, resized or moved; 585 nets rerouted) | | | whole sign-off, frozen check |
+| ECO 1: setup at SS, hold at FF | at least +30 ps and +2.3 ps | +44.5 ps, +4.6 ps | | | whole sign-off |
+| ECO 1: new logic caught by the directed runs | every hand-written mutation | 16 of 16 | | | `make eco-mutants` |
+| Release 1.1: hold cells | at most 1,200 | 2,392 (missed) | 2,384 (missed) | 3,027 | `make eco-hold-cells`, `make hold-cells` |
+| Release 1.1: power, cell area, wire length | lower than release 1.0 | 56.376 mW, 9,725.0 µm², 566,921 µm (power and wire missed) | 56.306 mW, 9,691.9 µm², 562,294 µm (wire missed; the power is release 1.0's within 0.02%) | 56.315 mW, 9,732.3 µm², 552,120 µm | whole sign-off, `make eco-release-targets`, `make release-targets` |
 
 ## Closed and open
 
@@ -96,15 +101,15 @@ Open:
   cells lengthens the chains, and the shorter orders and larger leaf
   clusters that were tried gave more hold cells or missed the setup floor.
 - Release 1.1's power target (lower than release 1.0) is missed on the ECO
-  layout: XXPOWER mW against 56.315 mW (row `release-targets`). The 34 new
+  layout: 56.376 mW against 56.315 mW (row `release-targets`). The 34 new
   flops and the clock leaves that drive them take most of the 0.070 mW
   that the ECO adds. A trial with one clock gate for them reached
   56.323 mW, and a trial of power recovery on released cells broke the
   released placement (run record *ECO 1 on route-E1 (release 1.2)*).
   `make release-targets` and `make eco-release-targets` show these misses.
-- The placed count is XXINST instances with taps and macros on the ECO
+- The placed count is 66,949 instances with taps and macros on the ECO
   layout, about a third above the statement of work's estimate.
-- Mutant 26 survives in both configurations. It leaves one entry of one
+- Mutant 26 survives (27 in the ECO's draw). It leaves one entry of one
   bitmap write queue without its forced write, so that row waits until the
   copy marks pause while later rows use the other three entries. The queue
   never fills and stall cycles only drop, which the interface's upper
