@@ -40,7 +40,91 @@ design review* with their fixes and the runs that cover them.
 Figures against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-XXTABLE
+Release 1.2's figures come from its whole sign-off run on eco1-D, and
+release 1.1's from route-E1, which the same run signed off again with the
+same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.1 (route-E1)
+     - Release 1.2 (eco1-D)
+   * - Cells added by the ECO
+     - at most 1,000
+     -
+     - 272 (34 flops), none removed, resized or moved
+   * - Nets rerouted
+     -
+     -
+     - 585
+   * - Setup, ``func`` at SS
+     - at least +30 ps
+     - +45.0 ps
+     - +44.5 ps
+   * - Hold at FF
+     - at least +2.3 ps
+     - +4.6 ps
+     - +4.6 ps
+   * - Hold cells in the final DEF
+     - at most 1,200 (release 1.1)
+     - 2,384 (missed)
+     - 2,392 (missed)
+   * - Placed instances, with taps and macros
+     -
+     - 66,677
+     - 66,949
+   * - Power (``func``, workload activity)
+     - lower than release 1.0's 56.315 mW
+     - 56.306 mW
+     - 56.376 mW (missed)
+   * - Cell area, without macros
+     - lower than release 1.0's 9,732.3 µm²
+     - 9,691.9 µm²
+     - 9,725.0 µm²
+   * - Wire length
+     - lower than release 1.0's 552,120 µm
+     - 562,294 µm (missed)
+     - 566,921 µm (missed)
+   * - Static IR drop
+     - 3% per rail
+     - VDD 2.36%, VSS 2.31%
+     - VDD 2.36%, VSS 2.31%
+   * - SLVT share
+     - at most 25%
+     - 4.4% of 61,813
+     - 4.5% of 62,085
+   * - Port skew at SS, clock slew at TT
+     - 47.2 ps, 60 ps
+     - 12.9 ps, 31.2 ps
+     - 12.9 ps, 40.9 ps
+   * - Rule report
+     - 0 violations
+     - 0
+     - 0
+   * - DRC and LVS
+     - no rule beyond a stock block's
+     - pass (27,011 stock markers)
+     - pass (27,648 stock markers)
+   * - Equivalence to the synthesized and the RTL design, scan flush,
+       four-state reset check
+     - pass
+     - pass
+     - pass (against the patched RTL)
+   * - Mutants, coverage
+     - 85% and 70%, 90%
+     - 29 of 30, 19 of 20, 100%
+     - 29 of 30, 19 of 20, 100% (917 lines, 428 branches)
+   * - Mutations of the new logic
+     - every one caught
+     -
+     - 16 of 16 (``make eco-mutants``)
+   * - Liberty read-back, largest gap
+     - at most 5 ps
+     - 4.08 ps
+     - 4.08 ps, cause found
+
 
 Not checked
 ~~~~~~~~~~~
@@ -61,9 +145,9 @@ Not checked
 Open
 ~~~~
 
-- Hold cells: XXHOLD against release 1.1's target of 1,200 (pending).
-- Wire length: XXWIRE µm against release 1.0's 552,120 µm (pending).
-- Power: XXPOWER mW against release 1.0's 56.315 mW (pending), because the
+- Hold cells: 2,392 against release 1.1's target of 1,200 (pending).
+- Wire length: 566,921 µm against release 1.0's 552,120 µm (pending).
+- Power: 56.376 mW against release 1.0's 56.315 mW (pending), because the
   ECO adds 34 flops that are clocked in every cycle. Trial eco1-G with one
   clock gate for them reached 56.323 mW and was not taken in.
 - Mutants 26 and 110 survive. No port or register shows either one.

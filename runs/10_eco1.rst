@@ -163,3 +163,83 @@ route-E1. The ECO's repair added 5 at the port inputs and 3 at scan inputs:
    * - total
      - 2,384
      - 2,392
+
+Sign-off of eco1-D
+------------------
+
+The whole run of release 1.2 (run record *Whole sign-off run of release
+1.2*) signed eco1-D off in ``dhole_ire_eco1``, whose frozen check starts
+from route-E1's final DEF::
+
+    PASS  frozen       9 of 9 items passed
+            note: clock_tree: frozen.except allows 34 changes
+    cells_added=272 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=585
+    SIGNOFF PASS dhole_ire_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Ports, pins, pin order, outline, placement and the M8 and M9 grid are
+unchanged. The clock tree differs only by the 34 new sinks, which the
+configuration lists. The equivalence check proves the final netlist equal
+to the resynthesized patched RTL, and the rtl check to the patched RTL.
+
+Worst paths at sign-off, route-E1 against eco1-D::
+
+    route-E1  setup/func/SS  +45.0 ps  u_ingress.u_rwd_skid.out_valid -> u_steer.s_old_way[2]
+    eco1-D    setup/func/SS  +44.5 ps  u_ingress.u_rwd_skid.out_valid -> u_steer.s_old_way[2]
+    route-E1  hold/func/FF    +4.6 ps  u_steer.e_data[392] -> u_copy_buffer.g_slice[6].u_slice.u_macro
+    eco1-D    hold/func/FF    +4.6 ps  u_steer.e_data[392] -> u_copy_buffer.g_slice[6].u_slice.u_macro
+
+The worst setup path is a released one. The register at its start now also
+drives the patch's copy of the CfgRd condition, and the 0.5 ps are that
+load. The ECO's own endpoints were timed again with sign-off's parasitics
+and constraints in a session of their own: at SS the worst setup is
++57.9 ps (``u_config.cfg_drs_data[28]``, through the released read decode
+and the patch's OR gate), and at FF the worst hold is +19.9 ps
+(``u_response.copy_write_error``, from the ``rp_ndr`` ports).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-E1
+     - eco1-D
+   * - Setup, func at SS
+     - +45.0 ps
+     - +44.5 ps
+   * - Hold at FF
+     - +4.6 ps
+     - +4.6 ps
+   * - Setup, shift at SS
+     - +4,317 ps
+     - +4,303 ps
+   * - Power
+     - 56.306 mW
+     - 56.376 mW
+   * - Cell area
+     - 9,691.9 µm²
+     - 9,725.0 µm²
+   * - Wire length
+     - 562,294 µm
+     - 566,921 µm
+   * - Placed instances, taps and macros
+     - 66,677
+     - 66,949
+   * - Hold cells
+     - 2,384
+     - 2,392
+   * - Timed endpoints
+     - 62,960
+     - 63,097
+   * - Clock slew at TT
+     - 31.2 ps
+     - 40.9 ps
+   * - DRC stock markers
+     - 27,011
+     - 27,648
+   * - Static IR drop
+     - VDD 2.36%, VSS 2.31%
+     - VDD 2.36%, VSS 2.31%
+
+The clock slew rose by 9.7 ps, on ``u_sequencer.watermark[24]``, whose leaf
+took new flops of the ECO. It stays under the limit of 60 ps. Not checked:
+the hold correlation of the ECO's extraction against sign-off's, and the
+ECO's paths at TT.
