@@ -189,8 +189,8 @@ Worst paths at sign-off, route-E1 against eco1-D::
     eco1-D    hold/func/FF    +4.6 ps  u_steer.e_data[392] -> u_copy_buffer.g_slice[6].u_slice.u_macro
 
 The worst setup path is a released one. The register at its start now also
-drives the patch's copy of the CfgRd condition, and the 0.5 ps are that
-load. The ECO's own endpoints were timed again with sign-off's parasitics
+drives the patch's copy of the CfgRd condition, which is the likely cause
+of the 0.5 ps. That was not traced. The ECO's own endpoints were timed again with sign-off's parasitics
 and constraints in a session of their own: at SS the worst setup is
 +57.9 ps (``u_config.cfg_drs_data[28]``, through the released read decode
 and the patch's OR gate), and at FF the worst hold is +19.9 ps
@@ -240,6 +240,7 @@ and the patch's OR gate), and at FF the worst hold is +19.9 ps
      - VDD 2.36%, VSS 2.31%
 
 The clock slew rose by 9.7 ps, on ``u_sequencer.watermark[24]``, whose leaf
-took new flops of the ECO. It stays under the limit of 60 ps. Not checked:
+(``clknet_leaf_65_core_clk``) took 12 of the new flops and now drives 26
+clock pins. It stays under the limit of 60 ps. Not checked:
 the hold correlation of the ECO's extraction against sign-off's, and the
 ECO's paths at TT.
