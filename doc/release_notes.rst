@@ -4,15 +4,17 @@ Dhole-IRE releases
 Release 1.2
 -----------
 
-Release 1.2 is the commit tagged ``v1.2``, layout eco1-D: route-E1 with ECO 1 added
-in place. A clean clone of ``ad7f9a9`` built route-E1, applied the ECO and
-gave SIGNOFF PASS for ``dhole_ire`` (route-E1) and ``dhole_ire_eco1``
-(eco1-D) in one ``make signoff SIGNOFF_FLAGS=--record``, with every check of
-the project that follows them passing on both layouts (run records *ECO 1
-on route-E1 (release 1.2)* and *Whole sign-off run of release 1.2*). That
-run wrote both configurations' figures to ``runs/signoff.csv``, and
-that commit is the first that holds them. Its design files are those of ``ad7f9a9``, with two report targets added to ``eco/eco.mk``. ``make handoff`` builds the
-views of eco1-D, with the same files and checks as before.
+Release 1.2 is commit ``6256ef3`` (tag ``v1.2``), layout eco1-D: route-E1
+with ECO 1 added in place. A clean clone of ``ad7f9a9`` built route-E1,
+applied the ECO and gave SIGNOFF PASS for ``dhole_ire`` (route-E1) and
+``dhole_ire_eco1`` (eco1-D) in one ``make signoff SIGNOFF_FLAGS=--record``,
+with every check of the project that follows them passing on both layouts
+(run records *ECO 1 on route-E1 (release 1.2)* and *Whole sign-off run of
+release 1.2*). That run wrote both configurations' figures to
+``runs/signoff.csv``, and ``6256ef3`` is the first commit that holds them.
+Its design files are those of ``ad7f9a9``, with two report targets added to
+``eco/eco.mk``. ``make handoff`` builds the views of eco1-D, with the same
+files and checks as before.
 
 What changed
 ~~~~~~~~~~~~

@@ -15,20 +15,22 @@ The picture is the routed layout of release 1.2 (layout eco1-D, route-E1
 with ECO 1), drawn by `scripts/layout_picture.py` from
 `build/eco/flow/final.def` (`make eco-picture`).
 
-**Release 1.2 is the commit tagged `v1.2`, and it is signed off.** It adds ECO 1:
-a copy read that the old target answers with an error opcode now fills its
-line as poisoned data, and the error answers of copy reads and copy writes
-are counted in a new register, COPY_ERRORS (*Dhole-IRE interface*). The
-change is made as an ECO on route-E1's routed database, so the released
+**Release 1.2 is commit `6256ef3` (tag `v1.2`), and it is signed off.** It
+adds ECO 1: a copy read that the old target answers with an error opcode now
+fills its line as poisoned data, and the error answers of copy reads and copy
+writes are counted in a new register, COPY_ERRORS (*Dhole-IRE interface*).
+The change is made as an ECO on route-E1's routed database, so the released
 RTL, testbench, model and flow are unchanged and still build route-E1 byte
 for byte. A clean clone of `ad7f9a9` built route-E1, applied the ECO and gave
 SIGNOFF PASS for both configurations, `dhole_ire` (route-E1) and
 `dhole_ire_eco1` (eco1-D), in `make signoff SIGNOFF_FLAGS=--record`, and
 every check of the project that follows them passed on both layouts (run
 records *ECO 1 on route-E1 (release 1.2)* and *Whole sign-off run of
-release 1.2*). That commit holds the figures the run recorded, and its design files are those of `ad7f9a9`, with two report targets added to `eco/eco.mk`. Two targets of
-release 1.1 still miss on route-E1 and on the ECO layout, and release 1.1's
-power target misses on the ECO layout; all three are listed under Open.
+release 1.2*). `6256ef3` holds the figures that run recorded, and its design
+files are those of `ad7f9a9`, with two report targets added to
+`eco/eco.mk`, so a plain `make signoff` on it passes. Two targets of release
+1.1 still miss on route-E1 and on the ECO layout, and release 1.1's power
+target misses on the ECO layout. All three are listed under Open.
 
 Release 1.1 is commit `c32c2cb` (layout route-E1) and release 1.0 is commit
 `cb2eaad` (layout route-D1), both signed off. Each release is named at a
@@ -143,7 +145,7 @@ ASAP7 kit under `$FLOW_HOME`, and the sign-off command `signoff`, which the
 project needs for its checks (only SIGNOFF PASS is signed off).
 
 Each release builds from its own commit with `make signoff`, which builds
-everything from a clean checkout first. On release 1.2 (tag `v1.2`) that is
+everything from a clean checkout first. On release 1.2 (`6256ef3`) that is
 route-E1 and then ECO 1 on it, and the two sign-off runs go side by side
 (about two hours). On release 1.1 (`c32c2cb`) and release 1.0 (`cb2eaad`) it
 builds and signs off route-E1 and route-D1. `make gds` stops at route-E1's
