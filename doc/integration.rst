@@ -562,9 +562,10 @@ the reset pins to half a shift period in that mode. In functional operation
 Hand-off views
 --------------
 
-``make handoff`` writes the views below under ``build/flow/views/``, from
-the final database of the layout, and ``views.txt`` beside them lists what
-built each one. Each Liberty view is written in a session of its own, with
+``make handoff`` writes the views below under ``build/eco/flow/views/``,
+from the final database of release 1.2's layout eco1-D, and ``views.txt``
+beside them lists what built each one. ``make handoff HANDOFF_FLOW=build/flow``
+writes route-E1's under ``build/flow/views/``. Each Liberty view is written in a session of its own, with
 only its corner's libraries loaded, and carries the clock insertion delay in
 its timing arcs. ``make handoff`` also reads each Liberty view back into the
 open timer and compares one port-to-register arc of each edge, setup and

@@ -286,7 +286,8 @@ Not checked
   repair's sizing, so route-E1's +45.0 ps is not a margin that a small
   change of the flow keeps.
 - The Liberty read-back's largest gap grew from 1.84 ps to 4.08 ps, on the
-  same east setup arc, against its limit of 5 ps. Its cause is not known.
+  same east setup arc, against its limit of 5 ps. Its cause was not known
+  at release 1.1 and is given under release 1.2.
 
 Open
 ~~~~

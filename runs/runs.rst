@@ -248,7 +248,7 @@ without fill.
      - +7.1 (+4.6 at sign-off)
      - 0
      - 0
-     - see run record
+     - 9,725 and 2,809 of macros, 56.5%
      - 66,949
      - 10_eco1, 11_whole_signoff
    * - eco1-G
