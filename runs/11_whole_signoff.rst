@@ -12,7 +12,10 @@ project's own checks of both layouts after them. Route-E1's final DEF, final
 netlist and database are byte for byte those of release 1.1's run.
 ``make handoff``, ``make eco-hold-cells`` and ``make integration-tables``
 ran on the same checkout while the command ran, and CI ran on a clone of a
-later commit with the same design files. Memory in use on the machine
+later commit with the same design files. Release 1.0's commit ``cb2eaad``
+was built to GDS on another clean clone at the same time, and its final DEF
+equals route-D1's byte for byte, so all three releases still build from
+their commits. Memory in use on the machine
 peaked at 43 GB of 47 GB, with CI and the ECO's power trials running beside
 the two sign-off runs.
 
