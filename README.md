@@ -28,7 +28,8 @@ every check of the project that follows them passed on both layouts (run
 records *ECO 1 on route-E1 (release 1.2)* and *Whole sign-off run of
 release 1.2*). `6256ef3` holds the figures that run recorded, and its design
 files are those of `ad7f9a9`, with two report targets added to
-`eco/eco.mk`, so a plain `make signoff` on it passes. Two targets of release
+`eco/eco.mk`, so the record check of a plain `make signoff` on it compares
+against them (that plain run was not made). Two targets of release
 1.1 still miss on route-E1 and on the ECO layout, and release 1.1's power
 target misses on the ECO layout. All three are listed under Open.
 
