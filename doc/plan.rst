@@ -1467,7 +1467,10 @@ as the routed stages do. It then works in two rounds:
    with the routed stage's hold margin (7 ps), the new buffers are
    legalized, and the touched nets are routed again. Released cells are
    marked don't-touch through both rounds, so repair never sizes or moves
-   them. It can buffer any net, released ones included. The stage reports
+   them, with one exception: a released cell on a path that still misses
+   the 30 ps margin may change threshold flavour, which keeps its footprint,
+   pins and wires (none did in eco1-D). Repair can buffer any net, released
+   ones included. The stage reports
    setup and hold on extracted wires after each round.
 5. Fill. The released fillers go back under their own names wherever no
    new cell took their sites, and the gaps left get new fillers.
