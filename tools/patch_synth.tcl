@@ -1,4 +1,4 @@
-# gatesyn script for the ECO's patch netlist, with the block's libraries and rules
+# gatesyn script for the ECO's patch netlist, on the spare cells' masters alone
 
 set out_dir [lindex $argv 0]
 set top [lindex $argv 1]
@@ -11,8 +11,9 @@ foreach lib $::env(SLOW_LIBS) {
     read_liberty $lib
 }
 
-# Barred cells and design rules, as for the block
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF*}
+# Only the spare masters, and the plain flop that stands for the spare scan flop
+set_dont_use {*}
+unset_dont_use $::env(PATCH_CELLS)
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
@@ -23,7 +24,11 @@ set_port_buffer -none
 read_rtl -top $top {*}$rtl_files
 read_sdc $sdc
 
-synthesize -effort medium
+# The patch's cells lie on spares some 10 to 20 um apart, so every net carries about 3 fF of wire a load,
+# which makes a chain of gates slow and a shallow one worth its cells.
+set_layout_estimate -figures {wire_per_sink 3}
+
+synthesize -effort high
 
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cell_usage.txt

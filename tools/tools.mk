@@ -16,8 +16,8 @@ SYNTH_VERSION = $(shell $(SYNTH) --version 2>&1 | head -1)
 SYNTH_ENV := TMPDIR=/tmp SYNTH_THREADS=$(THREADS) SCAN_PINS_FREE=1 SLOW_LIBS="$(SLOW_LIBS)" MACRO_LIB=$(MACRO_LIB)
 # out_dir, top, sources
 synth_command = $(SYNTH_ENV) $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3)
-# ECO patch netlist: out_dir, top, constraints, sources
-patch_synth_command = $(SYNTH_ENV) $(SYNTH) tools/patch_synth.tcl $(1) $(2) $(3) $(4)
+# ECO patch netlist: out_dir, top, constraints, sources, the cells it may use
+patch_synth_command = $(SYNTH_ENV) PATCH_CELLS="$(5)" $(SYNTH) tools/patch_synth.tcl $(1) $(2) $(3) $(4)
 # reference for the equivalence checker: file, top, sources
 reference_command = TMPDIR=/tmp $(SYNTH) ref --top $(2) --threads $(THREADS) \
 	$(foreach lib,$(SLOW_LIBS),--lib $(lib)) --blackbox fakeregfile_128x64 \
