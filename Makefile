@@ -111,7 +111,7 @@ ci:
 	.ci/run
 
 # The whole run reads the files of [files] in each configuration, which the layout stages and the ECO
-# write: route-E1 (release 1.1) and ECO 1 on it (release 1.2). The two sign-off runs go side by side,
+# write: route-F1 and ECO 1 on it on metal only (release 1.3). The two sign-off runs go side by side,
 # and the project's own checks of each final layout follow: every one runs, and the target fails if
 # any failed. SIGNOFF_FLAGS passes options to the command, such as --record once the figures settle.
 SIGNOFF_FLAGS ?=
@@ -129,11 +129,13 @@ signoff: $(NETLIST) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/fina
 	wait $$released || status=1; \
 	wait $$eco || status=1; \
 	cat $(SIGNOFF_LOGS)/$(TOP).log $(SIGNOFF_LOGS)/$(TOP)_eco1.log; \
-	echo "signoff: route-E1"; \
+	echo "signoff: route-F1"; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory rule-check || status=1; \
 	python3 scripts/vt_share.py $(FLOW_DIR)/final.def || status=1; \
+	$(MAKE) --no-print-directory spare-list || status=1; \
+	$(MAKE) --no-print-directory spare-list-selftest || status=1; \
 	echo "signoff: ECO 1"; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status

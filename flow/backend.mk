@@ -15,7 +15,7 @@ CTS_HOLD_MARGIN := 0
 ROUTE_HOLD_MARGIN := 0
 
 # Routing
-ROUTE_ADJUSTMENTS := M2 0.2 M3 0.2 M4 0.2 M5 0.2 M6 0.1 M7 0.1
+ROUTE_ADJUSTMENTS := M2 0.2 M3 0.2 M4 0.2 M5 0.2 M6 0.1
 ROUTE_SLACK_LIMIT := 30
 ROUTE_THREADS := 8
 
@@ -81,7 +81,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 # The README's picture, about 480 px high
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def scripts/layout_picture.py
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -python scripts/layout_picture.py \
-	  $(FLOW_DIR)/final.def $@ 330 > $(FLOW_DIR)/final_picture.log 2>&1 || \
+	  $(FLOW_DIR)/final.def $@ 330 --spares > $(FLOW_DIR)/final_picture.log 2>&1 || \
 	  { tail -20 $(FLOW_DIR)/final_picture.log; exit 1; }
 
 # Rule report of the final DEF

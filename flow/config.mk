@@ -35,8 +35,10 @@ export REGION_SHARES   = 0.43 0.14 0.26 0.17
 export TAPCELL_DISTANCE = 25
 
 # Layers
+# Signals stop at M6, so M7 holds only the top level's reserved tracks and stays out of every later
+# metal ECO: the router reroutes a net whose pins change on all its layers, and moves neighbours too.
 export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MAX_ROUTING_LAYER = M6
 export CLOCK_LAYERS    = M5 M6
 export PIN_LAYERS      = M4 M6
 export SOUTH_PIN_LAYER = M5
@@ -50,6 +52,18 @@ export M8_WIDTH        = 0.288
 # Scan
 export SCAN_CHAINS     = 16
 export ASYNC_INPUTS    = core_rst_n ref_rst_n
+
+# Spare cells
+# A grid point holds the logic group; alternate points add the drive group, and points in the denser
+# half of the register map add a second logic group and two register groups (a clock gate and its two
+# flops each). The kit has no 2:1 mux, so AO22x1 stands for one.
+export SPARE_COLUMNS   = 6
+export SPARE_ROWS      = 9
+export SPARE_VT        = R
+export SPARE_GROUP_WIDTH = 7.02
+export SPARE_GROUP_LOGIC = INVx1 INVx1 INVx3 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI21x1 OAI21x1 OAI21x1 XOR2x1 AO22x1 HB1xp67
+export SPARE_GROUP_DRIVE = INVx3 BUFx2 BUFx4 AOI22x1 OAI22x1 HB1xp67
+export SPARE_GROUP_REGISTER = ICGx1 SDFHx1 SDFHx1
 
 # Placement
 export PLACE_DENSITY   = 0.62

@@ -6,6 +6,7 @@ open_stage 4_place
 read_constraints
 rules_pad_cells
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # Clock layers and wire values
 # The platform's clock wire value is an M2 figure, and our trees run on M5 and M6 only.
@@ -37,6 +38,19 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins held off the tree"
 
+# Spare clock gates off the tree
+# With the spare gates as sinks, the tree builder gave their two flops branches of their own across the
+# grid, one level more and 30 ps more latency for every register. The gates are hung on the nearest
+# leaf once the tree stands instead, so the tree is the block's own.
+set spare_gates {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    lappend spare_gates $inst
+    [$inst findITerm CLK] disconnect
+  }
+}
+puts "cts: [llength $spare_gates] spare clock gates held off the tree"
+
 # Trees
 # LVT buffers only, as the flops are. CTS_ARGS carries the skew bound, which keeps the registers on port
 # paths near the mean arrival that the port budgets count from.
@@ -53,6 +67,53 @@ foreach entry $macro_clocks {
   lassign $entry iterm net
   $iterm connect $net
 }
+
+# Each spare gate takes the core_clk leaf whose buffer is nearest to it.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    set net [[$inst findITerm Y] getNet]
+    if {[string match *_core_clk [$net getName]]} {
+      lappend leaves [list $net {*}[$inst getLocation]]
+    }
+  }
+}
+foreach gate $spare_gates {
+  lassign [$gate getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  [$gate findITerm CLK] connect $best
+}
+puts "cts: [llength $spare_gates] spare clock gates hung on [llength $leaves] core_clk leaves"
+
+# Spare masters
+# The tree builder takes the spare clock gates for its own and may change their threshold flavour. A
+# spare keeps the master of the spare stage's list, so such a change is taken back.
+set spare_list [open $::env(FLOW_DIR)/spares.txt]
+set restored 0
+foreach line [split [read $spare_list] "\n"] {
+  if {[string match spare_* $line]} {
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "cts: spare $name is gone after the tree"
+    }
+    if {[[$inst getMaster] getName] ne $master_name} {
+      $inst swapMaster [$db findMaster $master_name]
+      incr restored
+    }
+  }
+}
+close $spare_list
+puts "cts: $restored spares given back their master"
 
 # Macro clock gates
 # A macro clock pin loads 25 fF, which the RTL's x1 gate drives in about 190 ps at the slow corner, so
@@ -123,6 +184,17 @@ source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
 puts "cts: scan_en drives [llength [[$block findNet scan_en] getITerms]] pins at the port"
 
 detailed_placement
+
+# Spare gates and flops are free until the tree stands and the chains are reordered, since both rewire
+# their pins. From here on no repair may size or remove them.
+set spare_registers 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr spare_registers
+  }
+}
+puts "cts: $spare_registers spare clock gates and flops held"
 
 # Port budgets from the built tree
 set ::clock_tree_built 1

@@ -1,4 +1,4 @@
-# Global placement, scan stitching by location, and placement again with the chains
+# Global placement, spare cells, scan stitching by location, and placement again with the chains
 
 source $::env(FLOW_SCRIPTS)/open.tcl
 source $::env(FLOW_DIR)/rules.tcl
@@ -10,6 +10,7 @@ puts "global_place: padding on $padded masters in use"
 # First placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+source $::env(FLOW_SCRIPTS)/spares.tcl
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # Placement with the chains

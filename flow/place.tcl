@@ -7,6 +7,13 @@ read_constraints
 rules_pad_cells
 set block [ord::get_db_block]
 
+# Spares were held in place through global placement and are legalized with the rest from here on.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Port buffers
 # Every switching port gets a buffer of its own, so that the port's load and drive stay apart from the logic.
 buffer_ports -inputs -outputs

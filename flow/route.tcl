@@ -31,7 +31,7 @@ set_propagated_clock [all_clocks]
 rules_pad_cells
 
 # Layers
-# Signals use M2 to M7, clock trunks M5 and M6. The reserved M7 tracks are obstructions from the
+# Signals use M2 to M6, clock trunks M5 and M6. The reserved M7 tracks are obstructions from the
 # floorplan on, so both routers keep off them.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 rules_clock_layers

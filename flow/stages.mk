@@ -48,7 +48,7 @@ $(FLOW_DIR)/1_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_DIR)/rules.tcl f
 $(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_floorplan.odb flow/pdn.tcl flow/pdn_stacks.tcl
 	$(call flow_stage,pdn)
 
-$(FLOW_DIR)/3_global_place.odb: $(FLOW_DIR)/2_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl
+$(FLOW_DIR)/3_global_place.odb: $(FLOW_DIR)/2_pdn.odb flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl
 	$(call flow_stage,global_place)
 
 $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/4_place.def $(FLOW_DIR)/4_place.v &: $(FLOW_DIR)/3_global_place.odb flow/place.tcl

@@ -302,7 +302,8 @@ def trace_chains(report, placed, settings):
 
 
 def check_layers(report, placed, settings, rules):
-    report.check(settings["MIN_ROUTING_LAYER"] == "M2" and settings["MAX_ROUTING_LAYER"] == "M7",
+    signal_layers = ["M2", "M3", "M4", "M5", "M6", "M7"]
+    report.check(settings["MIN_ROUTING_LAYER"] == "M2" and settings["MAX_ROUTING_LAYER"] in signal_layers,
                  "signal layers", f"routing from {settings['MIN_ROUTING_LAYER']} to {settings['MAX_ROUTING_LAYER']}")
     straps = placed.special_layers.get("STRIPE", set())
     rails = placed.special_layers.get("FOLLOWPIN", set())

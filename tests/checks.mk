@@ -68,3 +68,38 @@ reset-xcheck-selftest:
 	! $(call sim_command,$(DFT_DIR)/reset_mutant/files.f,reset_xcheck_tb) > $(DFT_DIR)/reset_mutant/sim.log 2>&1
 	grep -m 4 '^xcheck: idle cycle .* is x$$' $(DFT_DIR)/reset_mutant/sim.log
 	grep -q 'RESET XCHECK FAIL' $(DFT_DIR)/reset_mutant/sim.log
+
+# Spare cells
+# The listing fails when a spare or tie cell is lost, unplaced or of another master, or when fewer
+# spares are left unused than the targets ask for (a half of all, a third of each master).
+.PHONY: spare-list spare-list-selftest
+
+SPARE_DEF ?= $(FLOW_DIR)/final.def
+SPARE_MANIFEST ?= $(FLOW_DIR)/spares.txt
+SPARE_REPORT ?= $(FLOW_DIR)/reports/spare_list.txt
+SPARE_LIST_FLAGS ?= --min-unused 0.5 --min-unused-master 0.3333
+
+spare-list: $(SPARE_DEF)
+	mkdir -p $(dir $(SPARE_REPORT))
+	python3 scripts/spare_list.py --def $(SPARE_DEF) --manifest $(SPARE_MANIFEST) $(SPARE_LIST_FLAGS) \
+		-o $(SPARE_REPORT)
+
+# A copy of the DEF without the first spare flop of the manifest must fail, and only on that flop.
+SPARE_CUT_DIR := build/ci/spare_cut
+SPARE_CUT = $(shell awk '$$2 ~ /^SDF/ { print $$1; exit }' $(SPARE_MANIFEST))
+SPARE_CUT_AWK := '/^COMPONENTS / { inside = 1; $$2 = $$2 - 1 } \
+	inside && $$1 == "-" && $$2 == cut { dropping = 1; removed++ } \
+	dropping { if (/;[[:space:]]*$$/) dropping = 0; next } \
+	/^END COMPONENTS/ { inside = 0 } \
+	{ print } \
+	END { if (removed != 1) { print "spare-list-selftest: " cut " found " removed + 0 " times" > "/dev/stderr"; exit 1 } }'
+
+spare-list-selftest: $(SPARE_DEF)
+	test -n "$(SPARE_CUT)" || { echo "spare-list-selftest: no spare flop in $(SPARE_MANIFEST)"; exit 1; }
+	mkdir -p $(SPARE_CUT_DIR)
+	awk -v cut=$(SPARE_CUT) $(SPARE_CUT_AWK) $(SPARE_DEF) > $(SPARE_CUT_DIR)/cut.def
+	! python3 scripts/spare_list.py --def $(SPARE_CUT_DIR)/cut.def --manifest $(SPARE_MANIFEST) \
+		> $(SPARE_CUT_DIR)/spare_list.log
+	grep 'FAIL' $(SPARE_CUT_DIR)/spare_list.log
+	grep -q '^spare_list: FAIL $(SPARE_CUT) is missing from the DEF' $(SPARE_CUT_DIR)/spare_list.log
+	! grep '^spare_list: FAIL' $(SPARE_CUT_DIR)/spare_list.log | grep -v '$(SPARE_CUT) '
