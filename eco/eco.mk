@@ -1,4 +1,4 @@
-# ECO 1 on route-E1: patched sources, the layout patch and its sign-off
+# ECO 1 on route-F1, on metal only: patched sources, the layout patch and its sign-off
 # Included by the top Makefile after the layout stages, whose FLOW_ENV, PNR and stamps it uses.
 
 ECO_DIR := build/eco
@@ -56,12 +56,18 @@ $(ECO_NETLIST): $(ECO_SYNTH_RUN)/done ;
 # new registers under the names that synthesis of the patched RTL gives them
 ECO_PATCH_DIR := $(ECO_DIR)/patch
 ECO_CELLS := $(ECO_PATCH_DIR)/cells.tcl
-stamp_inputs_eco_patch = --text "$(SYNTH_VERSION)" eco/patch.sv eco/patch.sdc tools/patch_synth.tcl tools/tools.mk
+# The patch maps onto the spare cells' masters alone, with the plain flop standing for the spare scan
+# flop, which the layout stage takes in its place.
+SPARE_VT := $(shell sed -n 's/^export SPARE_VT *= *//p' flow/config.mk)
+SPARE_NAMES := $(shell sed -n 's/^export SPARE_GROUP_\(LOGIC\|DRIVE\|REGISTER\) *= *//p' flow/config.mk)
+PATCH_CELLS := $(sort $(foreach name,$(subst SDFHx1,DFFHQNx1,$(SPARE_NAMES)),$(name)_ASAP7_75t_$(SPARE_VT)))
+stamp_inputs_eco_patch = --text "$(SYNTH_VERSION) $(PATCH_CELLS)" eco/patch.sv eco/patch.sdc tools/patch_synth.tcl \
+  tools/tools.mk
 
 $(ECO_PATCH_DIR)/eco1_patch.v: $(STAMPS)/eco_patch.sum
 	rm -rf $(ECO_PATCH_DIR)
 	mkdir -p $(ECO_PATCH_DIR)
-	$(call patch_synth_command,$(ECO_PATCH_DIR),eco1_patch,eco/patch.sdc,eco/patch.sv) \
+	$(call patch_synth_command,$(ECO_PATCH_DIR),eco1_patch,eco/patch.sdc,eco/patch.sv,$(PATCH_CELLS)) \
 	  > $(ECO_PATCH_DIR)/synth.log 2>&1 || { tail -40 $(ECO_PATCH_DIR)/synth.log; exit 1; }
 	grep -h '^\(cells\|registers\|area\|worst\)' $(ECO_PATCH_DIR)/results.txt
 
@@ -71,9 +77,6 @@ $(ECO_CELLS): $(ECO_PATCH_DIR)/eco1_patch.v $(ECO_NETLIST) eco/patch_netlist.py
 # Layout
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_FINAL := $(ECO_FLOW_DIR)/final.def
-# The ECO's setup floor at sign-off is +30 ps. The flow's extraction read route-E1's worst path 14 ps
-# below sign-off (+31.2 against +45.0), so a 30 ps margin here leaves that much in hand.
-ECO_SETUP_MARGIN := 30
 .PHONY: eco eco-gds eco-picture
 
 eco: $(ECO_FINAL)
@@ -81,16 +84,15 @@ eco-gds: $(ECO_FLOW_DIR)/final.gds
 eco-picture: $(ECO_FLOW_DIR)/final.png
 
 $(ECO_FLOW_DIR)/%: export SCAN_PINS_FREE := 1
-stamp_inputs_eco_layout = --text 'ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)'
 
 $(ECO_FLOW_DIR)/9_final.odb $(ECO_FINAL) $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/final.sdc \
   $(ECO_FLOW_DIR)/scan_chains.txt &: $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/final.sdc $(FLOW_DIR)/rules.tcl \
   $(FLOW_DIR)/scan_chains.txt \
-  $(ECO_CELLS) flow/eco1.tcl $(STAMPS)/backend.sum $(STAMPS)/eco_layout.sum
+  $(ECO_CELLS) flow/eco1.tcl eco/assign_spares.py $(STAMPS)/backend.sum
 	mkdir -p $(ECO_FLOW_DIR)/reports
 	$(FLOW_ENV) $(BACKEND_ENV) FLOW_DIR=$(abspath $(ECO_FLOW_DIR)) ECO_START=$(abspath $(FLOW_DIR))/9_final.odb \
 	  ECO_RULES=$(abspath $(FLOW_DIR))/rules.tcl ECO_CELLS=$(abspath $(ECO_CELLS)) \
-	  ECO_CHAINS_IN=$(abspath $(FLOW_DIR))/scan_chains.txt ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_CHAINS_IN=$(abspath $(FLOW_DIR))/scan_chains.txt ECO_ASSIGN=$(abspath eco/assign_spares.py) \
 	  $(PNR) $(abspath flow/eco1.tcl) > $(ECO_FLOW_DIR)/eco1.log 2>&1 || { tail -40 $(ECO_FLOW_DIR)/eco1.log; exit 1; }
 	cp $(FLOW_DIR)/final.sdc $(FLOW_DIR)/vars.sh $(FLOW_DIR)/rules.tcl $(ECO_FLOW_DIR)/
 	cat $(ECO_FLOW_DIR)/reports/eco1.txt
@@ -102,7 +104,7 @@ $(ECO_FLOW_DIR)/final.gds: $(ECO_FINAL) flow/gds.py
 
 $(ECO_FLOW_DIR)/final.png: $(ECO_FINAL) scripts/layout_picture.py
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -python scripts/layout_picture.py \
-	  $(ECO_FINAL) $@ 330 > $(ECO_FLOW_DIR)/final_picture.log 2>&1 || \
+	  $(ECO_FINAL) $@ 330 --spares > $(ECO_FLOW_DIR)/final_picture.log 2>&1 || \
 	  { tail -20 $(ECO_FLOW_DIR)/final_picture.log; exit 1; }
 
 # The project's own checks of the ECO layout, as make signoff runs them for route-E1
@@ -117,6 +119,8 @@ eco-checks: $(ECO_FINAL) $(ECO_DESIGN)
 	  XCHECK_DESIGN=$(ECO_DESIGN) DFT_DIR=$(ECO_DFT_DIR) || status=1; \
 	$(MAKE) --no-print-directory eco-rule-check || status=1; \
 	python3 scripts/vt_share.py $(ECO_FINAL) || status=1; \
+	$(MAKE) --no-print-directory spare-list SPARE_DEF=$(ECO_FINAL) \
+	  SPARE_REPORT=$(ECO_FLOW_DIR)/reports/spare_list.txt || status=1; \
 	$(MAKE) --no-print-directory eco-mutants || status=1; \
 	exit $$status
 
@@ -160,3 +164,8 @@ eco-port-arcs: $(ECO_FLOW_DIR)/views/$(TOP)_ss.lib build/flow/views/$(TOP)_ss.li
 .PHONY: eco-release-targets
 eco-release-targets: $(ECO_FINAL)
 	python3 scripts/release_targets.py --report build/signoff/$(TOP)_eco1/report.json --def $(ECO_FINAL)
+
+# Wire and via shapes by layer, route-F1 against the ECO layout, for the record of the changed layers
+.PHONY: eco-layers
+eco-layers: $(ECO_FINAL) $(FLOW_DIR)/final.def scripts/layer_changes.py
+	python3 scripts/layer_changes.py $(FLOW_DIR)/final.def $(ECO_FINAL) -o $(ECO_FLOW_DIR)/reports/layer_changes.txt

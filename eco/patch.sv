@@ -1,12 +1,15 @@
-// ECO 1 logic as it goes into route-E1: every input is a net that the routed database already has.
+// ECO 1 logic as it goes onto route-F1's spare cells: every input is a net that the routed database
+// already has.
 //
 // The inputs named *_n come from registers' inverted outputs, because the block's scan flops have
-// only QN. The configuration answer's registers keep their present next state except on a read of
+// only QN. Each group of new flops has a clock gate, because a spare flop comes with one, and the
+// gates open only on an error answer, START or reset, when their flops may change. The configuration answer's registers keep their present next state except on a read of
 // COPY_ERRORS (index 14) or ID (index 0), so the read decode of the released layout stays as it is.
 // Equivalence with the patched RTL is proved on the whole block after layout.
 
 module eco1_patch (
   input  logic        clk,
+  input  logic        scan_en,
 
   // Core reset, built as the reset module builds it
   input  logic        core_rst_n,
@@ -60,6 +63,19 @@ module eco1_patch (
   logic        read_taken;
   logic        read_errors;
   logic        read_id;
+  logic        next_read_error;
+  logic        next_write_error;
+  logic        clear_counts;
+  logic        flags_enable;
+  logic        read_count_enable;
+  logic        write_count_enable;
+  logic        flags_clk;
+  logic        read_count_clk;
+  logic        write_count_clk;
+  logic        show_counts;
+  logic [31:0] counts;
+  logic        not_read_id;
+  logic        not_read_errors;
 
   assign reset = scan_mode ? ~core_rst_n : reset_sync_n;
 
@@ -68,28 +84,63 @@ module eco1_patch (
   assign input_write_error = rp_ndr_tag[15] & rp_ndr_tag[14] & (|rp_ndr_opcode);
   assign drs_poison_in = rp_drs_poison | input_read_error;
 
-  always_ff @(posedge clk) begin
+  assign next_read_error = rp_drs_valid & ~drs_in_ready_n & input_read_error & (rp_drs_tag[13:7] == ~mig_id_n);
+  assign next_write_error = rp_ndr_valid & ~ndr_in_ready_n & input_write_error & (rp_ndr_tag[13:7] == ~mig_id_n);
+
+  // Clock gates
+  assign clear_counts = reset | ~start_n;
+  assign flags_enable = reset | copy_read_error | copy_write_error | next_read_error | next_write_error;
+  assign read_count_enable = clear_counts | copy_read_error;
+  assign write_count_enable = clear_counts | copy_write_error;
+
+  ICGx1_ASAP7_75t_R u_flags_gate (
+    .CLK(clk),
+    .ENA(flags_enable),
+    .SE(scan_en),
+    .GCLK(flags_clk)
+  );
+
+  ICGx1_ASAP7_75t_R u_read_count_gate (
+    .CLK(clk),
+    .ENA(read_count_enable),
+    .SE(scan_en),
+    .GCLK(read_count_clk)
+  );
+
+  ICGx1_ASAP7_75t_R u_write_count_gate (
+    .CLK(clk),
+    .ENA(write_count_enable),
+    .SE(scan_en),
+    .GCLK(write_count_clk)
+  );
+
+  // Flags
+  always_ff @(posedge flags_clk) begin
     if (reset) begin
       copy_read_error <= 1'b0;
       copy_write_error <= 1'b0;
     end else begin
-      copy_read_error <= rp_drs_valid & ~drs_in_ready_n & input_read_error & (rp_drs_tag[13:7] == ~mig_id_n);
-      copy_write_error <= rp_ndr_valid & ~ndr_in_ready_n & input_write_error & (rp_ndr_tag[13:7] == ~mig_id_n);
+      copy_read_error <= next_read_error;
+      copy_write_error <= next_write_error;
     end
   end
 
   // Counts
-  always_ff @(posedge clk) begin
-    if (reset | ~start_n) begin
+  // The gates open on every error answer, so a count that has saturated is held in its next state. The
+  // saturation test stays off the gate's enable, whose setup at the gate is long.
+  always_ff @(posedge read_count_clk) begin
+    if (clear_counts) begin
       copy_read_errors <= 16'd0;
+    end else if (~&copy_read_errors) begin
+      copy_read_errors <= copy_read_errors + 16'd1;
+    end
+  end
+
+  always_ff @(posedge write_count_clk) begin
+    if (clear_counts) begin
       copy_write_errors <= 16'd0;
-    end else begin
-      if (copy_read_error & ~&copy_read_errors) begin
-        copy_read_errors <= copy_read_errors + 16'd1;
-      end
-      if (copy_write_error & ~&copy_write_errors) begin
-        copy_write_errors <= copy_write_errors + 16'd1;
-      end
+    end else if (~&copy_write_errors) begin
+      copy_write_errors <= copy_write_errors + 16'd1;
     end
   end
 
@@ -105,11 +156,48 @@ module eco1_patch (
   // Answer registers
   // On a read of index 14 the released logic gives data 0 and opcode Err, and on a read of ID the
   // released value, so one gate after it sets or clears the changed bits. The answer's read decode
-  // is close to the clock, and one two-input gate is all that its path can take.
-  assign cfg_drs_data_patched[15:0] = cfg_drs_data_next[15:0] | (copy_read_errors & {16{read_errors & start_n}});
-  assign cfg_drs_data_patched[31:16] = cfg_drs_data_next[31:16] | (copy_write_errors & {16{read_errors & start_n}});
-  assign cfg_drs_data_patched[32] = cfg_drs_data_next[32] & ~read_id;
-  assign cfg_drs_data_patched[33] = cfg_drs_data_next[33] | read_id;
-  assign cfg_drs_opcode_patched = cfg_drs_opcode_next & {3{~read_errors}};
+  // is close to the clock, so that gate is a single non-inverting stage. The spares hold no OR2 or
+  // AND2, so an AO22x1 with one input pair joined stands in for an AO21 (the OR) or an AND2.
+  assign show_counts = read_errors & start_n;
+  assign counts = {copy_write_errors, copy_read_errors};
+
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_count_bit
+    AO22x1_ASAP7_75t_R u_or (
+      .A1(cfg_drs_data_next[bit_index]),
+      .A2(cfg_drs_data_next[bit_index]),
+      .B1(counts[bit_index]),
+      .B2(show_counts),
+      .Y(cfg_drs_data_patched[bit_index])
+    );
+  end
+
+  AO22x1_ASAP7_75t_R u_id_clear (
+    .A1(cfg_drs_data_next[32]),
+    .A2(not_read_id),
+    .B1(cfg_drs_data_next[32]),
+    .B2(not_read_id),
+    .Y(cfg_drs_data_patched[32])
+  );
+
+  AO22x1_ASAP7_75t_R u_id_set (
+    .A1(cfg_drs_data_next[33]),
+    .A2(cfg_drs_data_next[33]),
+    .B1(read_id),
+    .B2(read_id),
+    .Y(cfg_drs_data_patched[33])
+  );
+
+  assign not_read_id = ~read_id;
+  assign not_read_errors = ~read_errors;
+
+  for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_opcode_bit
+    AO22x1_ASAP7_75t_R u_and (
+      .A1(cfg_drs_opcode_next[bit_index]),
+      .A2(not_read_errors),
+      .B1(cfg_drs_opcode_next[bit_index]),
+      .B2(not_read_errors),
+      .Y(cfg_drs_opcode_patched[bit_index])
+    );
+  end
 
 endmodule

@@ -1,4 +1,4 @@
-# ECO 1 on route-E1's routed database: the patch cells go in, every released cell stays where it is
+# ECO 1 on route-F1's routed database, on metal only: the patch takes spare cells into use
 
 source $::env(FLOW_SCRIPTS)/open.tcl
 source $::env(ECO_RULES)
@@ -7,9 +7,9 @@ read_db $::env(ECO_START)
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-rules_pad_cells
 set db [ord::get_db]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set report_dir $::env(FLOW_DIR)/reports
 file mkdir $report_dir
 
@@ -26,34 +26,39 @@ proc violations {} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-proc output_net {inst} {
+proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
+      return $iterm
     }
   }
   return "NULL"
 }
 
-# Released cells
-# Fillers are taken out for the patch and put back at the end wherever no new cell took their sites.
-set released [dict create]
-set fillers {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER"} {
-    lappend fillers [list [$inst getName] [$master getName] {*}[$inst getLocation] [$inst getOrient]]
-  } else {
-    dict set released [$inst getName] [$master getName]
-  }
+proc output_net {inst} {
+  set iterm [output_iterm $inst]
+  return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
 }
-remove_fillers
-puts "eco1: [dict size $released] released cells, [llength $fillers] fillers taken out"
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Base figures for the report
+set base_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set base_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
 
 # Registers by their name in the RTL, without the escapes and the suffix that synthesis adds
 set registers [dict create]
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     dict set registers [lindex [split [string map {\\ ""} [$inst getName]] "\$"] 0] $inst
   }
 }
@@ -86,6 +91,97 @@ proc port_input {name} {
   return $net
 }
 
+# Free spares
+# A spare is free while every input of it sits on its tie net, or for a clock gate, while its enable
+# carries scan_en as its SE does (placement's buffer tree of scan_en may feed the two pins from
+# different nets). A free register group is a free gate whose two flops are free.
+proc on_tie {iterm} {
+  set net [$iterm getNet]
+  return [expr {$net ne "NULL" && [string match spare_*_tie_lo [$net getName]]}]
+}
+# The signal on a net, as the port or cell output behind its buffers and inverters, with the count of
+# inversions on the way
+proc net_source {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] [expr {$inversions % 2}]]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list [$net getName] [expr {$inversions % 2}]]
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV)} $master_name]} {
+      return [list "[$inst getName]/[[$driver getMTerm] getName]" [expr {$inversions % 2}]]
+    }
+    if {[string match INV* $master_name]} {
+      incr inversions
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list "" 0]
+}
+proc spare_is_free {inst} {
+  set master_name [[$inst getMaster] getName]
+  if {[string match ICG* $master_name]} {
+    return [expr {[net_source [[$inst findITerm ENA] getNet]] eq [net_source [[$inst findITerm SE] getNet]]}]
+  }
+  if {[string match SDF* $master_name]} {
+    return [on_tie [$inst findITerm D]]
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ![on_tie $iterm]} {
+      return 0
+    }
+  }
+  return [expr {[output_net $inst] eq "NULL"}]
+}
+set free_gates [dict create]
+set free_groups {}
+set spare_count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name] || [string match *_tie $name]} {
+    continue
+  }
+  incr spare_count
+  set master_name [[$inst getMaster] getName]
+  if {[string match SDF* $master_name] || ![spare_is_free $inst]} {
+    continue
+  }
+  if {[string match ICG* $master_name]} {
+    set flops {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {[string match SDF* [[$load getMaster] getName]] && [spare_is_free $load]} {
+        lappend flops $load
+      }
+    }
+    if {[llength $flops] == 2} {
+      lappend free_groups [list $inst {*}[lsort $flops]]
+    }
+  } else {
+    dict lappend free_gates $master_name $inst
+  }
+}
+puts "eco1: $spare_count spares, [llength $free_groups] free register groups,\
+  [::tcl::mathop::+ {*}[lmap {master insts} $free_gates {llength $insts}]] free gates"
+
+# Spares and their tie nets are dont_touch against the base's repairs. The ECO rewires them, and puts
+# the flag back on every spare at the end, for the next ECO.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_*_tie_lo [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
+
 global_route -start_incremental
 
 # Nets that the patch reads
@@ -93,6 +189,7 @@ set anchors [dict create]
 foreach name {core_rst_n scan_mode rp_drs_valid rp_drs_poison rp_ndr_valid} {
   dict set anchors $name [port_input $name]
 }
+dict set anchors scan_en [[$block findBTerm scan_en] getNet]
 for {set bit 0} {$bit < 3} {incr bit} {
   dict set anchors "rp_drs_opcode\[$bit\]" [port_input "rp_drs_opcode\[$bit\]"]
   dict set anchors "rp_ndr_opcode\[$bit\]" [port_input "rp_ndr_opcode\[$bit\]"]
@@ -124,348 +221,446 @@ for {set bit 0} {$bit < 4} {incr bit} {
   dict set anchors "req_opcode_n\[$bit\]" [register_output "u_ingress.u_req_skid.out_data\[[expr {68 + $bit}]\]"]
 }
 
+# Where each anchor sits: the driver of a net that the patch reads, the register of a pin that it drives
+set anchor_places [dict create]
+proc driver_place {net} {
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [centre [$iterm getInst]]
+    }
+  }
+  error "eco1: net [$net getName] has no driver"
+}
+dict for {name net} $anchors {
+  dict set anchor_places $name [driver_place $net]
+}
+
 # Loads that move to the patch
-# The answer registers take their next state from the patch, which reads the present one.
+# The answer registers take their next state from the patch, which reads the present one. These pin
+# moves are wiring, as is every other change below.
+set moved_loads [dict create]
 proc patched_input {pin net_name} {
   set net [odb::dbNet_create $::block $net_name]
   set old [$pin getNet]
+  dict set ::moved_loads [$old getName] $old
   $pin disconnect
   $pin connect $net
   return [list $old $net]
 }
-for {set bit 0} {$bit < 34} {incr bit} {
-  lassign [patched_input [[register "u_config.cfg_drs_data\[$bit\]"] findITerm D] "eco1_cfg_drs_data_patched\[$bit\]"] old new
-  dict set anchors "cfg_drs_data_next\[$bit\]" $old
-  dict set anchors "cfg_drs_data_patched\[$bit\]" $new
+foreach {count register_base port_base} {34 cfg_drs_data cfg_drs_data 3 cfg_drs_opcode cfg_drs_opcode} {
+  for {set bit 0} {$bit < $count} {incr bit} {
+    set flop [register "u_config.$register_base\[$bit\]"]
+    set slack [get_property [get_pins -of_objects [get_cells [$flop getName]] -filter "lib_pin_name == D"] slack_max]
+    dict set answer_slack "eco1_${port_base}_patched\[$bit\]" $slack
+  }
 }
-for {set bit 0} {$bit < 3} {incr bit} {
-  lassign [patched_input [[register "u_config.cfg_drs_opcode\[$bit\]"] findITerm D] "eco1_cfg_drs_opcode_patched\[$bit\]"] old new
-  dict set anchors "cfg_drs_opcode_next\[$bit\]" $old
-  dict set anchors "cfg_drs_opcode_patched\[$bit\]" $new
+foreach {count register_base port_base} {34 cfg_drs_data cfg_drs_data 3 cfg_drs_opcode cfg_drs_opcode} {
+  for {set bit 0} {$bit < $count} {incr bit} {
+    set flop [register "u_config.$register_base\[$bit\]"]
+    lassign [patched_input [$flop findITerm D] "eco1_${port_base}_patched\[$bit\]"] old new
+    dict set anchors "${port_base}_next\[$bit\]" $old
+    dict set anchors "${port_base}_patched\[$bit\]" $new
+    dict set anchor_places "${port_base}_next\[$bit\]" [driver_place $old]
+    dict set anchor_places "${port_base}_patched\[$bit\]" [centre $flop]
+  }
 }
 
 # The poison bit's loads move behind the patch's OR with the error.
-set poison_loads [[dict get $anchors rp_drs_poison] getITerms]
+set poison [dict get $anchors rp_drs_poison]
+dict set moved_loads [$poison getName] $poison
 set poison_in [odb::dbNet_create $block eco1_drs_poison_in]
-foreach iterm $poison_loads {
+set poison_sum_x 0
+set poison_sum_y 0
+set poison_loads 0
+foreach iterm [$poison getITerms] {
   if {![$iterm isOutputSignal]} {
+    lassign [centre [$iterm getInst]] x y
+    incr poison_sum_x $x
+    incr poison_sum_y $y
+    incr poison_loads
     $iterm disconnect
     $iterm connect $poison_in
   }
 }
 dict set anchors drs_poison_in $poison_in
+dict set anchor_places drs_poison_in [list [expr {$poison_sum_x / $poison_loads}] [expr {$poison_sum_y / $poison_loads}]]
 
-# Patch cells
-# Flops become scan flops of the same drive and threshold flavour.
-set new_cells {}
-set new_flops {}
+# Patch cells and nets
+# Clock pins are not wired by the patch: every spare flop keeps its group's gate and every spare gate
+# its leaf, and scan_en reaches the gates already.
+set cell_master [dict create]
+set cell_pins [dict create]
+set net_pins [dict create]
+set gate_of_clock [dict create]
+set flops_of_gate [dict create]
 foreach cell $eco_cells {
   lassign $cell name master_name pins
   if {[regexp {^DFFHQNx(\d)(_ASAP7_75t_\w+)$} $master_name -> drive vt]} {
     set master_name SDFHx$drive$vt
   }
-  set master [$db findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "eco1: no cell $master_name"
-  }
-  set inst [odb::dbInst_create $block $master $name]
-  lappend new_cells $inst
-  if {[string match SDF* $master_name]} {
-    lappend new_flops $inst
-  }
+  dict set cell_master $name $master_name
+  dict set cell_pins $name $pins
   foreach {pin net_name} $pins {
-    if {$pin eq "CLK"} {
-      continue
-    }
-    if {[dict exists $anchors $net_name]} {
-      set net [dict get $anchors $net_name]
-    } elseif {[string match eco1_net* $net_name]} {
-      set net [$block findNet $net_name]
-      if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $net_name]
-      }
-    } else {
-      error "eco1: patch net $net_name has no place in the database"
-    }
-    [$inst findITerm $pin] connect $net
+    dict lappend net_pins $net_name [list $name $pin]
+  }
+  if {[string match ICG* $master_name]} {
+    dict set gate_of_clock [dict get $pins GCLK] $name
   }
 }
-puts "eco1: [llength $new_cells] patch cells, [llength $new_flops] of them flops"
+foreach name [dict keys $cell_master] {
+  if {[string match SDF* [dict get $cell_master $name]]} {
+    set clock [dict get [dict get $cell_pins $name] CLK]
+    if {![dict exists $gate_of_clock $clock]} {
+      error "eco1: patch flop $name has no clock gate of its own"
+    }
+    dict lappend flops_of_gate [dict get $gate_of_clock $clock] $name
+  }
+}
+set clock_nets [concat clk [dict keys $gate_of_clock] scan_en]
 
-# Starting places
-# Each new cell starts at the mean of the released cells that it connects to, directly or through
-# other new cells, so that the legalizer puts it in the nearest free sites.
-proc neighbours {inst} {
-  set result {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      if {[$other getInst] ne $inst} {
-        lappend result [$other getInst]
-      }
-    }
-  }
-  return $result
+# Assignment
+# eco/assign_spares.py gives each patch cell a free spare of its master, and each pair of flops of one
+# patch gate a free register group, so that the wire of the patch's nets is least. The nets of the
+# answer registers and of the gates' enables weigh more, since their paths are the tightest. The
+# problem goes out with the places of the anchors and the free spares.
+proc um {value} {
+  return [format %.3f [expr {double($value) / $::dbu}]]
 }
-set placed [dict create]
-for {set round 0} {$round < 8} {incr round} {
-  foreach inst $new_cells {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach other [neighbours $inst] {
-      if {[dict exists $released [$other getName]] || [dict exists $placed [$other getName]]} {
-        lassign [$other getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-        incr count
-      }
-    }
-    if {$count > 0} {
-      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-      $inst setPlacementStatus PLACED
-      dict set placed [$inst getName] 1
-    }
+set problem [open $report_dir/eco1_assign_in.txt w]
+dict for {name pins} $cell_pins {
+  set line "cell $name [dict get $cell_master $name]"
+  foreach {pin net_name} $pins {
+    append line " $pin=$net_name"
+  }
+  puts $problem $line
+  if {[string match ICG* [dict get $cell_master $name]]} {
+    puts $problem "weight [dict get $pins ENA] 4"
   }
 }
-if {[dict size $placed] != [llength $new_cells]} {
-  error "eco1: [expr {[llength $new_cells] - [dict size $placed]}] patch cells reach no released cell"
+dict for {gate flops} $flops_of_gate {
+  set flops [lsort -dictionary $flops]
+  if {[llength $flops] % 2} {
+    error "eco1: patch gate $gate clocks [llength $flops] flops, and spares come in pairs"
+  }
+  foreach {first second} $flops {
+    puts $problem "pair $gate $first $second"
+  }
+}
+dict for {net_name place} $anchor_places {
+  lassign $place x y
+  puts $problem "anchor $net_name [um $x] [um $y]"
+  if {[string match *_patched* $net_name] || [string match *_next* $net_name] || $net_name eq "drs_poison_in"} {
+    puts $problem "weight $net_name 4"
+  }
+}
+dict for {master_name insts} $free_gates {
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    puts $problem "spare [$inst getName] $master_name [um $x] [um $y]"
+  }
+}
+foreach group $free_groups {
+  lassign $group spare_gate first second
+  lassign [centre $spare_gate] gx gy
+  lassign [centre $first] x1 y1
+  lassign [centre $second] x2 y2
+  puts $problem "group [$spare_gate getName] [um $gx] [um $gy] [$first getName] [um $x1] [um $y1] [$second getName] [um $x2] [um $y2]"
+}
+close $problem
+puts [exec python3 $::env(ECO_ASSIGN) $report_dir/eco1_assign_in.txt -o $report_dir/eco1_assign_out.txt]
+
+set assigned [dict create]
+set assigned_gates [dict create]
+set used_gates {}
+set answer [open $report_dir/eco1_assign_out.txt]
+foreach line [split [read $answer] "\n"] {
+  # Names keep their escapes, so the lines are split on spaces, not read as lists.
+  set line [split [string trim $line] " "]
+  switch -- [lindex $line 0] {
+    pair {
+      lassign $line kind gate first second spare_gate spare_first spare_second
+      dict set assigned $first [$block findInst $spare_first]
+      dict set assigned $second [$block findInst $spare_second]
+      dict lappend assigned_gates $gate [$block findInst $spare_gate]
+      lappend used_gates [$block findInst $spare_gate]
+    }
+    cell {
+      lassign $line kind name spare
+      dict set assigned $name [$block findInst $spare]
+      set master_name [dict get $cell_master $name]
+      dict set free_gates $master_name [lsearch -all -inline -not -exact [dict get $free_gates $master_name] \
+        [$block findInst $spare]]
+    }
+  }
+}
+close $answer
+if {[dict size $assigned] + [dict size $flops_of_gate] != [dict size $cell_master]} {
+  error "eco1: the assignment covers [dict size $assigned] of [dict size $cell_master] patch cells"
 }
 
-# Legalize the new cells only
-proc legalize_new {} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[dict exists $::released [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+# Wiring
+# Patch nets become new nets, except where a flop's output already drives its scan chain: that net
+# takes the patch's loads.
+set patch_nets [dict create]
+proc patch_net {net_name} {
+  if {[dict exists $::anchors $net_name]} {
+    return [dict get $::anchors $net_name]
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  if {![dict exists $::patch_nets $net_name]} {
+    dict set ::patch_nets $net_name [odb::dbNet_create $::block $net_name]
+  }
+  return [dict get $::patch_nets $net_name]
+}
+set touched [dict create]
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] $net
   }
 }
-legalize_new
+proc rewire {iterm net} {
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+}
 
-# Clock
-# Each new flop hangs on the nearest leaf net of core_clk with no clock gate above it.
-proc ungated_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+dict for {name spare} $assigned {
+  if {[string match SDF* [dict get $cell_master $name]]} {
+    set chain_net [[$spare findITerm QN] getNet]
+    if {$chain_net eq "NULL"} {
+      error "eco1: spare flop [$spare getName] is not in a scan chain"
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+    dict set patch_nets [dict get [dict get $cell_pins $name] QN] $chain_net
+  }
+}
+set assignment_report [open $report_dir/eco1_spares.txt w]
+dict for {name spare} $assigned {
+  set master_name [dict get $cell_master $name]
+  set pins [dict get $cell_pins $name]
+  if {[string match SDF* $master_name]} {
+    rewire [$spare findITerm D] [patch_net [dict get $pins D]]
+  } else {
+    foreach {pin net_name} $pins {
+      rewire [$spare findITerm $pin] [patch_net $net_name]
+    }
+  }
+  lassign [centre $spare] x y
+  puts $assignment_report [format "%-40s %-22s %-18s %8.3f %8.3f" $name $master_name [$spare getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+dict for {gate spare_gates} $assigned_gates {
+  set enable [patch_net [dict get [dict get $cell_pins $gate] ENA]]
+  foreach spare_gate $spare_gates {
+    rewire [$spare_gate findITerm ENA] $enable
+    puts $assignment_report [format "%-40s %-22s %s" $gate ICGx1_ASAP7_75t_R [$spare_gate getName]]
+  }
+}
+close $assignment_report
+dict for {name net} $moved_loads {
+  touch $net
+}
+foreach net_name [dict keys $anchors] {
+  touch [dict get $anchors $net_name]
+}
+dict unset touched scan_en
+dict unset touched [[dict get $anchors scan_en] getName]
+puts "eco1: [dict size $assigned] patch cells on spares, [llength $used_gates] spare clock gates"
+
+# Hold repair with spares
+# A register's data pin or a gate's enable on a changed net that is short of hold gets a free hold buffer, or else a free buffer, in series, the one nearest to it,
+# until it meets the margin or four are in.
+proc free_repeater {place} {
+  foreach master_name {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
+    set candidates [expr {[dict exists $::free_gates $master_name] ? [dict get $::free_gates $master_name] : {}}]
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach spare $candidates {
+      set d [distance $place [centre $spare]]
+      if {$best < 0 || $d < $best_distance} {
+        set best $index
+        set best_distance $d
       }
+      incr index
     }
-    if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
-      return ""
+    if {$best >= 0} {
+      set spare [lindex $candidates $best]
+      dict set ::free_gates $master_name [lreplace $candidates $best $best]
+      return $spare
     }
-    set net [[$driver findITerm A] getNet]
   }
   return ""
 }
-set leaves {}
-set seen [dict create]
-foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]] || [lsearch -exact $new_flops $inst] >= 0} {
-    continue
+set repair_count 0
+proc insert_repeater {iterm} {
+  set spare [free_repeater [centre [$iterm getInst]]]
+  if {$spare eq ""} {
+    return 0
   }
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-    continue
-  }
-  dict set seen [$net getName] 1
-  if {[ungated_root $net] eq "core_clk"} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend leaves [list $net {*}[[$iterm getInst] getLocation]]
-      }
+  set net [$iterm getNet]
+  set new_net [odb::dbNet_create $::block "eco1_repair_net$::repair_count"]
+  incr ::repair_count
+  foreach input [$spare getITerms] {
+    if {[$input isInputSignal]} {
+      rewire $input $net
     }
   }
+  [output_iterm $spare] connect $new_net
+  rewire $iterm $new_net
+  lappend ::repairs [list [$spare getName] [[$spare getMaster] getName] [$iterm getInst] [[$iterm getMTerm] getName]]
+  return 1
 }
-puts "eco1: [llength $leaves] ungated core_clk leaves"
-
-proc nearest {inst candidates} {
-  lassign [$inst getLocation] x y
-  set best ""
-  set best_distance 0
-  foreach candidate $candidates {
-    lassign $candidate item cx cy
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $item
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-foreach flop $new_flops {
-  [$flop findITerm CLK] connect [nearest $flop $leaves]
-}
-
-# Scan
-# A new flop goes into the chain of its nearest core_clk flop, between that flop and the flop whose
-# scan input it drives directly. Scan enable comes from the same flop's net.
-proc chain_successor {flop} {
-  set found ""
-  foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      if {$found ne ""} {
-        return ""
-      }
-      set found $iterm
-    }
-  }
-  return $found
-}
-# Chains as stitched, walked from each scan input through buffers and inverters
-proc scan_sink {net} {
-  set found {}
-  set nets [list $net]
-  for {set depth 0} {$depth < 16 && [llength $nets] > 0} {incr depth} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
+set repairs {}
+proc repair_hold_with_spares {margin} {
+  set inserted 0
+  for {set round 0} {$round < 4} {incr round} {
+    set short {}
+    foreach pin_name [lsort -unique [concat {*}[lmap {name net} $::touched {
+      lmap iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set master [[[$iterm getInst] getMaster] getName]
+        if {($pin eq "D" && [string match SDF* $master]) || ($pin eq "ENA" && [string match ICG* $master])} {
+          string cat [[$iterm getInst] getName]/$pin
+        } else {
           continue
         }
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          lappend found $inst
-        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-          lappend next [output_net $inst]
-        }
+      }
+    }]]] {
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} {
+        continue
+      }
+      set slack [get_property $pin slack_min]
+      if {$slack ne "INF" && $slack < $margin} {
+        lappend short $pin_name
       }
     }
-    set nets $next
-  }
-  if {[llength $found] > 1} {
-    error "eco1: [llength $found] scan inputs follow net [$net getName]"
-  }
-  return [lindex $found 0]
-}
-proc walk_chains {} {
-  set chains {}
-  for {set index 0} {$index < 16} {incr index} {
-    set flops {}
-    set flop [scan_sink [port_input "scan_in\[$index\]"]]
-    while {$flop ne ""} {
-      lappend flops $flop
-      set flop [scan_sink [[$flop findITerm QN] getNet]]
+    if {[llength $short] == 0} {
+      break
     }
-    lappend chains $flops
-  }
-  return $chains
-}
-set chain_of [dict create]
-set index 0
-foreach flops [walk_chains] {
-  foreach flop $flops {
-    dict set chain_of [$flop getName] $index
-  }
-  incr index
-}
-set hosts {}
-foreach inst [$block getInsts] {
-  if {[dict exists $chain_of [$inst getName]] && [chain_successor $inst] ne ""} {
-    lappend hosts [list $inst {*}[$inst getLocation]]
-  }
-}
-set scan_report [open $report_dir/eco1_scan.txt w]
-foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_flops] {
-  set host [nearest $flop $hosts]
-  set successor [chain_successor $host]
-  set next_flop [$successor getInst]
-  $successor disconnect
-  $successor connect [[$flop findITerm QN] getNet]
-  [$flop findITerm SI] connect [[$host findITerm QN] getNet]
-  [$flop findITerm SE] connect [[$host findITerm SE] getNet]
-  lappend hosts [list $flop {*}[$flop getLocation]]
-  dict set chain_of [$flop getName] [dict get $chain_of [$host getName]]
-  puts $scan_report "chain [dict get $chain_of [$host getName]]: [$host getName] -> [$flop getName] -> [$next_flop getName]"
-}
-close $scan_report
-
-# The chain list of the ECO, walked again, must hold every new flop in its host's chain.
-set lengths {}
-set index 0
-foreach flops [walk_chains] {
-  foreach flop $flops {
-    if {![dict exists $chain_of [$flop getName]] || [dict get $chain_of [$flop getName]] != $index} {
-      error "eco1: flop [$flop getName] is not in the chain that it was put into"
+    foreach pin_name $short {
+      lassign [split $pin_name /] inst_name pin
+      set inst [$::block findInst $inst_name]
+      if {[insert_repeater [$inst findITerm $pin]]} {
+        incr inserted
+      }
     }
+    estimate_parasitics -placement
   }
-  lappend lengths [llength $flops]
-  incr index
+  return $inserted
 }
-if {[::tcl::mathop::+ {*}$lengths] != [dict size $chain_of]} {
-  error "eco1: the chains hold [::tcl::mathop::+ {*}$lengths] flops, [dict size $chain_of] expected"
-}
-set released_chains [open $::env(ECO_CHAINS_IN)]
-set ref_line [lsearch -inline [split [read $released_chains] "\n"] {ref_clk *}]
-close $released_chains
-set chain_file [open $::env(FLOW_DIR)/scan_chains.txt w]
-puts $chain_file "core_clk 16 $lengths"
-puts $chain_file $ref_line
-close $chain_file
 
-# Patch nets with a high fanout get buffers before routing. Released cells are not touched.
-foreach inst [$block getInsts] {
-  if {[dict exists $released [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
-estimate_parasitics -placement
-repair_design
-legalize_new
-
-# Wires of every net with a changed pin are taken out and routed again. A cell that only changed
-# threshold flavour keeps its pins, so its nets stay.
-proc flavourless {master} {
-  regsub {_ASAP7_75t_(R|L|SL)$} $master "" base
-  return $base
-}
-proc touched_nets {} {
-  set touched [dict create]
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::released $name] && \
-        [flavourless [dict get $::released $name]] eq [flavourless [[$inst getMaster] getName]]} {
+# Slew and load repair with spares
+# A patch net whose loads see too slow a slew, or whose driver sees too much load, gets a free BUFx4,
+# else a BUFx2, nearest to the mean of its loads, and the loads move behind it. Spares lie far apart,
+# so a patch net is often long, and a single-strength spare cannot drive it. A net that such a buffer
+# drives is not split again, so that no chain of buffers grows across the die.
+proc violating_nets {} {
+  tee -file $::report_dir/eco1_electrical.txt -quiet {report_check_types -max_slew -max_capacitance -violators}
+  set report_file [open $::report_dir/eco1_electrical.txt]
+  set report [read $report_file]
+  close $report_file
+  set nets [dict create]
+  foreach line [split $report "\n"] {
+    if {![string match *VIOLATED* $line]} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      set db_net [$::block findNet [get_full_name $net]]
+      if {$db_net ne "NULL" && [dict exists $::touched [$db_net getName]] && \
+          ![string match eco1_repair_net* [$db_net getName]]} {
+        dict set nets [$db_net getName] $db_net
       }
     }
   }
-  foreach name [dict keys $::moved_loads] {
-    set net [$::block findNet $name]
-    if {$net ne "NULL"} {
-      dict set touched $name $net
+  return [dict values $nets]
+}
+proc split_net {net} {
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      lassign [centre [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
     }
   }
-  return $touched
-}
-# Nets that lost a load to the patch count as touched too.
-set moved_loads [dict create]
-foreach name [dict keys $anchors] {
-  if {[string match *_next* $name] || $name eq "rp_drs_poison"} {
-    dict set moved_loads [[dict get $anchors $name] getName] 1
+  if {[llength $loads] == 0} {
+    return 0
   }
+  set place [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+  set spare ""
+  foreach master_name {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
+    set candidates [expr {[dict exists $::free_gates $master_name] ? [dict get $::free_gates $master_name] : {}}]
+    if {[llength $candidates] > 0} {
+      set nearest [lindex [lsort -command [list apply {{place a b} {
+        expr {[distance $place [centre $a]] - [distance $place [centre $b]]}
+      }} $place] $candidates] 0]
+      if {[distance $place [centre $nearest]] <= $::repair_reach} {
+        set spare $nearest
+        dict set ::free_gates $master_name [lsearch -all -inline -not -exact $candidates $spare]
+        break
+      }
+    }
+  }
+  if {$spare eq ""} {
+    return 0
+  }
+  set new_net [odb::dbNet_create $::block "eco1_repair_net$::repair_count"]
+  incr ::repair_count
+  rewire [$spare findITerm A] $net
+  [output_iterm $spare] connect $new_net
+  touch $new_net
+  foreach iterm $loads {
+    rewire $iterm $new_net
+  }
+  lappend ::repairs [list [$spare getName] [[$spare getMaster] getName] [[lindex $loads 0] getInst] \
+    "[[[lindex $loads 0] getMTerm] getName] and [expr {[llength $loads] - 1}] more"]
+  return 1
+}
+# A buffer farther than this from the loads that it takes over would add more wire than it saves.
+set repair_reach [expr {20 * $dbu}]
+proc repair_slew_with_spares {} {
+  set inserted 0
+  for {set round 0} {$round < 3} {incr round} {
+    set nets [violating_nets]
+    if {[llength $nets] == 0} {
+      break
+    }
+    foreach net $nets {
+      incr inserted [split_net $net]
+    }
+    estimate_parasitics -placement
+  }
+  return $inserted
 }
 
+estimate_parasitics -placement
+puts "eco1: wired, [violations]"
+set slew_inserted [repair_slew_with_spares]
+puts "eco1: $slew_inserted spare buffers for slew and load, [violations]"
+set hold_inserted [repair_hold_with_spares $::env(ECO_HOLD_MARGIN)]
+puts "eco1: $hold_inserted spare hold buffers in, [violations]"
+
+# Routing
+# Only nets whose pins changed lose their wires. Signals route on M2 to M6 as in the base, so M7 to
+# M9 keep their shapes.
 proc route_touched {stage} {
-  set touched [touched_nets]
-  dict for {name net} $touched {
+  dict for {name net} $::touched {
+    if {[$net isSpecial]} {
+      continue
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -476,7 +671,7 @@ proc route_touched {stage} {
     -output_drc $::report_dir/${stage}_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
     -verbose 1
-  return [dict size $touched]
+  return [dict size $::touched]
 }
 set rerouted [route_touched eco1_patch]
 
@@ -486,106 +681,63 @@ read_spef $report_dir/eco1_patch.spef
 set after_patch [violations]
 puts "eco1: patch routed, $after_patch"
 
-# Timing repair on the patch
-# Buffers and sizes go on the new cells first. Then released cells on the paths that still miss the
-# margin may change threshold flavour, which keeps their footprint, pins and wires, and nothing else
-# of them changes. Clock tree changes are left out.
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_last_gasp
-foreach inst [$block getInsts] {
-  if {[dict exists $released [$inst getName]]} {
-    $inst setDoNotTouch 0
-  }
+# Second hold round on the extracted wires
+set late_hold 0
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(ECO_HOLD_MARGIN)} {
+  global_route -start_incremental
+  set late_hold [repair_hold_with_spares $::env(ECO_HOLD_MARGIN)]
+  set rerouted [route_touched eco1_repair]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $report_dir/eco1_final.spef
+  read_spef $report_dir/eco1_final.spef
 }
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -match_cell_footprint -skip_last_gasp
-foreach inst [$block getInsts] {
-  if {[dict exists $released [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
-repair_hold $::env(ECO_HOLD_MARGIN)
-legalize_new
-set rerouted [route_touched eco1_repair]
-check_antennas -report_file $report_dir/eco1_antennas.txt
-
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $report_dir/eco1_final.spef
-read_spef $report_dir/eco1_final.spef
 set after_repair [violations]
-puts "eco1: repaired, $after_repair"
+puts "eco1: $late_hold more spare hold buffers, $after_repair"
+check_antennas -report_file $report_dir/eco1_antennas.txt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 \
   -corner slow > $report_dir/eco1_setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 \
   -corner fast > $report_dir/eco1_hold_paths.txt
 
-# Fill
-# The released fillers go back under their own names wherever the patch left their sites free, and
-# the gaps that are left get fillers of their own.
-set taken [dict create]
-foreach inst [$block getInsts] {
-  if {![dict exists $released [$inst getName]]} {
-    set box [$inst getBBox]
-    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-  }
-}
-set restored 0
-foreach filler $fillers {
-  lassign $filler name master_name x y orient
-  set master [$db findMaster $master_name]
-  set x_max [expr {$x + [$master getWidth]}]
-  set free 1
-  if {[dict exists $taken $y]} {
-    foreach span [dict get $taken $y] {
-      lassign $span left right
-      if {$left < $x_max && $right > $x} {
-        set free 0
-        break
-      }
-    }
-  }
-  if {$free} {
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
-  }
-}
-filler_placement -prefix ECO1_FILLER_ $::env(FINISH_FILL_CELLS)
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-check_placement
-
 # Figures
+# Every cell of the base must stand with its master and place.
 set added 0
-set resized 0
-set moved 0
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
-  }
-  if {![dict exists $released $name]} {
+  if {![dict exists $base_cells $name]} {
     incr added
-  } elseif {[dict get $released $name] ne [[$inst getMaster] getName]} {
-    incr resized
+  } elseif {[dict get $base_cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    incr changed
   }
 }
+set removed [expr {[dict size $base_cells] - ([llength [$block getInsts]] - $added)}]
+if {$added || $changed || $removed} {
+  error "eco1: $added cells added, $removed removed, $changed changed; a metal-only ECO changes none"
+}
 set report [open $report_dir/eco1.txt w]
-puts $report "patch cells [llength $new_cells], flops [llength $new_flops]"
-puts $report "cells added $added, resized $resized"
-puts $report "fillers released [llength $fillers], restored $restored"
+puts $report "patch cells [llength $eco_cells], on spares [dict size $assigned], spare clock gates [llength $used_gates]"
+puts $report "buffers from spares for slew and load $slew_inserted, hold buffers from spares [expr {$hold_inserted + $late_hold}]"
+foreach entry $repairs {
+  lassign $entry spare master inst pin
+  puts $report "  $spare $master before [$inst getName]/$pin"
+}
+puts $report "cells added $added, removed $removed, changed $changed"
 puts $report "nets rerouted in the last round $rerouted"
 puts $report "after the patch $after_patch"
 puts $report "after repair $after_repair"
 close $report
-puts "eco1: cells added $added, resized $resized, fillers restored $restored of [llength $fillers]"
 
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_*_tie_lo [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 write_db $::env(FLOW_DIR)/9_final.odb
 write_def $::env(FLOW_DIR)/final.def
 
@@ -599,4 +751,4 @@ foreach lib [$db getLibs] {
   }
 }
 write_verilog -remove_cells $physical $::env(FLOW_DIR)/final.v
-
+file copy -force $::env(ECO_CHAINS_IN) $::env(FLOW_DIR)/scan_chains.txt
