@@ -404,7 +404,8 @@ Two modes are signed off, ``func`` and ``shift``. In ``shift`` both clocks
 run at 100 MHz with ``scan_en`` and ``scan_mode`` high. Full scan uses 16
 chains on ``core_clk`` and one on ``ref_clk``. The 16-entry design has
 14,300 flops on ``core_clk``, so each core chain holds 893 or 894 flops and
-one load takes about 8.9 µs at 100 MHz. The ``ref_clk`` chain holds the
+one load takes about 8.9 µs at 100 MHz. Route-F1's 112 spare flops make that
+900 or 901. The ``ref_clk`` chain holds the
 three flops of that domain.
 
 The ASAP7 scan flop has only an inverted output, so the chains invert, and
@@ -1026,7 +1027,8 @@ register-to-register paths that met hold without them after routing.
 Routing layers and manufacturability rules
 ------------------------------------------
 
-Signals use M1 to M7, less the reserved M7 tracks, and power uses M8 and M9.
+Signals may use M1 to M7, less the reserved M7 tracks, and power uses M8 and
+M9. Route-F1 routes signals on M2 to M6 only (see *Spare cells*).
 The product's rules only add restrictions:
 
 * One M7 track in three is reserved for the top level's routing. No block
@@ -1369,7 +1371,8 @@ failed. ECO 1 makes such data poisoned, counts the error answers of both
 copy channels in a new register, COPY_ERRORS, and raises the ID to revision
 2. The interface gives the behaviour in full. Release 1.2 is route-E1 with
 this change made as an ECO on its routed database, so the released design
-files stay as they are and make still builds route-E1 from them.
+files stay as they are. Release 1.3 makes the same change on metal only, on
+route-F1's spare cells (*ECO 1 on metal only*).
 
 Logic
 ~~~~~
@@ -1410,9 +1413,10 @@ any case.
 Patch
 ~~~~~
 
-No tool computes a functional patch, and the block has no spare cells, so a
-metal-only ECO is not possible. The patch is a small netlist, written by
-hand in ``eco/patch.sv`` and synthesized on its own with the block's
+No tool computes a functional patch, and route-E1 has no spare cells, so a
+metal-only ECO is not possible on it (release 1.3 makes one on route-F1,
+below). The patch is a small netlist, written by hand in ``eco/patch.sv``
+(release 1.2's version) and synthesized on its own with the block's
 libraries, at 743 ps rather than 943 ps, because its flops end up on clock
 leaves up to 40 ps apart and its counts' carry chains need the room. Its inputs are nets that the routed database already has, each
 found by query from a register, a port or a pin:
@@ -1440,7 +1444,8 @@ equivalence checks match them by name.
 Layout
 ~~~~~~
 
-The ECO stage (``flow/eco1.tcl``) reads route-E1's final database and sets
+Release 1.2's ECO stage (``flow/eco1.tcl`` at that release) reads route-E1's
+final database and sets
 the block's routing layers, clock layers, layer adjustments and cell padding
 as the routed stages do. It then works in two rounds:
 
@@ -1467,10 +1472,12 @@ as the routed stages do. It then works in two rounds:
    with the routed stage's hold margin (7 ps), the new buffers are
    legalized, and the touched nets are routed again. Released cells are
    marked don't-touch through both rounds, so repair never sizes or moves
-   them, with one exception: a released cell on a path that still misses
-   the 30 ps margin may change threshold flavour, which keeps its footprint,
-   pins and wires (none did in eco1-D). Repair can buffer any net, released
-   ones included. The stage reports
+   them. In release 1.2 a released cell on a path that still misses the
+   30 ps margin may change threshold flavour, which keeps its footprint,
+   pins and wires (none did in eco1-D). The metal-only stage of
+   *ECO 1 on metal only* never swaps a flavour, because the flavour is set
+   by an implant mask and a swap would change a base mask. Repair can buffer
+   any net, released ones included. The stage reports
    setup and hold on extracted wires after each round.
 5. Fill. The released fillers go back under their own names wherever no
    new cell took their sites, and the gaps left get new fillers.
@@ -1547,3 +1554,409 @@ and +4.6 ps, so the ECO may give away 15 ps of setup and 2.3 ps of hold. Its ``[
 from route-E1's final DEF and keeps the ports, pins, pin order, outline,
 placement and clock tree, except for what the ECO must change, each listed
 with its reason.
+
+Spare cells
+-----------
+
+Route-E1 has no spare cells, so a fix found later could only go in as a
+full-mask respin. Route-F1 is a new base layout of the frozen RTL that
+carries spare cells, so that a later change can be made in metal alone. It
+replaces route-E1 as the layout that make builds. The RTL, testbench, cases,
+reference model and constraints are unchanged. Release 1.2 stays on
+route-E1, as its commit builds it.
+
+We budget about 2% of the placed standard cells for spares. Route-E1 has
+about 62,000 of them, which gives about 1,250. Route-F1 has 1,383 spare cells
+(2.2%) at 53 grid points, and a tie cell at each point, which is not counted
+as a spare.
+
+Grid
+~~~~
+
+The core (122.148 x 183.600 µm) is cut into 6 columns and 9 rows of tiles of
+20.36 x 20.40 µm, named from the south-west corner (``c0r0``) to the
+north-east one (``c5r8``). A group of spares is placed at the centre of each
+tile, with its lower left corner on the site grid. A group is 7.02 µm wide
+and at most four rows tall, with one site between its cells. Where a macro,
+with its halo and 1 µm more, is in the way, the group moves north or south in
+steps of four rows, up to 20 rows, and then sideways by one or two steps of
+8.1 µm (a group width and 20 sites). The point between the two bitmap
+macros (``c1r4``) finds no place in this search and holds no spares.
+
+Spares are denser where the control logic and the registers are. After the
+first global placement the flops in each tile are counted, and a point is
+dense when its tile holds at least the median count of the placed points.
+In the first run the median was 258 flops and 28 points were dense. Each
+point holds a logic group. Points whose column and row add up to an even
+number also hold a drive group, which gives a checkerboard of 27 points (the
+empty ``c1r4`` is an odd one). Each dense point adds a second logic group and
+two register groups. The rule reads only the register map of the frozen
+netlist and never ECO 1, so no spare is placed for a cell of ECO 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 24 12
+
+   * - Group
+     - Cells
+     - Points
+     - Groups
+   * - logic
+     - INVx1 x2, INVx3, NAND2x1 x2, NOR2x1 x2, AOI21x1, OAI21x1 x2, XOR2x1,
+       AO22x1, HB1xp67 (13)
+     - all, and a second one at dense points
+     - 53 + 28
+   * - drive
+     - INVx3, BUFx2, BUFx4, AOI22x1, OAI22x1, HB1xp67 (6)
+     - column + row even
+     - 27
+   * - register
+     - ICGx1 and two SDFHx1 (3)
+     - two at each dense point
+     - 56
+
+That is 81 x 13 + 27 x 6 + 56 x 3 = 1,383 cells. All spares are RVT, the
+flavour of most of the block's logic and flops. The flop is the master that
+the block's own flops use (``SDFHx1_ASAP7_75t_R``), and the clock gate is the
+one that the RTL instantiates (``ICGx1_ASAP7_75t_R``). The kit has no 2:1
+multiplexer cell, so an AO22x1 with a spare inverter on the select stands in
+for one.
+
+.. list-table:: Spare mix of route-F1
+   :header-rows: 1
+   :widths: 20 14 44 22
+
+   * - Master
+     - Spares
+     - Used for
+     - Free after ECO 1, at least
+   * - INVx1
+     - 162
+     - polarity, any function with NAND2 and NOR2
+     - 54
+   * - INVx3
+     - 108
+     - polarity with a larger load, inverter pairs
+     - 36
+   * - BUFx2
+     - 27
+     - hold and slew repair
+     - 9
+   * - BUFx4
+     - 27
+     - splitting a long net
+     - 9
+   * - HB1xp67
+     - 108
+     - hold repair
+     - 36
+   * - NAND2x1
+     - 162
+     - any function
+     - 54
+   * - NOR2x1
+     - 162
+     - any function
+     - 54
+   * - AOI21x1
+     - 81
+     - and-or in one stage
+     - 27
+   * - OAI21x1
+     - 162
+     - or-and in one stage
+     - 54
+   * - AOI22x1
+     - 27
+     - and-or in one stage
+     - 9
+   * - OAI22x1
+     - 27
+     - or-and in one stage
+     - 9
+   * - XOR2x1
+     - 81
+     - counters and compares
+     - 27
+   * - AO22x1
+     - 81
+     - 2:1 multiplexer
+     - 27
+   * - ICGx1
+     - 56
+     - clock gate of a register pair
+     - 19
+   * - SDFHx1
+     - 112
+     - registers, in pairs
+     - 38
+   * - total
+     - 1,383
+     -
+     - 692 (half)
+
+Inverters with two-input NAND and NOR gates build any function and fix
+polarity, which a change needs often because the block's flops have only
+QN, and the first trial of the patch used more inverters than any other
+master. The AOI and OAI cells give an and-or in one stage. Buffers of two
+strengths and hold buffers allow repair on metal. The 112 flops are 8.1% of
+the spares, about a tenth, and they come in pairs behind a gate. The last
+column is a target of *ECO 1 on metal only* below.
+
+Each point has one TIELOx1 on the net ``spare_<region>_tie_lo`` (for example
+``spare_c3r5_tie_lo``). The inputs of the spare gates and the D of each spare
+flop are tied to it, and all outputs are left open. The spares of a point share its tie cell, and a spare input that
+an ECO moves to a patch net leaves the others tied.
+
+Spare registers
+~~~~~~~~~~~~~~~
+
+The CLK pin of each spare clock gate hangs on the nearest leaf net of
+``core_clk`` once the tree stands. The gates are held off the tree builder:
+as sinks they gave their flops branches of their own across the grid, which
+made the whole tree a level deeper, added 30 ps of latency and about 370
+buffers, and cost 0.36 mW (run record *Spare cells on route-F1*). Both SE and
+ENA of an unused gate are on ``scan_en``, and its GCLK drives the two flops of
+its group. In functional mode (``scan_en`` low) an unused spare flop is
+therefore not clocked, while in shift it is. The enable is not tied low:
+timing sees no clock through a gate whose enable is a constant, even in
+shift with SE held high, and the scan paths into and out of the spare flops
+would go untimed. The spare flops have SE on ``scan_en``.
+Spares go in after the first global placement and before scan stitching, so
+the spare flops are stitched into the ``core_clk`` chains by location with
+the others, and after the tree the chains are reordered by leaf clock net as
+usual. The core chains grow from 893 or 894 flops to 900 or 901.
+
+An ECO takes a spare flop into use on metal alone. Its clock is already
+there, from its group's gate on a ``core_clk`` leaf. The ECO moves the gate's
+ENA from ``scan_en`` to the ECO's enable, and the flop's D from the tie net
+to the ECO's next-state logic. The gate passes the clock about one gate delay
+after the leaf, so a used spare flop launches that much later than its
+neighbours and captures that much later too. The flop keeps the place in a chain that
+route-F1 gave it, and scan needs no change. The kit's scan flops have no
+asynchronous reset, so the reset of a spare flop is synchronous in the ECO's
+logic, as in the rest of the block. The next-state logic clears the flop, and the clear is
+part of the gate's enable. Because the two flops of a group share one gate,
+an ECO takes flops in pairs that share an enable.
+
+Spares in the flow
+~~~~~~~~~~~~~~~~~~
+
+The spares are placed LOCKED through the incremental global placement that
+follows scan stitching, and detailed placement then legalizes them with
+padding like the other cells. The gates, the tie cells and the tie nets are
+don't-touch from the start. The spare clock gates and flops become
+don't-touch once the tree stands and the chains are reordered, because both
+rewire their pins. The tree builder changed the threshold flavour of 46 of
+the 56 gates in a trial where they were its sinks, so the clock tree stage
+gives every spare the master of the spare stage's list back before it marks
+them. Repair, the tree builder and fill therefore keep all spares.
+``scripts/spare_list.py`` lists the spares by master and by
+grid region, reading the DEF against the manifest that the placement stage
+writes, and fails on a spare that is missing or changed. Its self-test
+removes one spare from a copy of the DEF and must fail.
+
+The spares meet the product's manufacturability rules as the block's cells
+do:
+
+* The spare flops and the spares with more than four signal pins (AO22x1,
+  AOI22x1, OAI22x1 and SDFHx1) get a site of padding from the same padding
+  rule as the rest of the block. The groups are laid out one site apart and
+  legalized with padding.
+* The tie nets are routed like any other signal below M7, so no spare wire
+  lies on a reserved M7 track.
+* The spares add clock nets only at the leaves (a gate's CLK on a leaf net,
+  and its output to two flops). The clock-layer rule covers the nets from the
+  root to the last buffer, so it does not reach them.
+
+The rule report reads route-F1's DEF with the spares in it.
+
+Routing layers of route-F1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Route-F1 routes signals on M2 to M6 and clock trunks on M5 and M6. M7 holds
+only the blockages of the reserved tracks, and M8 and M9 carry power. The
+router reroutes every net whose pins change, on all of its layers, and moves
+the wires of neighbouring nets to make way. In a trial on route-E1, 14 of 31
+rerouted nets and 2 neighbours changed their M7 wiring, so with signal wires
+on M7 a metal ECO could not leave M7 as it was. On route-E1's tree a global
+route on M2 to M6 gave a setup estimate of +22.0 ps against +26.0 ps with M7
+(route-E1 went on to +45.0 ps at sign-off), and it left one gcell edge over
+capacity with free tracks around it. The top level sees no change, because
+the LEF still obstructs M7 except on the reserved tracks.
+
+Targets of route-F1
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Target
+     - Route-E1
+   * - setup, func at SS
+     - at least +30 ps
+     - +45.0 ps
+   * - hold at FF
+     - at least +2.3 ps
+     - +4.6 ps
+   * - workload power
+     - at most 56.406 mW (route-E1 + 0.10 mW)
+     - 56.306 mW
+
+The power allowance pays for the spares' leakage and for the 56 spare gates'
+clock pins on the leaves. A gate's CLK pin loads 2.19 fF, four times a
+flop's, so the 56 pins add about 120 fF to the leaves, about 0.06 mW at
+1.06 GHz. The cells leak about 0.05 mW at the typical corner (the register
+files' estimate aside), and the spares add about 0.002 mW of that. The rest
+of the allowance is for a tree and hold cells that come out a little
+different from route-E1's, because the placement differs.
+
+ECO 1 on metal only
+-------------------
+
+Route-F1 takes the same ECO 1 as release 1.2. The patches of RTL,
+testbench, cases and reference model in ``eco/`` are the same, and so are the
+runs and the mutations. Only the layout stage is new, and it works on
+route-F1's routed database.
+
+Patch netlist
+~~~~~~~~~~~~~
+
+``eco/patch.sv`` is rewritten so that its flops are clock-gated, because a
+spare flop comes with a gate. The patch has three gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 42 32
+
+   * - Gate
+     - Flops
+     - Enable
+     - Next state
+   * - read count
+     - 16
+     - reset, START, or the read error flag
+     - 0 on reset or START, otherwise the count + 1 below ``0xFFFF`` and
+       the count at it
+   * - write count
+     - 16
+     - the same with the write error flag
+     - the same
+   * - error flags
+     - 2
+     - reset, either flag, or either next flag
+     - 0 on reset, otherwise the next flag
+
+A flop is then clocked only when it may change, as in trial eco1-G, which
+drew 56.323 mW on route-E1 with one gate for all 34 flops. The saturation
+test stays out of the enable, because a gate's enable needs about 100 ps of
+setup at SS. Each answer bit gets one AO22x1 with one input pair joined, which
+is an AO21 (data | count & shown) or an AND2 (data & not ID), since the spares
+hold no OR2 or AND2 and the answer's next state arrives late. Synthesis maps
+the rest onto the spare masters alone, with all other cells barred and about
+3 fF of wire counted on every load, because spares lie far apart.
+
+Assignment
+~~~~~~~~~~
+
+A spare gate is free while its inputs are on its tie net, and a register
+group while its gate's ENA carries ``scan_en`` and its flops' D pins are
+tied. The cost of an assignment is the wire length of the patch's nets, as
+the half perimeter of each net's pins, with the released pins that a net
+reaches fixed. The nets of the answer registers and of the gates' enables
+weigh four times as much, because their paths are the tightest.
+``eco/assign_spares.py`` first places every patch cell at the mean of its
+neighbours and snaps it to the nearest free spare of its master, shortest
+moves first. It then improves the assignment by annealing: a cell moves to
+one of the few free spares of its master nearest to its neighbours, or swaps
+with a cell of the same master. Distance is therefore the cost, and the
+weights bring the slack in.
+
+Flops go in pairs of the same gate. A pair takes a register group, and that
+group's gate gets the patch gate's enable on its ENA. For example, the read
+count's 16 flops take eight register groups, and the count's enable drives
+all eight spare gates. The patch uses 17 of the 56 register groups. The used
+spares keep their names, so sign-off's equivalence checks match the
+patch's 34 registers to spare flops by function, not by name.
+
+No cell is added, removed, resized or moved, no threshold flavour changes,
+and the fill stays as it is. Release 1.2's repair could swap a released
+cell's threshold flavour. Here it cannot, because the flavour is an implant
+mask of the base.
+
+Connection and repair
+~~~~~~~~~~~~~~~~~~~~~
+
+Each spare taken into use moves its inputs from the tie net to the patch
+nets, and its output drives its patch net. The D pins of the configuration
+answer's 34 data and 3 opcode registers, and the loads of the poison input,
+move to the patch as in release 1.2.
+
+Repair is done with further spares only. A patch net whose loads see too
+slow a slew takes the free BUFx4, else BUFx2, nearest to its loads, if one
+lies within 20 µm, and the loads move behind it. A register's data pin or a
+gate's enable short of hold gets hold buffers (HB1xp67) or BUFx2 cells in
+series, up to four, with 7 ps of margin as in release 1.2's stage. The stage
+reports setup, hold, slew and load after each round, and sign-off judges
+them.
+
+Routing
+~~~~~~~
+
+Only the nets whose pins changed are rerouted, incrementally, on M2 to M6.
+M7, M8 and M9 stay as route-F1 has them. The sign-off configuration holds
+them in its ``[frozen]`` layers, keeps ``ports``, ``pins``, ``pin_order``,
+``outline``, ``base_layers`` and ``clock_tree``, and sets the goals
+``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` to
+at most 0 each. Unlike eco1-D, whose frozen check allowed 34 new sinks, the
+clock tree needs no exception. The run record names every layer that the ECO
+changes.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Target
+   * - setup, func at SS
+     - at least +30 ps at sign-off
+   * - hold at FF
+     - at least +2.3 ps at sign-off
+   * - workload power
+     - at most 56.376 mW (eco1-D)
+   * - cells added, removed, resized or moved
+     - none
+   * - spares free after the ECO
+     - at least 692 of 1,383, and at least a third of each master (last
+       column of *Spare mix of route-F1*)
+   * - equivalence
+     - the final netlist equal to the resynthesized patched RTL, and the
+       ``rtl`` check against the patched RTL
+   * - verification
+     - the bench, mutant and coverage bars of release 1.2, and the 16
+       mutations of the new logic
+
+Note that the two power targets share one allowance. Route-F1 with ECO 1
+must stay within 0.070 mW of route-E1. The ECO should add no more than eco1-G
+did (0.017 mW), since route-F1 already carries the gates' clock pins.
+Route-F1 itself therefore has to come in at about 56.36 mW or less, about
+half of its 0.10 mW allowance.
+
+Known limits
+~~~~~~~~~~~~
+
+The patch takes 312 spare gates and 17 register groups, a quarter of all
+spares, and its anchors lie across the die: the east ports, the response
+and configuration registers in the middle and the request buffer in the
+west. A master that the patch needs in numbers, such as the 47 AO22x1 of
+81, comes from most of the die, and a chain of its gates crosses tens of
+microns between spares. Route-F1's spares cannot meet a single-cycle path of
+nine or ten such gates at SS (run record *ECO 1 on metal only*), so the ECO
+misses its setup floor. Hold repair draws on 108 hold buffers and 27 BUFx2
+and 27 BUFx4 cells spread over the die, so a cluster of hold misses in one
+area can use up the nearby ones.
