@@ -479,3 +479,100 @@ not listed below worked as written. The table keeps the faults found.
      - minor
      - Stated in the plan.
      - reset check of the ECO netlist
+
+Spare cells and ECO 1 on metal only (release 1.3)
+-------------------------------------------------
+
+The plan's sections on spare cells and on ECO 1 on metal only, the spare and
+metal-only stages and the requirements were given to a reviewer who had no
+part in them, before the ECO ran on route-F1. The review worked a spare flop
+taken into use as a count bit, an unused spare flop in shift at FF, the 34
+flops of ECO 1 against the spare flops within reach of their eco1-D places, a
+tie cell shared by several spares, a patch cell with no free spare of its
+master nearby, hold repair with spares alone, the padding and the reserved M7
+tracks under the ECO's routes, and the equivalence, structure and gate-level
+checks of route-F1 with unused spares. It read a first route-F1 (trial
+F1-A). The shared tie cell, hold repair, the padding and the M7 tracks held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - F1-A draws 56.830 mW against 56.406 mW. With the spare gates as sinks,
+       the tree builder saw 112 more sinks, built 1,885 buffers in 9 levels
+       against 1,513 in 8, and clock power rose 0.34 mW.
+     - serious
+     - The spare gates are held off the tree and hung on the nearest leaf
+       afterwards (F1-D, 56.541 mW). The rest of the miss stays open in
+       ``signoff/pending``.
+     - run record *Spare cells on route-F1*, sign-off power
+   * - S2
+     - F1-A signs off at +23.7 ps at SS (``u_pace.credits[6]``), below the
+       +30 ps of route-F1 and of the ECO's locked floor.
+     - serious
+     - F1-D, with the shallower tree, signs off at +35.4 ps.
+     - sign-off slack of route-F1
+   * - S3
+     - The tree builder changed 46 of the 56 spare gates to other flavours and
+       sizes before they became don't-touch, so the spare list fails.
+     - serious
+     - The gates are off the tree, and the clock tree stage gives every spare
+       its listed master back before marking it.
+     - ``make spare-list`` on route-F1
+   * - S4
+     - On spare masters, each answer bit takes an INVx1 and an OAI21x1 after
+       the late next state, and the nearest free pairs lie 12 to 88 µm away.
+       Bit 28 comes out near -90 ps.
+     - serious
+     - One AO22x1 with joined inputs serves as AO21 or AND2, and the
+       assignment weighs the answer nets four times. The AO22x1 cells still
+       come from most of the die, and the setup miss stays open.
+     - run record *ECO 1 on metal only*, ECO sign-off slack
+   * - S5
+     - Only 2 register groups lie within 20 µm of eco1-D's flops, and a count's
+       16-gate carry ripple visits 8 groups in bit order.
+     - serious
+     - The patch gates on error, START and reset only, with saturation in the
+       next state, and synthesis counts wire on every load, which made the
+       logic 9 to 10 gates deep. Pairs and gates are assigned by weighted
+       wire length. The miss stays open.
+     - run record *ECO 1 on metal only*
+   * - S6
+     - The stage repairs hold only, ignores the setup margin that make passes,
+       and writes the layout whatever its setup.
+     - moderate
+     - The stage splits slow nets with spare buffers within 20 µm, repairs
+       hold with spares, reports setup, hold, slew and load after each round,
+       and leaves the verdict to sign-off.
+     - ECO stage report, ECO sign-off slack and electrical
+   * - S7
+     - Sign-off timed none of the 112 spare flops in any mode, because the
+       enable of their gates was tied low, which leaves 172 scan hops untimed.
+     - moderate
+     - An unused gate's enable is on ``scan_en``, which is low in functional
+       mode and high in shift.
+     - sign-off slack in shift on route-F1
+   * - S8
+     - The gates that feed the answer registers took spares in name order, so
+       the tightest bit got one of the farthest.
+     - moderate
+     - Replaced by the assignment by weighted wire length.
+     - run record *ECO 1 on metal only*
+   * - S9
+     - The make pattern for spare masters also caught the group width 7.02 as
+       a cell name.
+     - minor
+     - The pattern names the three groups.
+     - patch synthesis log
+   * - S10
+     - The plan still says the block has no spares and that the new registers
+       keep their synthesized names, and the stage records no changed layer.
+     - minor
+     - Both corrected in the plan; ``make eco-layers`` counts shapes by layer.
+     - plan, run record *ECO 1 on metal only*
