@@ -147,6 +147,65 @@ def centre_of(placement, name):
     return sum(xs) / len(xs), sum(ys) / len(ys)
 
 
+OUTPUT_PINS = {"Y", "QN", "GCLK"}
+
+
+def depth_weights(cells, clock_nets):
+    """Weight of each net by the depth of the deepest register-to-register path through it.
+
+    A path counts the gates between registers, anchors and clock gates. A net on the deepest paths
+    weighs up to 8, so that the chains that bound the clock are laid out shortest.
+    """
+    driver = {}
+    loads = defaultdict(list)
+    for name, cell in cells.items():
+        for pin, net in cell["pins"].items():
+            if net in clock_nets:
+                continue
+            if pin in OUTPUT_PINS:
+                driver[net] = name
+            else:
+                loads[net].append(name)
+
+    def is_gate(name):
+        return not cells[name]["master"].startswith(("DFF", "SDF", "ICG"))
+
+    def output_net(name):
+        return next((net for pin, net in cells[name]["pins"].items() if pin in OUTPUT_PINS), None)
+
+    arrival = {}
+
+    def arrive(net):
+        if net in arrival:
+            return arrival[net]
+        arrival[net] = 0
+        source = driver.get(net)
+        if source is not None and is_gate(source):
+            inputs = [n for pin, n in cells[source]["pins"].items() if pin not in OUTPUT_PINS and n not in clock_nets]
+            arrival[net] = 1 + max((arrive(n) for n in inputs), default=0)
+        return arrival[net]
+
+    remaining = {}
+
+    def remain(net):
+        if net in remaining:
+            return remaining[net]
+        remaining[net] = 0
+        best = 0
+        for load in loads.get(net, []):
+            if is_gate(load):
+                out = output_net(load)
+                if out is not None:
+                    best = max(best, 1 + remain(out))
+        remaining[net] = best
+        return best
+
+    nets = set(driver) | set(loads)
+    through = {net: arrive(net) + remain(net) for net in nets}
+    deepest = max(through.values(), default=1) or 1
+    return {net: 1 + 7 * (depth / deepest) ** 4 for net, depth in through.items()}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("problem")
@@ -159,6 +218,8 @@ def main():
     random.seed(args.seed)
     gates_of_pairs = {gate for gate, _, _ in pairs}
     clock_nets = {cells[gate]["pins"]["GCLK"] for gate in gates_of_pairs} | {"clk", "scan_en"}
+    for net, weight in depth_weights(cells, clock_nets).items():
+        weights[net] = max(weights.get(net, 1.0), weight)
     placement = Placement({name: cell for name, cell in cells.items() if name not in gates_of_pairs},
                           anchors, weights, clock_nets)
 
