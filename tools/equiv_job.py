@@ -76,14 +76,16 @@ def main():
     ]
 
     if args.golden_netlist:
-        # Layout keeps every register name of synthesis, so the registers pair one to one.
+        # Layout keeps every register name of synthesis, but adds spare flops that no register of the
+        # synthesized netlist matches, and paired registers refuse them. The registers are left free,
+        # in mode settled, and the spares then show as flops that nothing reads.
         copy_netlist(args.golden_netlist, inputs / "golden.v")
         lines[:0] = [
             "input_paths:",
             "  - ['in/golden.v', 'in/boxes.v']",
             "  - ['in/net.v', 'in/boxes.v']",
         ]
-        lines.append("registers: paired")
+        lines.append("mode: settled")
     else:
         shutil.copy(reference, inputs / "ref.v")
         if args.stages:
