@@ -81,8 +81,9 @@ placed-checks: $(FLOW_DIR)/4_place.odb
 		|| { tail -20 build/ci/placed_checks.log; exit 1; }
 	tail -1 build/ci/placed_checks.log
 
-# The placed netlist is proved against the synthesized one, register by register, which the RTL check
-# above has proved. Taken directly against the RTL, it ended without an answer after 15 minutes.
+# The placed netlist is proved against the synthesized one, which the RTL check above has proved, with
+# the registers free because the spare flops have no partner there. Taken directly against the RTL,
+# it ended without an answer after 15 minutes.
 equiv-place: equiv-synth $(PLACED_NETLIST)
 	$(call equiv_pair_command,build/equiv/place,$(TOP),$(REFERENCE),$(NETLIST),$(PLACED_NETLIST))
 	$(call equiv_command,build/equiv/place)
