@@ -212,174 +212,182 @@ def main():
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--moves", type=int, default=150000)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--starts", type=int, default=4)
     args = parser.parse_args()
 
     spares, groups, anchors, cells, pairs, weights = read_problem(args.problem)
-    random.seed(args.seed)
-    gates_of_pairs = {gate for gate, _, _ in pairs}
-    clock_nets = {cells[gate]["pins"]["GCLK"] for gate in gates_of_pairs} | {"clk", "scan_en"}
-    for net, weight in depth_weights(cells, clock_nets).items():
-        weights[net] = max(weights.get(net, 1.0), weight)
-    placement = Placement({name: cell for name, cell in cells.items() if name not in gates_of_pairs},
-                          anchors, weights, clock_nets)
+    # Several annealing starts, each from its own seed, and the least cost wins.
+    best = None
+    for seed in range(args.seed, args.seed + args.starts):
+        random.seed(seed)
+        gates_of_pairs = {gate for gate, _, _ in pairs}
+        clock_nets = {cells[gate]["pins"]["GCLK"] for gate in gates_of_pairs} | {"clk", "scan_en"}
+        for net, weight in depth_weights(cells, clock_nets).items():
+            weights[net] = max(weights.get(net, 1.0), weight)
+        placement = Placement({name: cell for name, cell in cells.items() if name not in gates_of_pairs},
+                              anchors, weights, clock_nets)
 
-    # Slots: a register group takes a pair, a spare gate one cell of its master.
-    pair_of = {}
-    units = []
-    for gate, first, second in pairs:
-        units.append(("pair", (first, second)))
-        pair_of[first] = pair_of[second] = (first, second)
-    gate_cells = sorted(name for name, cell in cells.items()
-                        if name not in gates_of_pairs and name not in pair_of)
-    for name in gate_cells:
-        if not spares.get(cells[name]["master"]):
-            sys.exit(f"assign_spares: no free spare {cells[name]['master']} for {name}")
-    slots_of = {master: list(range(len(entries))) for master, entries in spares.items()}
-    owner = {}
-    group_owner = {}
+        # Slots: a register group takes a pair, a spare gate one cell of its master.
+        pair_of = {}
+        units = []
+        for gate, first, second in pairs:
+            units.append(("pair", (first, second)))
+            pair_of[first] = pair_of[second] = (first, second)
+        gate_cells = sorted(name for name, cell in cells.items()
+                            if name not in gates_of_pairs and name not in pair_of)
+        for name in gate_cells:
+            if not spares.get(cells[name]["master"]):
+                sys.exit(f"assign_spares: no free spare {cells[name]['master']} for {name}")
+        slots_of = {master: list(range(len(entries))) for master, entries in spares.items()}
+        owner = {}
+        group_owner = {}
 
-    def place_pair(pair, index):
-        gate, x, y, flops = groups[index]
-        return {pair[0]: flops[0][1:], pair[1]: flops[1][1:]}
+        def place_pair(pair, index):
+            gate, x, y, flops = groups[index]
+            return {pair[0]: flops[0][1:], pair[1]: flops[1][1:]}
 
-    # First places: each cell at the mean of its neighbours, anchors fixed (a quadratic placement with
-    # no spreading), then each cell snapped to a free slot of its kind, shortest moves first.
-    if len(pairs) > len(groups):
-        sys.exit(f"assign_spares: {len(pairs)} register pairs and {len(groups)} free groups")
-    anchor_mean = (sum(x for x, _ in anchors.values()) / len(anchors), sum(y for _, y in anchors.values()) / len(anchors))
-    movable = gate_cells + [name for _, pair in units for name in pair]
-    for name in movable:
-        placement.place[name] = anchor_mean
-    for _ in range(200):
+        # First places: each cell at the mean of its neighbours, anchors fixed (a quadratic placement with
+        # no spreading), then each cell snapped to a free slot of its kind, shortest moves first.
+        if len(pairs) > len(groups):
+            sys.exit(f"assign_spares: {len(pairs)} register pairs and {len(groups)} free groups")
+        anchor_mean = (sum(x for x, _ in anchors.values()) / len(anchors), sum(y for _, y in anchors.values()) / len(anchors))
+        movable = gate_cells + [name for _, pair in units for name in pair]
         for name in movable:
-            centre = centre_of(placement, name)
-            if centre is not None:
-                placement.place[name] = centre
-    ideal = dict(placement.place)
+            placement.place[name] = anchor_mean
+        for _ in range(200):
+            for name in movable:
+                centre = centre_of(placement, name)
+                if centre is not None:
+                    placement.place[name] = centre
+        ideal = dict(placement.place)
 
-    free_groups = IndexedSet(range(len(groups)))
-    candidates = []
-    for unit, (_, pair) in enumerate(units):
-        x = (ideal[pair[0]][0] + ideal[pair[1]][0]) / 2
-        y = (ideal[pair[0]][1] + ideal[pair[1]][1]) / 2
-        for index, (gate, gx, gy, flops) in enumerate(groups):
-            candidates.append((abs(gx - x) + abs(gy - y), unit, index))
-    candidates.sort()
-    taken = set()
-    for _, unit, index in candidates:
-        pair = units[unit][1]
-        if pair in group_owner.values() or index in taken:
-            continue
-        taken.add(index)
-        free_groups.remove(index)
-        group_owner[index] = pair
-        placement.place.update(place_pair(pair, index))
-
-    free_slots = {master: IndexedSet(indexes) for master, indexes in slots_of.items()}
-    by_master = defaultdict(list)
-    for name in gate_cells:
-        by_master[cells[name]["master"]].append(name)
-    for master, names in by_master.items():
-        entries = spares[master]
+        free_groups = IndexedSet(range(len(groups)))
         candidates = []
-        for name in names:
-            x, y = ideal[name]
-            distances = sorted((abs(entry[1] - x) + abs(entry[2] - y), index) for index, entry in enumerate(entries))
-            candidates += [(distance, name, index) for distance, index in distances[:60]]
+        for unit, (_, pair) in enumerate(units):
+            x = (ideal[pair[0]][0] + ideal[pair[1]][0]) / 2
+            y = (ideal[pair[0]][1] + ideal[pair[1]][1]) / 2
+            for index, (gate, gx, gy, flops) in enumerate(groups):
+                candidates.append((abs(gx - x) + abs(gy - y), unit, index))
         candidates.sort()
-        for _, name, index in candidates:
-            if (master, index) in owner or name in owner.values():
+        taken = set()
+        for _, unit, index in candidates:
+            pair = units[unit][1]
+            if pair in group_owner.values() or index in taken:
                 continue
-            owner[(master, index)] = name
-            free_slots[master].remove(index)
-            placement.place[name] = entries[index][1:]
-        for name in names:
-            if name not in owner.values():
+            taken.add(index)
+            free_groups.remove(index)
+            group_owner[index] = pair
+            placement.place.update(place_pair(pair, index))
+
+        free_slots = {master: IndexedSet(indexes) for master, indexes in slots_of.items()}
+        by_master = defaultdict(list)
+        for name in gate_cells:
+            by_master[cells[name]["master"]].append(name)
+        for master, names in by_master.items():
+            entries = spares[master]
+            candidates = []
+            for name in names:
                 x, y = ideal[name]
-                index = min(free_slots[master], key=lambda i: abs(entries[i][1] - x) + abs(entries[i][2] - y))
+                distances = sorted((abs(entry[1] - x) + abs(entry[2] - y), index) for index, entry in enumerate(entries))
+                candidates += [(distance, name, index) for distance, index in distances[:60]]
+            candidates.sort()
+            for _, name, index in candidates:
+                if (master, index) in owner or name in owner.values():
+                    continue
                 owner[(master, index)] = name
                 free_slots[master].remove(index)
                 placement.place[name] = entries[index][1:]
-    slot_of = {name: (master, index) for (master, index), name in owner.items()}
-    group_of = {pair: index for index, pair in group_owner.items()}
-    start = placement.total()
+            for name in names:
+                if name not in owner.values():
+                    x, y = ideal[name]
+                    index = min(free_slots[master], key=lambda i: abs(entries[i][1] - x) + abs(entries[i][2] - y))
+                    owner[(master, index)] = name
+                    free_slots[master].remove(index)
+                    placement.place[name] = entries[index][1:]
+        slot_of = {name: (master, index) for (master, index), name in owner.items()}
+        group_of = {pair: index for index, pair in group_owner.items()}
+        start = placement.total()
 
-    # Annealing: a gate moves to a free spare of its master or swaps with a cell of that master, and a
-    # pair moves to a free group or swaps with another pair.
-    temperature = 5.0
+        # Annealing: a gate moves to a free spare of its master or swaps with a cell of that master, and a
+        # pair moves to a free group or swaps with another pair.
+        temperature = 5.0
 
-    # Candidates lie near the mean of a cell's neighbours: one of the few nearest free slots there.
-    def near_free_slot(name, master):
-        centre = centre_of(placement, name) or placement.place[name]
-        entries = spares[master]
-        nearest = sorted(free_slots[master], key=lambda i: abs(entries[i][1] - centre[0]) + abs(entries[i][2] - centre[1]))
-        return random.choice(nearest[:4])
-
-    def near_free_group(pair):
-        first = centre_of(placement, pair[0]) or placement.place[pair[0]]
-        second = centre_of(placement, pair[1]) or placement.place[pair[1]]
-        x, y = (first[0] + second[0]) / 2, (first[1] + second[1]) / 2
-        nearest = sorted(free_groups, key=lambda i: abs(groups[i][1] - x) + abs(groups[i][2] - y))
-        return random.choice(nearest[:3])
-    cooling = math.exp(math.log(0.001) / args.moves)
-    for _ in range(args.moves):
-        if units and random.random() < 0.15:
-            pair = random.choice(units)[1]
-            index = group_of[pair]
-            if free_groups and random.random() < 0.5:
-                other_index = near_free_group(pair)
-                moves = place_pair(pair, other_index)
-                change, after = placement.delta(moves)
-                if change <= 0 or random.random() < math.exp(-change / temperature):
-                    placement.commit(moves, after)
-                    free_groups.remove(other_index)
-                    free_groups.add(index)
-                    del group_owner[index]
-                    group_owner[other_index] = pair
-                    group_of[pair] = other_index
-            else:
-                other = random.choice(units)[1]
-                if other == pair:
-                    continue
-                other_index = group_of[other]
-                moves = place_pair(pair, other_index)
-                moves.update(place_pair(other, index))
-                change, after = placement.delta(moves)
-                if change <= 0 or random.random() < math.exp(-change / temperature):
-                    placement.commit(moves, after)
-                    group_owner[index], group_owner[other_index] = other, pair
-                    group_of[pair], group_of[other] = other_index, index
-        elif gate_cells:
-            name = random.choice(gate_cells)
-            master, index = slot_of[name]
+        # Candidates lie near the mean of a cell's neighbours: one of the few nearest free slots there.
+        def near_free_slot(name, master):
+            centre = centre_of(placement, name) or placement.place[name]
             entries = spares[master]
-            if free_slots[master] and random.random() < 0.5:
-                other_index = near_free_slot(name, master)
-                moves = {name: entries[other_index][1:]}
-                change, after = placement.delta(moves)
-                if change <= 0 or random.random() < math.exp(-change / temperature):
-                    placement.commit(moves, after)
-                    free_slots[master].remove(other_index)
-                    free_slots[master].add(index)
-                    slot_of[name] = (master, other_index)
-                    del owner[(master, index)]
-                    owner[(master, other_index)] = name
-            else:
-                other = owner.get((master, random.choice(slots_of[master])))
-                if other is None or other == name:
-                    continue
-                other_index = slot_of[other][1]
-                moves = {name: entries[other_index][1:], other: entries[index][1:]}
-                change, after = placement.delta(moves)
-                if change <= 0 or random.random() < math.exp(-change / temperature):
-                    placement.commit(moves, after)
-                    slot_of[name], slot_of[other] = (master, other_index), (master, index)
-                    owner[(master, index)], owner[(master, other_index)] = other, name
-        temperature *= cooling
-    final = placement.total()
+            nearest = sorted(free_slots[master], key=lambda i: abs(entries[i][1] - centre[0]) + abs(entries[i][2] - centre[1]))
+            return random.choice(nearest[:4])
+
+        def near_free_group(pair):
+            first = centre_of(placement, pair[0]) or placement.place[pair[0]]
+            second = centre_of(placement, pair[1]) or placement.place[pair[1]]
+            x, y = (first[0] + second[0]) / 2, (first[1] + second[1]) / 2
+            nearest = sorted(free_groups, key=lambda i: abs(groups[i][1] - x) + abs(groups[i][2] - y))
+            return random.choice(nearest[:3])
+        cooling = math.exp(math.log(0.001) / args.moves)
+        for _ in range(args.moves):
+            if units and random.random() < 0.15:
+                pair = random.choice(units)[1]
+                index = group_of[pair]
+                if free_groups and random.random() < 0.5:
+                    other_index = near_free_group(pair)
+                    moves = place_pair(pair, other_index)
+                    change, after = placement.delta(moves)
+                    if change <= 0 or random.random() < math.exp(-change / temperature):
+                        placement.commit(moves, after)
+                        free_groups.remove(other_index)
+                        free_groups.add(index)
+                        del group_owner[index]
+                        group_owner[other_index] = pair
+                        group_of[pair] = other_index
+                else:
+                    other = random.choice(units)[1]
+                    if other == pair:
+                        continue
+                    other_index = group_of[other]
+                    moves = place_pair(pair, other_index)
+                    moves.update(place_pair(other, index))
+                    change, after = placement.delta(moves)
+                    if change <= 0 or random.random() < math.exp(-change / temperature):
+                        placement.commit(moves, after)
+                        group_owner[index], group_owner[other_index] = other, pair
+                        group_of[pair], group_of[other] = other_index, index
+            elif gate_cells:
+                name = random.choice(gate_cells)
+                master, index = slot_of[name]
+                entries = spares[master]
+                if free_slots[master] and random.random() < 0.5:
+                    other_index = near_free_slot(name, master)
+                    moves = {name: entries[other_index][1:]}
+                    change, after = placement.delta(moves)
+                    if change <= 0 or random.random() < math.exp(-change / temperature):
+                        placement.commit(moves, after)
+                        free_slots[master].remove(other_index)
+                        free_slots[master].add(index)
+                        slot_of[name] = (master, other_index)
+                        del owner[(master, index)]
+                        owner[(master, other_index)] = name
+                else:
+                    other = owner.get((master, random.choice(slots_of[master])))
+                    if other is None or other == name:
+                        continue
+                    other_index = slot_of[other][1]
+                    moves = {name: entries[other_index][1:], other: entries[index][1:]}
+                    change, after = placement.delta(moves)
+                    if change <= 0 or random.random() < math.exp(-change / temperature):
+                        placement.commit(moves, after)
+                        slot_of[name], slot_of[other] = (master, other_index), (master, index)
+                        owner[(master, index)], owner[(master, other_index)] = other, name
+            temperature *= cooling
+        final = placement.total()
+        if best is None or final < best[0]:
+            best = (final, start, seed, dict(group_of), dict(slot_of), groups, spares, gate_cells)
+    final, start, seed, group_of, slot_of, groups, spares, gate_cells = best
 
     with open(args.output, "w") as out:
-        out.write(f"# weighted wire length {start:.1f} um at the first places, {final:.1f} um after annealing\n")
+        out.write(f"# weighted wire length {start:.1f} um at the first places, {final:.1f} um after annealing"
+                  f" from seed {seed}\n")
         for gate, first, second in pairs:
             index = group_of[(first, second)]
             spare_gate, _, _, flops = groups[index]

@@ -1,7 +1,7 @@
 # Hand-off views of the routed block
 # Included from flow/backend.mk, whose late_stage, FLOW_ENV and rule-report target it uses.
-# Release 1.2 hands off the layout of ECO 1 (eco/eco.mk), whose stage writes the same final files as the
-# finish stage. HANDOFF_FLOW=build/flow gives the views of route-E1 itself.
+# Release 1.3 hands off the layout of ECO 1 on metal only (eco/eco.mk), whose stage writes the same
+# final files as the finish stage. HANDOFF_FLOW=build/flow gives the views of route-F1 itself.
 
 HANDOFF_FLOW ?= build/eco/flow
 VIEW_DIR := $(HANDOFF_FLOW)/views

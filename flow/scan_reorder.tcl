@@ -2,8 +2,9 @@
 # Sourced by cts.tcl once the tree stands. The chains were stitched by location before there was a
 # tree, so neighbours on a chain often hang on different leaf nets or gated subtrees, and each such hop
 # needs hold buffers. Each chain is reordered so that flops on one leaf clock net follow each other,
-# and the groups join in falling order of clock arrival among near neighbours. The last flop stays
-# last, because stitching chose it so that no chain ends on a synchronizer's first stage.
+# and the groups join in falling order of clock arrival among near neighbours. The spare flops that
+# end a chain stay at its end, and a chain without them keeps its last flop, because stitching chose
+# it so that no chain ends on a synchronizer's first stage.
 
 set block [ord::get_db_block]
 
@@ -165,12 +166,22 @@ estimate_parasitics -placement
 set old_nets [dict create]
 set reordered {}
 foreach chain $chains {
-  set last [lindex $chain end]
+  # The spare flops at the end stay there, as stitching put them.
+  set tail {}
+  while {[llength $chain] > 1 && [string match spare_* [[lindex $chain end] getName]]} {
+    set tail [linsert $tail 0 [lindex $chain end]]
+    set chain [lrange $chain 0 end-1]
+  }
+  if {[llength $tail] == 0} {
+    set tail [list [lindex $chain end]]
+    set chain [lrange $chain 0 end-1]
+  }
   set groups [dict create]
-  foreach inst [lrange $chain 0 end-1] {
+  foreach inst $chain {
     dict lappend groups [[$inst findITerm CLK] getNet] $inst
   }
-  set order [concat {*}[seam_order $groups] [list $last]]
+  set order [concat {*}[seam_order $groups] $tail]
+  set chain [concat $chain $tail]
 
   set head_net [[[lindex $chain 0] findITerm SI] getNet]
   foreach inst $chain {

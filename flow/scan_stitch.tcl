@@ -195,15 +195,34 @@ proc stitch {chain scan_in scan_out} {
 }
 
 # core_clk chains
+# Spare flops end the chains, a few to each, so that in functional mode their outputs reach only the
+# scan outputs. Equivalence leaves the next state of a spare flop undecided, since no register of the
+# RTL matches it, wherever its output reaches the scan input of a compared register.
+proc by_x {insts} {
+  return [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $insts]
+}
+set regular {}
+set spare_flops {}
+foreach inst $flops(core_clk) {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
+  } else {
+    lappend regular $inst
+  }
+}
 set chains $::env(SCAN_CHAINS)
-set by_x [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} \
-  $flops(core_clk)]
-set count [llength $by_x]
+set regular [by_x $regular]
+set spare_flops [by_x $spare_flops]
+set count [llength $regular]
+set spare_count [llength $spare_flops]
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $count / $chains}]
   set last [expr {($chain + 1) * $count / $chains - 1}]
-  set ordered [finish_chain [strip_order [lrange $by_x $first $last]]]
+  set ordered [finish_chain [strip_order [lrange $regular $first $last]]]
+  set first [expr {$chain * $spare_count / $chains}]
+  set last [expr {($chain + 1) * $spare_count / $chains - 1}]
+  set ordered [concat $ordered [strip_order [lrange $spare_flops $first $last]]]
   stitch $ordered "scan_in\[$chain\]" "scan_out\[$chain\]"
   lappend lengths [llength $ordered]
 }
