@@ -1722,13 +1722,19 @@ therefore not clocked, while in shift it is. The enable is not tied low:
 timing sees no clock through a gate whose enable is a constant, even in
 shift with SE held high, and the scan paths into and out of the spare flops
 would go untimed. The spare flops have SE on ``scan_en``.
-Spares go in after the first global placement and before scan stitching, so
-the spare flops are stitched into the ``core_clk`` chains by location with
-the others, and after the tree the chains are reordered by leaf clock net as
-usual. The core chains grow from 893 or 894 flops to 900 or 901.
+Spares go in after the first global placement and before scan stitching.
+Seven spare flops end each core chain, taken by location in the chain's strip,
+so that in functional mode their outputs reach only the scan outputs, which
+equivalence does not compare. Inside a chain, a spare flop's output reaches
+the scan input of a compared register, and equivalence then left its next
+state undecided, since no register of the RTL matches it (51 of the 112 in
+trial F1-D). After the tree the chains are reordered by leaf clock net as
+usual, with the spare tails kept in place. The core chains grow from 893 or
+894 flops to 900 or 901.
 
 An ECO takes a spare flop into use on metal alone. Its clock is already
-there, from its group's gate on a ``core_clk`` leaf. The ECO moves the gate's
+there, from its group's gate on a ``core_clk`` leaf, and so is its place at
+the end of a chain. The ECO moves the gate's
 ENA from ``scan_en`` to the ECO's enable, and the flop's D from the tie net
 to the ECO's next-state logic. The gate passes the clock about one gate delay
 after the leaf, so a used spare flop launches that much later than its
