@@ -84,6 +84,8 @@ eco-gds: $(ECO_FLOW_DIR)/final.gds
 eco-picture: $(ECO_FLOW_DIR)/final.png
 
 $(ECO_FLOW_DIR)/%: export SCAN_PINS_FREE := 1
+# Paths short of this setup slack (ps) get spare repeaters: the locked floor of ECO 1 at SS.
+ECO_SETUP_MARGIN := 30
 
 $(ECO_FLOW_DIR)/9_final.odb $(ECO_FINAL) $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/final.sdc \
   $(ECO_FLOW_DIR)/scan_chains.txt &: $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/final.sdc $(FLOW_DIR)/rules.tcl \
@@ -93,7 +95,7 @@ $(ECO_FLOW_DIR)/9_final.odb $(ECO_FINAL) $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)
 	$(FLOW_ENV) $(BACKEND_ENV) FLOW_DIR=$(abspath $(ECO_FLOW_DIR)) ECO_START=$(abspath $(FLOW_DIR))/9_final.odb \
 	  ECO_RULES=$(abspath $(FLOW_DIR))/rules.tcl ECO_CELLS=$(abspath $(ECO_CELLS)) \
 	  ECO_CHAINS_IN=$(abspath $(FLOW_DIR))/scan_chains.txt ECO_ASSIGN=$(abspath eco/assign_spares.py) \
-	  $(PNR) $(abspath flow/eco1.tcl) > $(ECO_FLOW_DIR)/eco1.log 2>&1 || { tail -40 $(ECO_FLOW_DIR)/eco1.log; exit 1; }
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(PNR) $(abspath flow/eco1.tcl) > $(ECO_FLOW_DIR)/eco1.log 2>&1 || { tail -40 $(ECO_FLOW_DIR)/eco1.log; exit 1; }
 	cp $(FLOW_DIR)/final.sdc $(FLOW_DIR)/vars.sh $(FLOW_DIR)/rules.tcl $(ECO_FLOW_DIR)/
 	cat $(ECO_FLOW_DIR)/reports/eco1.txt
 

@@ -646,10 +646,166 @@ proc repair_slew_with_spares {} {
   return $inserted
 }
 
+# Setup repair with spares
+# A path short of the setup margin gets a repeater on its slowest changed net: a free BUFx4, else two
+# free INVx3 in series, else a BUFx2, the one nearest to the net's driver, and the net's far loads move
+# behind it. Spares lie far apart, so the patch's x1 gates drive long wires; a strong spare beside the
+# driver drives that wire in their place. Each master keeps a third of its spares free for the next
+# ECO, and no net is split twice.
+set spare_total [dict create]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match *_tie [$inst getName]]} {
+    dict incr spare_total [[$inst getMaster] getName]
+  }
+}
+proc spare_budget {master_name} {
+  set free [expr {[dict exists $::free_gates $master_name] ? [llength [dict get $::free_gates $master_name]] : 0}]
+  return [expr {$free - int(ceil([dict get $::spare_total $master_name] / 3.0))}]
+}
+proc take_nearest {master_name place reach} {
+  if {[spare_budget $master_name] <= 0} {
+    return ""
+  }
+  set best ""
+  set best_distance 0
+  foreach spare [dict get $::free_gates $master_name] {
+    set d [distance $place [centre $spare]]
+    if {$d <= $reach && ($best eq "" || $d < $best_distance)} {
+      set best $spare
+      set best_distance $d
+    }
+  }
+  if {$best ne ""} {
+    dict set ::free_gates $master_name [lsearch -all -inline -not -exact [dict get $::free_gates $master_name] $best]
+  }
+  return $best
+}
+# Loads nearer than this to the driver stay on it.
+set setup_near [expr {8 * $dbu}]
+set setup_split [dict create]
+proc split_for_setup {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set origin [centre [$driver getInst]]
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [centre [$iterm getInst]] x y
+      if {[distance $origin [list $x $y]] > $::setup_near} {
+        lappend far $iterm
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+  }
+  if {[llength $far] == 0} {
+    return 0
+  }
+  set target [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
+  # A repeater past half the way to the far loads would leave the driver most of the wire.
+  set reach [expr {min($::repair_reach, [distance $origin $target] / 2)}]
+  set chain {}
+  set first [take_nearest BUFx4_ASAP7_75t_R $origin $reach]
+  if {$first ne ""} {
+    set chain [list $first]
+  } else {
+    set first [take_nearest INVx3_ASAP7_75t_R $origin $reach]
+    if {$first ne ""} {
+      set second [take_nearest INVx3_ASAP7_75t_R [centre $first] [expr {10 * $::dbu}]]
+      if {$second ne ""} {
+        set chain [list $first $second]
+      } else {
+        dict lappend ::free_gates INVx3_ASAP7_75t_R $first
+      }
+    }
+  }
+  if {[llength $chain] == 0} {
+    set first [take_nearest BUFx2_ASAP7_75t_R $origin $reach]
+    if {$first eq ""} {
+      return 0
+    }
+    set chain [list $first]
+  }
+  set in_net $net
+  foreach spare $chain {
+    rewire [$spare findITerm A] $in_net
+    set out_net [odb::dbNet_create $::block "eco1_setup_net$::repair_count"]
+    incr ::repair_count
+    [output_iterm $spare] connect $out_net
+    touch $out_net
+    dict set ::setup_split [$out_net getName] 1
+    set in_net $out_net
+  }
+  foreach iterm $far {
+    rewire $iterm $in_net
+  }
+  dict set ::setup_split [$net getName] 1
+  lappend ::repairs [list [join [lmap spare $chain {$spare getName}] +] \
+    [join [lmap spare $chain {[$spare getMaster] getName}] +] [[lindex $far 0] getInst] \
+    "[[[lindex $far 0] getMTerm] getName] and [expr {[llength $far] - 1}] more"]
+  return [llength $chain]
+}
+# The stage of a path that costs most, from its driver's input to its load's input, on a changed net
+proc slowest_changed_net {path_end} {
+  set points [get_property $path_end points]
+  set best "NULL"
+  set best_cost 0
+  set previous ""
+  for {set i 0} {$i + 1 < [llength $points]} {incr i} {
+    set point [lindex $points $i]
+    set pin [get_property $point pin]
+    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      set cost [expr {[get_property [lindex $points [expr {$i + 1}]] arrival] - $previous}]
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && $cost > $best_cost} {
+        set db_net [$::block findNet [get_full_name $net]]
+        if {$db_net ne "NULL" && [dict exists $::touched [$db_net getName]] && ![$db_net isSpecial] && \
+            ![dict exists $::setup_split [$db_net getName]]} {
+          set best $db_net
+          set best_cost $cost
+        }
+      }
+    }
+    set previous [get_property $point arrival]
+  }
+  return $best
+}
+proc repair_setup_with_spares {margin} {
+  set inserted 0
+  for {set round 0} {$round < 6} {incr round} {
+    set split 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
+                        -slack_max $margin] {
+      set net [slowest_changed_net $path_end]
+      if {$net ne "NULL"} {
+        set count [split_for_setup $net]
+        if {$count > 0} {
+          incr inserted $count
+          incr split
+        } else {
+          dict set ::setup_split [$net getName] 1
+        }
+      }
+    }
+    if {$split == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    puts "eco1: setup round $round, $split nets split, [violations]"
+  }
+  return $inserted
+}
+
 estimate_parasitics -placement
 puts "eco1: wired, [violations]"
 set slew_inserted [repair_slew_with_spares]
 puts "eco1: $slew_inserted spare buffers for slew and load, [violations]"
+set setup_inserted [repair_setup_with_spares $::env(ECO_SETUP_MARGIN)]
+puts "eco1: $setup_inserted spare repeaters for setup, [violations]"
 set hold_inserted [repair_hold_with_spares $::env(ECO_HOLD_MARGIN)]
 puts "eco1: $hold_inserted spare hold buffers in, [violations]"
 
@@ -717,7 +873,7 @@ if {$added || $changed || $removed} {
 }
 set report [open $report_dir/eco1.txt w]
 puts $report "patch cells [llength $eco_cells], on spares [dict size $assigned], spare clock gates [llength $used_gates]"
-puts $report "buffers from spares for slew and load $slew_inserted, hold buffers from spares [expr {$hold_inserted + $late_hold}]"
+puts $report "buffers from spares for slew and load $slew_inserted, repeaters from spares for setup $setup_inserted, hold buffers from spares [expr {$hold_inserted + $late_hold}]"
 foreach entry $repairs {
   lassign $entry spare master inst pin
   puts $report "  $spare $master before [$inst getName]/$pin"
