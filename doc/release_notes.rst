@@ -1,6 +1,77 @@
 Dhole-IRE releases
 ==================
 
+Release 1.3 (open)
+------------------
+
+Release 1.3 is not named. Main holds its work, and its whole sign-off run
+was not made.
+
+What changes
+~~~~~~~~~~~~
+
+The layout scripts gain a spare-cell stage, and ``make`` builds route-F1, a
+new base layout of the frozen RTL with 1,383 spare cells on a grid, in
+place of route-E1 (plan, *Spare cells*). ECO 1, as released in 1.2, is then
+made on route-F1 by wiring alone: the patch is synthesized onto the spare
+masters, each of its cells takes a free spare of its master by least
+weighted wire length, and slew, setup and hold are repaired with further
+spares (plan, *ECO 1 on metal only*). The RTL, testbench, cases, model and
+constraints are unchanged. Route-E1 and eco1-D build from ``6256ef3``.
+
+Figures against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (route-E1, eco1-D)
+     - Main (route-F1, its metal-only ECO)
+     - Run on main
+   * - Base setup at SS, hold at FF
+     - +45.0 ps, +4.6 ps
+     - +28.1 ps, +1.1 ps (targets +30 and +2.3 missed)
+     - ``signoff run signoff/dhole_ire.toml --only slack,power,electrical,clocks``
+   * - Base power in the workload
+     - 56.306 mW
+     - 56.456 mW (target 56.406 mW missed)
+     - the same
+   * - Base hold cells
+     - 2,384
+     - 2,900
+     - ``make hold-cells``
+   * - ECO cells added, removed, resized, moved
+     - 272 added
+     - 0, 0, 0, 0; frozen check 9 of 9 with M7 to M9 held
+     - ``flow/eco1.tcl`` report; ``--only frozen`` on the ECO layout
+   * - ECO setup at SS
+     - +44.5 ps
+     - about -291 ps on the flow's extraction (floor +30 ps missed)
+     - ``flow/eco1.tcl`` report
+   * - Spares unused after ECO 1
+     - (no spares)
+     - 979 of 1,383 (70.8%); each master at least 37.0%
+     - ``scripts/spare_list.py``
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run of either configuration; the scan flush, the
+four-state reset check and the rule report on main's layouts; the hand-off
+views of the ECO layout; equivalence of the ECO's final netlist to the
+resynthesized patched RTL and to the patched RTL; the ECO's mutation check on
+main.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The misses above, in ``signoff/pending``.
+- Review finding E1 of ECO 1: a copy write answered with an error leaves its
+  line undefined in the new set, and only COPY_ERRORS shows it. It is a
+  weakness of the function released in 1.2.
+- Release 1.1's hold-cell, power and wire targets, as in release 1.2.
+
 Release 1.2
 -----------
 

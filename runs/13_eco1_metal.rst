@@ -1,0 +1,164 @@
+ECO 1 on metal only
+===================
+
+ECO 1, as released in 1.2, goes onto route-F1 by wiring alone (plan, *ECO 1
+on metal only*). The stage ``flow/eco1.tcl`` reads route-F1's final
+database, takes spares into use through the assignment of
+``eco/assign_spares.py``, repairs slew and hold with further spares, and
+reroutes the changed nets on M2 to M6. Each trial started again from the same
+route-F1 database, so only the patch netlist, the assignment and the repair
+changed between them. The figures are the flow's extraction at SS (setup)
+and FF (hold), and the trials were not signed off unless stated.
+
+Trials
+------
+
+eco2-A gave each patch cell the nearest free spare of its master to the mean
+of the cells that it connects to, in name order, on a patch synthesized
+without regard to wire. The counts came out as 16-gate ripple chains whose
+gates sat on spares all over the die, and slow x1 gates drove nets of up to
+47 fF:
+
+::
+
+    eco1: patch routed, setup -1698.7 ps (84 ends), hold 6.8 ps (0 ends), slew 143, capacitance 2
+       spare_c1r1_37/QN -> spare_c1r3_06 -> spare_c2r3_04 -> spare_c4r3_06 -> ... -> spare_c2r0_32/ENA
+
+eco2-B grew the assignment from the placed cells outwards, synthesized the
+patch with about 3 fF of wire on every load, and opened the count gates on
+error, START and reset only, with saturation in the next state, as eco1-G
+did. The patch came out 9 to 10 gates deep, but its gates still crossed the
+die: -1,507 ps at 88 ends.
+
+eco2-C replaced the assignment by a least weighted wire length, with a
+quadratic first placement, snapping and annealing, and put one AO22x1 before
+each answer register. Its wire length fell by a third, to -992 ps at 205
+ends. Spare buffers within 20 µm of a slow net's loads then cut the slew
+misses from 134 to 43 (-973 ps at 103 ends).
+
+eco2-D weighs each net by the depth of the deepest register-to-register path
+through it, so that the long chains get the nearest spares:
+
+::
+
+    assign_spares: 278 gates and 17 register pairs, weighted wire length 61605.7 um first, 32800.7 um after 150000 moves
+    eco1: patch routed, setup -256.1 ps (79 ends), hold 6.6 ps (0 ends), slew 24, capacitance 0
+    eco1: 0 more spare hold buffers, setup -244.5 ps (78 ends), hold 6.5 ps (0 ends), slew 25, capacitance 0
+
+eco2-E is eco2-D on route-F1 as it now stands (spare flops at the tails of
+the core chains) with the best of four annealing starts. eco2-F adds a setup
+repair with spares: a path short of +30 ps gets a free BUFx4, else an INVx3
+pair, else a BUFx2 beside the driver of its slowest changed net, and that
+net's far loads move behind it, while each master keeps a third of its
+spares free. It used 62 more spares and cut the ends short from 66 to 56
+and the slew misses from 21 to 10; the worst path stays:
+
+::
+
+    eco1: 62 spare repeaters for setup, setup -282.4 ps (55 ends), hold 2.1 ps (0 ends), slew 26, capacitance 0
+    eco1: 0 more spare hold buffers, setup -291.2 ps (56 ends), hold 6.8 ps (0 ends), slew 10, capacitance 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Setup, SS (ps)
+     - Ends short
+     - Slew misses
+   * - eco2-A
+     - nearest spare to the ideal place, in name order
+     - -1,684
+     - 84
+     - 140
+   * - eco2-B
+     - growth order, wire-aware synthesis, eco1-G's enables
+     - -1,507
+     - 88
+     - 72
+   * - eco2-C
+     - least weighted wire length, AO22x1 answer gates, spare buffers
+     - -973
+     - 103
+     - 43
+   * - eco2-D
+     - weights by path depth
+     - -245
+     - 78
+     - 25
+   * - eco2-E
+     - eco2-D on route-F1 with spare flops at the chain tails, best of four annealing starts
+     - -292.5
+     - 66
+     - 21
+   * - eco2-F
+     - eco2-E with setup repair by spare repeaters beside slow drivers
+     - -291.2
+     - 56
+     - 10
+
+Why it misses
+-------------
+
+On eco2-F the worst path ends at ``u_config.cfg_drs_data[31]``, whose
+answer gate is the AO22x1 spare ``spare_c1r6_11`` at (33.0, 133.9) µm while
+the register sits at (39.5, 44.3) µm: the next state crosses 90 µm twice,
+since the AO22x1 spares near the configuration registers are taken by the
+other answer bits. The figures below for eco2-D hold for eco2-F in kind.
+
+Of eco2-D's 78 ends short of setup, 29 are answer registers (worst -245 ps)
+and most of the rest are count flops (-100 to -220 ps). The patch takes 312
+spare gates and 17 register groups, a quarter of all spares, and 47 of the 81
+AO22x1 cells. The answer registers sit within some 20 µm of
+(48, 42) µm, but only a few AO22x1 spares do, so the rest come from up to
+60 µm away, and each answer bit's next state crosses that distance twice.
+The count flops take 17 register groups at the 28 dense points, two a point,
+so one count spans four or more points 20 µm apart, and its carry and clear
+nets cross them. The route-F1 budget of spares (2% of the cells, spread over
+the die with no regard to ECO 1) cannot meet single-cycle paths of nine
+gates at SS for a patch of this size. Six attempts missed the +30 ps floor,
+and the miss stands in ``signoff/pending`` with eco2-F's sign-off figure.
+
+Metal only
+----------
+
+Every trial added, removed, resized and moved no cell, and the stage checks
+that before it writes the layout. Sign-off's frozen check on eco2-C passed
+all nine items, base layers and M7 to M9 included:
+
+::
+
+    PASS  frozen       9 of 9 items passed, 288 s
+
+Sign-off of eco2-F
+------------------
+
+Main builds eco2-F. ``signoff run signoff/dhole_ire_eco1.toml --only
+slack,electrical,frozen,goals,power`` on it read:
+
+::
+
+    PASS  frozen       9 of 9 items passed, 281 s
+    PASS  power        4 of 4 items passed, 693 s
+    FAIL  electrical   11 of 13 items passed, 464 s
+            fail slew/func/SS: 12 pins over; worst spare_c2r6_14/A 0.3777 ns (at most 0.32)
+    FAIL  slack        34 of 36 items passed, 466 s
+            fail setup/func/SS: -0.24101 ns (at least 0), rp_drs_tag[10] to spare_c5r2_29/ENA; 41 of 30249 endpoints miss
+            fail setup/func/TT: -0.012346 ns (at least 0), rp_drs_tag[10] to spare_c5r2_29/ENA; 1 of 30249 endpoints miss
+    figures: power_mw=56.482 period_ns=0.943 setup_slack_ns=-0.24101 hold_slack_ns=0.000997
+    cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 580
+
+The goals check also failed on the bench and die-area figures, which a run
+with ``--only`` does not measure, and on setup (+30 ps) and hold (+2.3 ps).
+Hold at FF (+1.0 ps) is route-F1's own worst scan input, which the ECO does
+not touch. Power is 0.106 mW over eco1-D's 56.376 mW. The spare list of the
+ECO DEF counts 404 spares used and 979 (70.8%) unused, with BUFx4 the
+lowest master at 37.0%.
+
+Not checked here
+----------------
+
+The trials ran the flow's own timing; eco2-C and eco2-F were signed off in
+part as stated. Equivalence of eco2-F's netlist, its gate-level runs, scan
+flush, four-state reset check, rule report and the whole sign-off run were
+not run.

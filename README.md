@@ -15,6 +15,16 @@ The picture is the routed layout of release 1.2 (layout eco1-D, route-E1
 with ECO 1), drawn by `scripts/layout_picture.py` from
 `build/eco/flow/final.def` (`make eco-picture`).
 
+**Release 1.3 is not named yet: it is open.** Main holds its work: route-F1, a
+new base layout of the frozen RTL with 1,383 spare cells (plan, *Spare
+cells*), and ECO 1 made on route-F1 on metal only (plan, *ECO 1 on metal
+only*). `make` on main builds route-F1 and that ECO layout; route-E1 and
+eco1-D build from release 1.2's commit `6256ef3`. The whole sign-off run of
+release 1.3 was not made. What was measured on main's layouts, with the
+runs that gave it, is in *Release 1.3 status* below and in the run records
+*Spare cells on route-F1* and *ECO 1 on metal only*. The ECO layout misses
+its setup floor by 271 ps, so release 1.3 cannot be signed off as built.
+
 **Release 1.2 is commit `6256ef3` (tag `v1.2`), and it is signed off.** It
 adds ECO 1: a copy read that the old target answers with an error opcode now
 fills its line as poisoned data, and the error answers of copy reads and copy
@@ -35,8 +45,14 @@ target misses on the ECO layout. All three are listed under Open.
 
 Release 1.1 is commit `c32c2cb` (layout route-E1) and release 1.0 is commit
 `cb2eaad` (layout route-D1), both signed off. Each release is named at a
-commit that holds its own recorded figures, so a plain `make signoff` on it
-passes. The release notes are *Dhole-IRE releases*.
+commit that holds its own recorded figures. `signoff lock` on a clean
+checkout of each release commit gives LOCK PASS on `6256ef3` and LOCK FAIL
+on `c32c2cb` and `cb2eaad`: the lock now holds
+`signoff/dhole_ire_eco1.limits.toml`, the specification's limits of ECO 1,
+which came after those two releases. A plain `make signoff` on `c32c2cb` or
+`cb2eaad` therefore ends in SIGNOFF FAIL on its lock check alone; their
+layouts, figures and every other check are as they were signed off, and
+release 1.2's commit passes the lock. The release notes are *Dhole-IRE releases*.
 
 ## Targets and results
 
@@ -69,6 +85,29 @@ are under `runs/`.
 | Release 1.1: hold cells | at most 1,200 | 2,392 (missed) | 2,384 (missed) | 3,027 | `make eco-hold-cells`, `make hold-cells` |
 | Release 1.1: power, cell area, wire length | lower than release 1.0 | 56.376 mW, 9,725.0 µm², 566,921 µm (power and wire missed) | 56.306 mW, 9,691.9 µm², 562,294 µm (wire missed; the power is release 1.0's within 0.02%) | 56.315 mW, 9,732.3 µm², 552,120 µm | whole sign-off, `make eco-release-targets`, `make release-targets` |
 
+## Release 1.3 status
+
+Figures from main at commit `0e0ee8b`, built on this machine from a clean
+build folder. The sign-off command ran only the checks named with each
+figure (`signoff run ... --only`), not the whole run.
+
+| Target of release 1.3 | Bar | Main | Run |
+|---|---|---|---|
+| Route-F1 setup at SS | at least +30 ps | +28.1 ps (missed) | `--only slack,power,electrical,clocks` on route-F1 |
+| Route-F1 hold at FF | at least +2.3 ps | +1.1 ps (missed), on a scan input in func | the same |
+| Route-F1 power in the workload | at most 56.406 mW | 56.456 mW (missed) | the same |
+| Route-F1 hold cells (release 1.1: at most 1,200) | at most 1,200 | 2,900 (missed) | `make hold-cells` |
+| ECO 1: cells added, removed, resized, moved | 0 each | 0 each (the stage's own count) | `flow/eco1.tcl` report |
+| ECO 1: setup at SS, hold at FF | at least +30 ps and +2.3 ps | -241 ps at 41 ends, +1.0 ps (both missed) | `--only slack,electrical,frozen,goals,power` on the ECO layout |
+| ECO 1: slew | at most 320 ps | 12 pins over, worst 378 ps (missed) | the same |
+| ECO 1: frozen (ports, pins, pin order, outline, base layers, clock tree, M7 to M9) | unchanged | 9 of 9 items pass; 580 nets rerouted | the same |
+| ECO 1: power in the workload | at most 56.376 mW | 56.482 mW (missed) | the same |
+| ECO 1: spares unused | half of all, a third of each master | 70.8% of 1,383; the lowest master BUFx4 at 37.0% | `scripts/spare_list.py` on the ECO DEF |
+
+Not run on main's layouts: the whole sign-off run of either
+configuration, the scan flush, the four-state reset check, the rule report
+and the hand-off views.
+
 ## Closed and open
 
 Closed: the specification and interface (`doc/`), the protocol models and
@@ -91,6 +130,18 @@ integration notes*), and the cause of the Liberty read-back gap on
 `rp_req_ready` is found and stated there.
 
 Open:
+
+- Release 1.3 (issue of spare cells and ECO 1 on metal only) is open: its
+  whole sign-off run was not made, and route-F1 misses its setup, hold and
+  power targets by 1.9 ps, 1.2 ps and 0.05 mW, and the ECO layout its
+  setup floor by some 320 ps (`signoff/pending`, rows `route-f1-targets`
+  and those of `dhole_ire_eco1`). The patch's answer gates take AO22x1
+  spares up to 90 µm from their registers, since the spare budget (2% of
+  the cells, spread with no regard to ECO 1) holds too few near them.
+- Review finding E1 of ECO 1 (*Dhole-IRE design review*): a copy write that
+  is answered with an error leaves its line undefined in the new set, and
+  only the COPY_ERRORS count shows it. That is a weakness of the released
+  function of release 1.2.
 
 - Release 1.1's hold-cell target is missed: route-E1 has 2,384 hold cells
   and the ECO layout 2,392, against at most 1,200 (`signoff/pending`, row
@@ -148,7 +199,8 @@ project needs for its checks (only SIGNOFF PASS is signed off).
 Each release builds from its own commit with `make signoff`, which builds
 everything from a clean checkout first. On release 1.2 (`6256ef3`) that is
 route-E1 and then ECO 1 on it, and the two sign-off runs go side by side
-(about two hours). On release 1.1 (`c32c2cb`) and release 1.0 (`cb2eaad`) it
+(about two hours). On main it builds route-F1 and the metal-only ECO on it, and
+adds the spare list and its self-test to the project's checks. On release 1.1 (`c32c2cb`) and release 1.0 (`cb2eaad`) it
 builds and signs off route-E1 and route-D1. `make gds` stops at route-E1's
 GDS, and `make eco-gds` at the ECO's.
 
@@ -156,9 +208,9 @@ GDS, and `make eco-gds` at the ECO's.
 |---|---|
 | `make ci` | the landing check (`.ci/run`): lock, design, bench, coverage and mutants; the ECO's patched copy with lock, design and bench, and its mutation check; synthesis; layout through placement; legality and supplies; equivalence; early sign-off; floorplan and scan targets |
 | `make synth` | synthesis at the slow corner |
-| `make place`, `make gds` | layout through placement, then to route-E1's routed GDS |
+| `make place`, `make gds` | layout through placement, then to route-F1's routed GDS (main; route-E1 on `6256ef3`) |
 | `make eco-sources` | the patched copy of the sources under `build/eco/src/`, from `eco/*.patch` |
-| `make eco`, `make eco-gds` | ECO 1 on route-E1's routed database, then its GDS, under `build/eco/flow/` |
+| `make eco`, `make eco-gds` | ECO 1 on metal only on route-F1's routed database (main; on route-E1 at `6256ef3`), then its GDS, under `build/eco/flow/` |
 | `make handoff` | the hand-off views of release 1.2 under `build/eco/flow/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the func and shift SDC and the rule report, with the LEF, SDC and Liberty read-back checks (`HANDOFF_FLOW=build/flow` gives route-E1's under `build/flow/views/`) |
 | `make signoff` | both whole sign-off runs and the project's own checks of both layouts (scan flush, four-state reset check, rule report, SLVT share, the ECO's mutation check) |
 | `make eco-bench`, `make eco-mutants`, `make eco-checks` | the ECO's bench runs, its 16 hand-written mutations, and its own layout checks |
