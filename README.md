@@ -11,9 +11,11 @@ for the done bitmap.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed layout of release 1.2 (layout eco1-D, route-E1
-with ECO 1), drawn by `scripts/layout_picture.py` from
-`build/eco/flow/final.def` (`make eco-picture`).
+The picture is the routed layout of main: route-F1 with ECO 1 on metal only
+(the run record *ECO 1 on metal only*, eco2-F), drawn by
+`scripts/layout_picture.py` from `build/eco/flow/final.def` (`make
+eco-picture`) at commit `0e0ee8b`. Spare cells are drawn white where unused
+(979) and magenta where the ECO took them into use (404).
 
 **Release 1.3 is not named yet: it is open.** Main holds its work: route-F1, a
 new base layout of the frozen RTL with 1,383 spare cells (plan, *Spare
@@ -104,7 +106,8 @@ figure (`signoff run ... --only`), not the whole run.
 | ECO 1: power in the workload | at most 56.376 mW | 56.482 mW (missed) | the same |
 | ECO 1: spares unused | half of all, a third of each master | 70.8% of 1,383; the lowest master BUFx4 at 37.0% | `scripts/spare_list.py` on the ECO DEF |
 
-Not run on main's layouts: the whole sign-off run of either
+`make ci` (`.ci/run`) passed on a fresh clone of `0e0ee8b` with an empty
+HOME in 12 min 37 s. Not run on main's layouts: the whole sign-off run of either
 configuration, the scan flush, the four-state reset check, the rule report
 and the hand-off views.
 
