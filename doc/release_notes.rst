@@ -57,11 +57,13 @@ Figures against release 1.2
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-The whole sign-off run of either configuration; the scan flush, the
-four-state reset check and the rule report on main's layouts; the hand-off
-views of the ECO layout; equivalence of the ECO's final netlist to the
-resynthesized patched RTL and to the patched RTL; the ECO's mutation check on
-main.
+The whole sign-off run of either configuration, and the hand-off views of
+the ECO layout. On main's layouts the scan flush, the four-state reset check,
+the rule report, the SLVT share and the spare list passed, and the ECO's 16
+mutations were caught. Sign-off's rtl check of the ECO netlist against the
+patched RTL passed; its equiv check against the resynthesized patched RTL
+ended in ERROR on 11 unused spare flops whose next states it left undecided,
+and that row stays open.
 
 What stays open
 ~~~~~~~~~~~~~~~

@@ -158,7 +158,28 @@ lowest master at 37.0%.
 Not checked here
 ----------------
 
+``signoff run signoff/dhole_ire_eco1.toml --only equiv,rtl,structure`` on
+eco2-F read:
+
+::
+
+    PASS  structure    6 of 6 items passed, 62 s
+    ERROR equiv        5 of 6 items passed, 107 s
+            error registers: 11 of 14365 registers' next states are undecided: spare_c0r1_27, spare_c0r1_28, spare_c0r4_33, spare_c0r8_36, spare_c1r2_30 and 6 more
+    PASS  rtl          7 of 7 items passed, 729 s
+
+The 11 are unused spare flops, none of them in the patch's assignment.
+Route-F1's own equiv, with every spare unused, passed (6 of 6, 83 s), so
+the ECO's wiring leaves these 11 in a state that the proof against the
+resynthesized patched RTL cannot settle. The cause was not found, and the
+row ``dhole_ire_eco1:equiv`` stays open. ``make eco-checks`` passed on
+eco2-F: scan flush of 17 chains, the four-state reset check on the patched
+RTL and the ECO netlist, the rule report with 0 violations, SLVT share 6.5%,
+the spare list, and 16 of 16 mutations caught.
+
+Not checked here
+----------------
+
 The trials ran the flow's own timing; eco2-C and eco2-F were signed off in
-part as stated. Equivalence of eco2-F's netlist, its gate-level runs, scan
-flush, four-state reset check, rule report and the whole sign-off run were
-not run.
+part as stated. The whole sign-off run of eco2-F (bench, coverage, mutants,
+gate-level runs, drc, lvs, ir and the timing audit) was not run.

@@ -104,12 +104,15 @@ figure (`signoff run ... --only`), not the whole run.
 | ECO 1: slew | at most 320 ps | 12 pins over, worst 378 ps (missed) | the same |
 | ECO 1: frozen (ports, pins, pin order, outline, base layers, clock tree, M7 to M9) | unchanged | 9 of 9 items pass; 580 nets rerouted | the same |
 | ECO 1: power in the workload | at most 56.376 mW | 56.482 mW (missed) | the same |
+| ECO 1: equivalence to the patched RTL (rtl) and to its resynthesis (equiv) | pass | rtl passes (7 of 7); equiv ERROR: 11 unused spare flops' next states undecided; structure passes | `--only equiv,rtl,structure` on the ECO layout |
+| Route-F1: equiv and structure | pass | both pass (6 of 6 each) | `--only equiv,structure` on route-F1 |
+| Project checks on both layouts | pass | scan flush (17 chains), four-state reset check on RTL and netlist, rule report (0 violations), SLVT share (6.5% of 64,076), spare list and its self-test pass on route-F1; the same and 16 of 16 mutations caught on the ECO layout (`make eco-checks`) | `make scan-flush reset-xcheck rule-check spare-list spare-list-selftest`, `make eco-checks` |
 | ECO 1: spares unused | half of all, a third of each master | 70.8% of 1,383; the lowest master BUFx4 at 37.0% | `scripts/spare_list.py` on the ECO DEF |
 
 `make ci` (`.ci/run`) passed on a fresh clone of `0e0ee8b` with an empty
 HOME in 12 min 37 s. Not run on main's layouts: the whole sign-off run of either
-configuration, the scan flush, the four-state reset check, the rule report
-and the hand-off views.
+configuration (so the bench, coverage, mutants, gate-level, drc, lvs, ir and
+timing audit checks of both), and the hand-off views.
 
 ## Closed and open
 
