@@ -172,6 +172,10 @@ F1-E) missed the 56.406 mW target, and the miss stands in
 Not checked here
 ----------------
 
-These trials ran slack, electrical and power only, and route-F1 (F1-G) ran
-slack, power, electrical and clocks. The whole sign-off run of route-F1, its
-scan flush, four-state reset check and rule report were not run.
+These trials ran slack, electrical and power only. Route-F1 (F1-G) ran
+slack, power, electrical and clocks, and then equiv (6 of 6, 83 s) and
+structure (6 of 6), which passed; its scan flush (17 chains, 1,867 shift
+cycles), four-state reset check on RTL and netlist, rule report (0
+violations), SLVT share (6.5% of 64,076 instances), spare list and the
+spare list's self-test passed. The whole sign-off run of route-F1 was not
+made.

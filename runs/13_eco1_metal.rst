@@ -171,8 +171,16 @@ eco2-F read:
 The 11 are unused spare flops, none of them in the patch's assignment.
 Route-F1's own equiv, with every spare unused, passed (6 of 6, 83 s), so
 the ECO's wiring leaves these 11 in a state that the proof against the
-resynthesized patched RTL cannot settle. The cause was not found, and the
-row ``dhole_ire_eco1:equiv`` stays open. ``make eco-checks`` passed on
+resynthesized patched RTL cannot settle. The cause is not proven. In the
+ECO netlist the scan output of unused ``spare_c1r2_30`` drives the scan
+input of ``spare_c1r1_34``, which the ECO took into use as
+``copy_write_errors[7]``, and the other flops read (``spare_c0r1_27``,
+``spare_c0r1_28``, ``spare_c0r4_33``, ``spare_c0r8_36``) drive the chain
+through hold or slew buffers; in route-F1 an unused spare's scan output
+reaches only other unused spares and the scan outputs. Putting the used
+spares ahead of the unused ones at each chain's tail, by wiring alone, is the
+fix to try next; it was not made. The row ``dhole_ire_eco1:equiv`` stays
+open. ``make eco-checks`` passed on
 eco2-F: scan flush of 17 chains, the four-state reset check on the patched
 RTL and the ECO netlist, the rule report with 0 violations, SLVT share 6.5%,
 the spare list, and 16 of 16 mutations caught.
