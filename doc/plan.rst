@@ -1738,8 +1738,11 @@ the end of a chain. The ECO moves the gate's
 ENA from ``scan_en`` to the ECO's enable, and the flop's D from the tie net
 to the ECO's next-state logic. The gate passes the clock about one gate delay
 after the leaf, so a used spare flop launches that much later than its
-neighbours and captures that much later too. The flop keeps the place in a chain that
-route-F1 gave it, and scan needs no change. The kit's scan flops have no
+neighbours and captures that much later too. The flop stays at the end of
+its chain, but inside the chain's tail the ECO puts the used spare flops
+ahead of the unused ones, by wiring alone (*ECO 1 on metal only*,
+Connection and repair), so that no unused spare flop's output reaches a
+compared register. The chain lengths do not change. The kit's scan flops have no
 asynchronous reset, so the reset of a spare flop is synchronous in the ECO's
 logic, as in the rest of the block. The next-state logic clears the flop, and the clear is
 part of the gate's enable. Because the two flops of a group share one gate,
@@ -1900,10 +1903,25 @@ nets, and its output drives its patch net. The D pins of the configuration
 answer's 34 data and 3 opcode registers, and the loads of the poison input,
 move to the patch as in release 1.2.
 
+A used spare flop is a compared register. Where it followed an unused spare
+flop in its chain's tail, the unused flop's output reached its scan input,
+and equivalence against the resynthesized patched RTL left the unused
+flop's next state undecided (11 flops on eco2-F). The stage therefore
+orders each such tail again: the used spare flops first and the unused ones
+after them. Of the orders that keep that rule, it takes the one with the
+least wire from the chain's last regular link to the scan output pin, where
+each link leaves from the buffer that the base put in it, if any. Scan
+inputs move, and where the tail's last flop changes, the scan output's net
+keeps its port and takes the new last link's driver. Each link keeps its
+buffers, so the chain's lengths and inversions stay, and the stage checks
+after it that every core chain still ends at its own scan output with no
+used spare flop after an unused one. Hold repair counts the moved scan
+inputs with the data pins.
+
 Repair is done with further spares only. A patch net whose loads see too
 slow a slew takes the free BUFx4, else BUFx2, nearest to its loads, if one
-lies within 20 µm, and the loads move behind it. A register's data pin or a
-gate's enable short of hold gets hold buffers (HB1xp67) or BUFx2 cells in
+lies within 20 µm, and the loads move behind it. A register's data or scan
+input or a gate's enable short of hold gets hold buffers (HB1xp67) or BUFx2 cells in
 series, up to four, with 7 ps of margin as in release 1.2's stage. The stage
 reports setup, hold, slew and load after each round, and sign-off judges
 them.

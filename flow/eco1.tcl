@@ -470,8 +470,159 @@ dict unset touched scan_en
 dict unset touched [[dict get $anchors scan_en] getName]
 puts "eco1: [dict size $assigned] patch cells on spares, [llength $used_gates] spare clock gates"
 
+# Chain tails
+# Spare flops end the core_clk chains. A spare flop that the patch took into use is a compared
+# register, and equivalence leaves the next state of an unused spare flop undecided wherever its scan
+# output reaches the scan input of a compared register. Each tail is therefore ordered again, the used
+# spare flops first and the unused ones after them, by moving scan inputs and, where the last flop changes, the driver of the scan output's net.
+# Each link keeps its buffers, so the chain's inversions and lengths stay as they were.
+proc scan_successor {net} {
+  set pending [list $net]
+  set found {}
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [list port $bterm $current]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" && [string match SDF* $master_name]} {
+        lappend found [list flop $inst $current]
+      } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master_name]} {
+        set next [output_net $inst]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return $found
+}
+proc chain_of {scan_in} {
+  set net [[$::block findBTerm $scan_in] getNet]
+  set links {}
+  for {set step 0} {$step < 4096} {incr step} {
+    set found [scan_successor $net]
+    if {[llength $found] != 1} {
+      error "eco1: $scan_in has [llength $found] scan successors after [llength $links] flops"
+    }
+    lassign [lindex $found 0] kind target target_net
+    lappend links [list $kind $target $target_net]
+    if {$kind eq "port"} {
+      return $links
+    }
+    set net [[$target findITerm QN] getNet]
+  }
+  error "eco1: $scan_in does not end within 4096 flops"
+}
+proc permutations {items} {
+  if {[llength $items] <= 1} {
+    return [list $items]
+  }
+  set result {}
+  set index 0
+  foreach item $items {
+    foreach rest [permutations [lreplace $items $index $index]] {
+      lappend result [concat [list $item] $rest]
+    }
+    incr index
+  }
+  return $result
+}
+proc order_chain_tail {scan_in} {
+  set links [chain_of $scan_in]
+  set tail {}
+  set used {}
+  set unused {}
+  foreach link [lrange $links 0 end-1] {
+    lassign $link kind flop net
+    if {[string match spare_* [$flop getName]]} {
+      lappend tail $flop
+      dict set ::tail_input $flop $net
+      if {[spare_is_free $flop]} {
+        lappend unused $flop
+      } else {
+        lappend used $flop
+      }
+    } elseif {[llength $tail]} {
+      error "eco1: $scan_in has a regular flop [$flop getName] after its spare flops"
+    }
+  }
+  if {[concat $used $unused] eq $tail} {
+    return 0
+  }
+  # The net that reaches the scan input after each flop: the next flop's input net, or the input of
+  # the scan output's port buffer, which stays in front of the port
+  set port_net [lindex [lindex $links end] 2]
+  set port_buffer [[$port_net getFirstOutput] getInst]
+  if {![regexp {^(BUF|HB)} [[$port_buffer getMaster] getName]]} {
+    error "eco1: $scan_in: the scan output is driven by [$port_buffer getName], not by a buffer"
+  }
+  set port_net [[$port_buffer findITerm A] getNet]
+  set outputs [dict create]
+  set index 0
+  foreach flop $tail {
+    incr index
+    dict set outputs $flop [expr {$index < [llength $tail] ? [dict get $::tail_input [lindex $tail $index]] : $port_net}]
+  }
+  # A link leaves from the driver of the net that it ends on (the flop, or the buffer that the base
+  # put in that link). Of the orders with the used flops first, the one with the least wire from the
+  # chain's last regular link, through the tail, to the scan output pin is taken.
+  set link_from [dict create]
+  foreach flop $tail {
+    dict set link_from $flop [centre [[[dict get $outputs $flop] getFirstOutput] getInst]]
+  }
+  set first_from [centre [[[dict get $::tail_input [lindex $tail 0]] getFirstOutput] getInst]]
+  set port_place [centre $port_buffer]
+  set best_order {}
+  set best_length -1
+  foreach used_order [permutations $used] {
+    foreach unused_order [permutations $unused] {
+      set order [concat $used_order $unused_order]
+      set from $first_from
+      set length 0
+      foreach flop $order {
+        incr length [distance $from [centre $flop]]
+        set from [dict get $link_from $flop]
+      }
+      incr length [distance $from $port_place]
+      if {$best_length < 0 || $length < $best_length} {
+        set best_length $length
+        set best_order $order
+      }
+    }
+  }
+  set order $best_order
+  rewire [[lindex $order 0] findITerm SI] [dict get $::tail_input [lindex $tail 0]]
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    rewire [[lindex $order $index] findITerm SI] [dict get $outputs [lindex $order [expr {$index - 1}]]]
+  }
+  set last [lindex $order end]
+  if {$last ne [lindex $tail end]} {
+    # The port buffer moves to the net that the new last link ends on, which no scan input reads now.
+    set end_net [dict get $outputs $last]
+    foreach iterm [$end_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        error "eco1: $scan_in: the net after [$last getName] still has the load [[$iterm getInst] getName]"
+      }
+    }
+    rewire [$port_buffer findITerm A] $end_net
+  }
+  foreach flop $order {
+    lappend ::tail_report "$scan_in [$flop getName] [expr {[spare_is_free $flop] ? "unused" : "used"}]"
+  }
+  return 1
+}
+
 # Hold repair with spares
-# A register's data pin or a gate's enable on a changed net that is short of hold gets a free hold buffer, or else a free buffer, in series, the one nearest to it,
+# A register's data or scan input, or a gate's enable, on a changed net that is short of hold gets a free hold buffer, or else a free buffer, in series, the one nearest to it,
 # until it meets the margin or four are in.
 proc free_repeater {place} {
   foreach master_name {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
@@ -523,7 +674,7 @@ proc repair_hold_with_spares {margin} {
       lmap iterm [$net getITerms] {
         set pin [[$iterm getMTerm] getName]
         set master [[[$iterm getInst] getMaster] getName]
-        if {($pin eq "D" && [string match SDF* $master]) || ($pin eq "ENA" && [string match ICG* $master])} {
+        if {($pin in {D SI} && [string match SDF* $master]) || ($pin eq "ENA" && [string match ICG* $master])} {
           string cat [[$iterm getInst] getName]/$pin
         } else {
           continue
@@ -800,6 +951,31 @@ proc repair_setup_with_spares {margin} {
   return $inserted
 }
 
+set tail_input [dict create]
+set tail_report {}
+set reordered 0
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  incr reordered [order_chain_tail "scan_in\[$chain\]"]
+}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  set links [chain_of "scan_in\[$chain\]"]
+  set seen_unused 0
+  foreach link [lrange $links 0 end-1] {
+    set flop [lindex $link 1]
+    if {![string match spare_* [$flop getName]]} {
+      continue
+    }
+    if {[spare_is_free $flop]} {
+      set seen_unused 1
+    } elseif {$seen_unused} {
+      error "eco1: scan_in\[$chain\]: used spare flop [$flop getName] follows an unused one"
+    }
+  }
+  if {[lindex [lindex $links end] 1] ne [$block findBTerm "scan_out\[$chain\]"]} {
+    error "eco1: scan_in\[$chain\] no longer ends at scan_out\[$chain\]"
+  }
+}
+puts "eco1: $reordered chain tails ordered with their used spare flops first"
 estimate_parasitics -placement
 puts "eco1: wired, [violations]"
 set slew_inserted [repair_slew_with_spares]
@@ -879,6 +1055,10 @@ foreach entry $repairs {
   puts $report "  $spare $master before [$inst getName]/$pin"
 }
 puts $report "cells added $added, removed $removed, changed $changed"
+puts $report "chain tails ordered again, used spare flops first: $reordered"
+foreach line $tail_report {
+  puts $report "  $line"
+}
 puts $report "nets rerouted in the last round $rerouted"
 puts $report "after the patch $after_patch"
 puts $report "after repair $after_repair"
