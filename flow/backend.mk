@@ -22,15 +22,21 @@ ROUTE_THREADS := 8
 # ECO and finish
 # The flow's extraction reads hold within 5.6 ps of sign-off's at 99.9% of the endpoints, and within
 # 4.2 ps at every endpoint near hold (route-D1). Release 1.1 keeps at least release 1.0's +2.3 ps at
-# sign-off, so the ECO keeps 7 ps. With 5 ps a trial of route-E1 ended at +2.2 ps.
-ECO_HOLD_MARGIN := 7
+# sign-off, so the ECO kept 7 ps. With 5 ps a trial of route-E1 ended at +2.2 ps. On route-F1, 7 ps
+# left +1.1 ps at sign-off on a scan input that the flow read at 6.5 ps, against release 1.3's +2.3 ps,
+# so the margin is 9 ps (run record Spare cells on route-F1).
+ECO_HOLD_MARGIN := 9
+# Setup is repaired on the extracted wires up to this margin (ps). The flow's extraction reads setup
+# about 6 ps below sign-off's near the worst path (route-F1: 22.1 ps against +28.1 ps), and release
+# 1.3 asks +30 ps at sign-off.
+ECO_BASE_SETUP_MARGIN := 30
 # Each threshold flavour takes fillers of its own implant.
 FINISH_FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 BACKEND_ENV = CTS_ARGS="$(PNR_CTS_ARGS)" HOLD_ARGS="$(PNR_HOLD_ARGS)" PRE_GLOBAL_ROUTE_TCL="$(PRE_GLOBAL_ROUTE_TCL)" \
   MACRO_CLOCK_GATE=$(MACRO_CLOCK_GATE) \
   SETUP_MARGIN=$(SETUP_MARGIN) CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) \
-  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_BASE_SETUP_MARGIN=$(ECO_BASE_SETUP_MARGIN) \
   ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" ROUTE_SLACK_LIMIT=$(ROUTE_SLACK_LIMIT) \
   ROUTE_THREADS=$(ROUTE_THREADS) FINISH_FILL_CELLS="$(FINISH_FILL_CELLS)"
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)

@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
 # Repair
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+repair_timing -setup -setup_margin $::env(ECO_BASE_SETUP_MARGIN) -skip_pin_swap
 repair_hold $::env(ECO_HOLD_MARGIN)
 
 # Legalize new and resized cells only
