@@ -102,6 +102,20 @@ inputs gained 678, and power and setup were worse, so F1-E was dropped.
      - +2.8
      - 1,548
      - 3,313
+   * - F1-G
+     - F1-D with the spare flops at the chain tails
+     - 56.456
+     - +28.1
+     - +1.1
+     - not read
+     - 2,900
+   * - F1-H (route-F1)
+     - F1-G with 9 ps of hold margin and setup repaired to 30 ps in the last repair
+     - about 56.466
+     - +40.0
+     - +5.9
+     - not read
+     - 3,204
 
 F1-D's equivalence proof of the placed netlist left 51 spare flops
 undecided, since a spare flop has no partner in the RTL. F1-G is F1-D with
@@ -129,6 +143,43 @@ scan inputs 281, macro write data 270. Route-F1's targets stand in
 ``signoff/pending`` (row ``route-f1-targets``) with these figures; three
 attempts at the power target (F1-A, F1-D, F1-E) and the runs above at setup
 and hold are recorded.
+
+Margins (F1-H)
+--------------
+
+F1-G missed setup by 1.9 ps and hold by 1.2 ps. Both misses are the gap
+between the flow's extraction and sign-off's, not a structural fault: the
+flow read hold +6.5 ps on the scan input above, and setup 22.1 ps where
+sign-off read +28.1 ps, and its last repair stopped at a 7 ps hold margin and
+at 0 ps of setup. F1-H, at commit ``7ec2416``, raises the hold margin of
+that repair to 9 ps and repairs setup there up to 30 ps, release 1.3's own
+floor. Nothing else changed; the spares, the tree and the routes came from
+the same scripts. The flow's last repair read:
+
+::
+
+    eco: before, setup 22.1 ps (0 ends), hold -2.4 ps (11 ends), slew 0, capacitance 0
+    eco: after, setup 31.7 ps (0 ends), hold 8.9 ps (0 ends), slew 0, capacitance 0
+
+``signoff run signoff/dhole_ire.toml --only slack,power,electrical`` on F1-H
+(the clocks check was stopped, since the whole run makes it):
+
+::
+
+    PASS  electrical   13 of 13 items passed, 252 s
+    PASS  slack        36 of 36 items passed, 253 s
+    PASS  power        4 of 4 items passed, 306 s
+      worst max (func, SS)  0.039992 ns
+      worst min (func, FF)  0.005870 ns
+
+Setup is +40.0 ps at SS and hold +5.9 ps at FF, so route-F1's setup and
+hold targets are met. The instance power summed to 36.466 mW, which with the
+ten register files' 2 mW each that the configuration adds is about
+56.466 mW, 0.010 mW above F1-G and still 0.060 mW over the 56.406 mW target.
+``make hold-cells`` counts 3,204 hold cells, 304 more than F1-G: port
+inputs 2,510, scan inputs 369, macro write data 308. Route-F1 is now F1-H;
+its whole sign-off run is the run record *Whole sign-off run of release
+1.3*.
 
 Power
 -----

@@ -96,6 +96,11 @@ and the slew misses from 21 to 10; the worst path stays:
      - -291.2
      - 56
      - 10
+   * - eco2-G
+     - eco2-F on route-F1 (F1-H), chain tails ordered used first
+     - -286.4
+     - 52
+     - 16
 
 Why it misses
 -------------
@@ -133,7 +138,7 @@ all nine items, base layers and M7 to M9 included:
 Sign-off of eco2-F
 ------------------
 
-Main builds eco2-F. ``signoff run signoff/dhole_ire_eco1.toml --only
+At commit ``0e0ee8b``, ``signoff run signoff/dhole_ire_eco1.toml --only
 slack,electrical,frozen,goals,power`` on it read:
 
 ::
@@ -155,8 +160,8 @@ not touch. Power is 0.106 mW over eco1-D's 56.376 mW. The spare list of the
 ECO DEF counts 404 spares used and 979 (70.8%) unused, with BUFx4 the
 lowest master at 37.0%.
 
-Not checked here
-----------------
+Equivalence of eco2-F
+---------------------
 
 ``signoff run signoff/dhole_ire_eco1.toml --only equiv,rtl,structure`` on
 eco2-F read:
@@ -179,11 +184,68 @@ input of ``spare_c1r1_34``, which the ECO took into use as
 through hold or slew buffers; in route-F1 an unused spare's scan output
 reaches only other unused spares and the scan outputs. Putting the used
 spares ahead of the unused ones at each chain's tail, by wiring alone, is the
-fix to try next; it was not made. The row ``dhole_ire_eco1:equiv`` stays
-open. ``make eco-checks`` passed on
+fix that eco2-G makes (*Chain tails* below). ``make eco-checks`` passed on
 eco2-F: scan flush of 17 chains, the four-state reset check on the patched
 RTL and the ECO netlist, the rule report with 0 violations, SLVT share 6.5%,
 the spare list, and 16 of 16 mutations caught.
+
+Chain tails (eco2-G)
+--------------------
+
+eco2-G, at commit ``62b1b32`` on route-F1 as F1-H built it (run record
+*Spare cells on route-F1*), orders each core chain's spare tail again after
+the patch is wired: the used spare flops first, the unused ones after them,
+in the order of least wire from the chain's last regular link to the scan
+output's buffer (plan, *ECO 1 on metal only*, Connection and repair). Scan
+inputs move, and where a tail's last flop changes, the scan output buffer's
+input moves to the new last link. Eleven of the 16 core tails changed, the
+same 11 chains whose unused spare flops equivalence had left undecided.
+
+A first version gave the scan output's net to the new last link's driver.
+Sign-off's electrical check then found ``scan_out[5]`` and ``scan_out[8]``
+driven by a spare flop with no buffer before the port, so the port buffer now
+stays and only its input moves. A second trial put a spare buffer beside the
+driver of every new link longer than 30 µm, then 50 µm (20 buffers on 14
+links of 59 to 179 µm). It took BUFx4 spares that the setup repair needed
+near the patch, and the flow's slew misses rose from 16 to 29, so eco2-G has
+no link buffers. The stage read:
+
+::
+
+    eco1: 11 chain tails ordered with their used spare flops first
+    eco1: patch routed, setup -284.5 ps (54 ends), hold 7.3 ps (0 ends), slew 19, capacitance 0
+    eco1: 0 more spare hold buffers, setup -286.4 ps (52 ends), hold 7.3 ps (0 ends), slew 16, capacitance 0
+
+``signoff run signoff/dhole_ire_eco1.toml --only
+equiv,structure,frozen,slack,electrical,power`` on eco2-G, with the pending
+rows of eco2-F, read:
+
+::
+
+    PASS  structure    6 of 6 items passed, 31 s
+    PASS  frozen       9 of 9 items passed, 98 s
+    FAIL  equiv        6 of 7 items passed, 111 s
+            fail pending/*: nothing fails under the pending row dhole_ire_eco1:equiv: remove the row
+    OPEN  electrical   11 of 13 items passed, 153 s
+            fail slew/func/SS: 14 pins over; worst spare_c5r0_28/SI 0.4113 ns (at most 0.32), spare_c2r6_15/A 0.397 ns (at most 0.32)
+    OPEN  slack        34 of 36 items passed, 154 s
+            fail setup/func/SS: -0.24184 ns (at least 0), rp_drs_tag[10] to spare_c5r2_29/ENA; 39 of 30260 endpoints miss, by 2.558 ns in all
+            fail setup/func/TT: -0.013013 ns (at least 0), rp_drs_tag[10] to spare_c5r2_29/ENA; 1 of 30260 endpoints miss, by 0.01301 ns in all
+    PASS  power        4 of 4 items passed, 279 s
+    figures: power_mw=56.492 period_ns=0.943 setup_slack_ns=-0.24184 hold_slack_ns=0.005795
+
+Equivalence now passes all six of its own items, and the row
+``dhole_ire_eco1:equiv`` was removed. Hold at FF is +5.8 ps, above the
++2.3 ps floor, so the row of the hold goal was removed as well. Of the 14
+slew pins, 10 lie on patch nets as in eco2-F and 4 on the new scan links
+(``spare_c5r0_28/SI``, ``spare_c2r6_36/QN``, ``spare_c2r6_33/QN``,
+``spare_c0r7_28/SI``): the tails run over most of the die's height, so a
+reordered link can cross 60 to 180 µm from an x1 scan output. Those four
+are shift paths at 10 ns, and they stand in the row
+``dhole_ire_eco1:electrical`` with the rest. The scan flush passed on the
+first eco2-G netlist (17 chains, 1,867 shift cycles); the whole run repeats
+it on the final one. Setup still misses by 242 ps, for the cause above.
+Power is 56.492 mW, 0.116 mW over eco1-D's 56.376 mW.
 
 Not checked here
 ----------------
