@@ -55,8 +55,16 @@ proc summary {values} {
 }
 
 # A pin's arrival is taken midway between its early and late arrival, as the port budgets take it.
+# A pin that no clock reaches gives an empty arrival.
 proc midway {pin} {
-  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  foreach value [list $early $late] {
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      return ""
+    }
+  }
+  return [expr {($early + $late) / 2.0}]
 }
 
 # Macro clock pins
@@ -77,6 +85,7 @@ set report [open $output w]
 foreach clock {core_clk ref_clk} {
   set flops {}
   set macros {}
+  set unclocked 0
   set ports {}
   foreach pin $macro_pins {
     if {$clock in [lmap reaching [get_property $pin clocks] {get_name $reaching}]} {
@@ -88,7 +97,12 @@ foreach clock {core_clk ref_clk} {
     if {[[[$block findInst $cell] getMaster] isBlock]} {
       continue
     }
+    # An unused spare flop's gate is off in functional mode, so no clock arrives at it.
     set arrival [midway $pin]
+    if {$arrival eq ""} {
+      incr unclocked
+      continue
+    }
     lappend flops $arrival
     if {[dict exists $port_cells $cell]} {
       lappend ports $arrival
@@ -103,6 +117,6 @@ foreach clock {core_clk ref_clk} {
   puts $report [join [concat [list $clock $corner $drive] [summary $flops] [summary $macros] [summary $ports] \
     [list [format %.1f $budget_mean] $reference]] ,]
   puts "clock latency: $clock at $corner ($drive), $count registers from $low to $high ps, mean $mean ps\
-    (SDC [format %.2f $budget_mean] ps)"
+    (SDC [format %.2f $budget_mean] ps), $unclocked registers with no clock arrival left out"
 }
 close $report
