@@ -103,3 +103,10 @@ spare-list-selftest: $(SPARE_DEF)
 	grep 'FAIL' $(SPARE_CUT_DIR)/spare_list.log
 	grep -q '^spare_list: FAIL $(SPARE_CUT) is missing from the DEF' $(SPARE_CUT_DIR)/spare_list.log
 	! grep '^spare_list: FAIL' $(SPARE_CUT_DIR)/spare_list.log | grep -v '$(SPARE_CUT) '
+
+# Standard-cell area of a final DEF with the spares' share, used and unused apart, from the spare list
+# of the same DEF (run records "Spare cells on route-F1" and "ECO 1 on metal only").
+.PHONY: cell-area
+cell-area: spare-list
+	$(FLOW_ENV) && python3 scripts/cell_area.py --def $(SPARE_DEF) --spare-report $(SPARE_REPORT) \
+	  --lef $$(ls $$PLATFORM_DIR/lef/asap7sc7p5t_28_*_1x_*.lef | grep -v SRAM)
