@@ -86,17 +86,22 @@ eco-picture: $(ECO_FLOW_DIR)/final.png
 $(ECO_FLOW_DIR)/%: export SCAN_PINS_FREE := 1
 # Paths short of this setup slack (ps) get spare repeaters: the locked floor of ECO 1 at SS.
 ECO_SETUP_MARGIN := 30
+# The stage's own settings count as its inputs, by content.
+stamp_inputs_eco_layout = --text 'ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)'
 
 $(ECO_FLOW_DIR)/9_final.odb $(ECO_FINAL) $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/final.sdc \
   $(ECO_FLOW_DIR)/scan_chains.txt &: $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/final.sdc $(FLOW_DIR)/rules.tcl \
   $(FLOW_DIR)/scan_chains.txt \
-  $(ECO_CELLS) flow/eco1.tcl eco/assign_spares.py $(STAMPS)/backend.sum
+  $(ECO_CELLS) flow/eco1.tcl eco/assign_spares.py $(STAMPS)/backend.sum $(STAMPS)/eco_layout.sum
 	mkdir -p $(ECO_FLOW_DIR)/reports
 	$(FLOW_ENV) $(BACKEND_ENV) FLOW_DIR=$(abspath $(ECO_FLOW_DIR)) ECO_START=$(abspath $(FLOW_DIR))/9_final.odb \
 	  ECO_RULES=$(abspath $(FLOW_DIR))/rules.tcl ECO_CELLS=$(abspath $(ECO_CELLS)) \
 	  ECO_CHAINS_IN=$(abspath $(FLOW_DIR))/scan_chains.txt ECO_ASSIGN=$(abspath eco/assign_spares.py) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(PNR) $(abspath flow/eco1.tcl) > $(ECO_FLOW_DIR)/eco1.log 2>&1 || { tail -40 $(ECO_FLOW_DIR)/eco1.log; exit 1; }
 	cp $(FLOW_DIR)/final.sdc $(FLOW_DIR)/vars.sh $(FLOW_DIR)/rules.tcl $(ECO_FLOW_DIR)/
+	# The stage copies the chain list with its old date, which left that target older than route-F1's
+	# database, so every later make ran the stage again.
+	touch $(ECO_FLOW_DIR)/scan_chains.txt
 	cat $(ECO_FLOW_DIR)/reports/eco1.txt
 
 $(ECO_FLOW_DIR)/final.gds: $(ECO_FINAL) flow/gds.py
