@@ -273,3 +273,25 @@ without fill.
      - not read
      - not read
      - 10_eco1
+   * - route-F1 (F1-H)
+     - full size, 1,383 spares, 9 ps hold margin, setup repaired to 30 ps after routing
+     - GDS, whole sign-off
+     - 0 (+31.7; +40.0 at sign-off)
+     - 0
+     - +8.9 (+5.9 at sign-off)
+     - 0
+     - 0
+     - 9,905 and 2,809 of macros, 56.7%
+     - 69,244
+     - 12_spares_route_f1, 14_whole_signoff
+   * - eco2-G
+     - route-F1 with ECO 1 on metal only, chain tails ordered used first
+     - ECO stage, whole sign-off
+     - -286.4 (-241.8 at sign-off, 39 ends)
+     - not read
+     - +7.3 (+5.8 at sign-off)
+     - not read
+     - 0
+     - 9,905 and 2,809 of macros, 56.7% (no cell added)
+     - 69,244
+     - 13_eco1_metal, 14_whole_signoff
