@@ -12,20 +12,25 @@ for the done bitmap.
 ![Routed layout](runs/layout.png)
 
 The picture is the routed layout of main: route-F1 with ECO 1 on metal only
-(the run record *ECO 1 on metal only*, eco2-F), drawn by
+(layout eco2-G, run record *ECO 1 on metal only*), drawn by
 `scripts/layout_picture.py` from `build/eco/flow/final.def` (`make
-eco-picture`) at commit `0e0ee8b`. Spare cells are drawn white where unused
-(979) and magenta where the ECO took them into use (404).
+eco-picture`) of commit `86af43d`. Spare cells are drawn white where unused
+(976) and magenta where the ECO took them into use (407).
 
 **Release 1.3 is not named yet: it is open.** Main holds its work: route-F1, a
 new base layout of the frozen RTL with 1,383 spare cells (plan, *Spare
-cells*), and ECO 1 made on route-F1 on metal only (plan, *ECO 1 on metal
-only*). `make` on main builds route-F1 and that ECO layout; route-E1 and
-eco1-D build from release 1.2's commit `6256ef3`. The whole sign-off run of
-release 1.3 was not made. What was measured on main's layouts, with the
-runs that gave it, is in *Release 1.3 status* below and in the run records
-*Spare cells on route-F1* and *ECO 1 on metal only*. The ECO layout misses
-its setup floor by 271 ps, so release 1.3 cannot be signed off as built.
+cells*), and ECO 1 made on route-F1 on metal only, layout eco2-G (plan,
+*ECO 1 on metal only*). `make` on main builds route-F1 and eco2-G; route-E1
+and eco1-D build from release 1.2's commit `6256ef3`. Release 1.3's whole
+sign-off run, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
+`86af43d`, gave SIGNOFF PASS for `dhole_ire` (route-F1) and SIGNOFF OPEN
+for `dhole_ire_eco1` (eco2-G), whose setup misses its floor by 272 ps
+(-241.8 ps against +30 ps at SS) and whose slew misses at 14 pins (run
+record *Whole sign-off run of release 1.3*; `runs/signoff.csv` holds the
+figures that it recorded). Every project check passed on both layouts.
+Route-F1 meets release 1.3's setup and hold targets and misses its power
+target by 0.060 mW. So release 1.3 cannot be named as built; the misses
+stand in `signoff/pending` with their causes.
 
 **Release 1.2 is commit `6256ef3` (tag `v1.2`), and it is signed off.** It
 adds ECO 1: a copy read that the old target answers with an error opcode now
@@ -89,30 +94,35 @@ are under `runs/`.
 
 ## Release 1.3 status
 
-Figures from main at commit `0e0ee8b`, built on this machine from a clean
-build folder. The sign-off command ran only the checks named with each
-figure (`signoff run ... --only`), not the whole run.
+Figures from release 1.3's whole sign-off run on a clean clone of
+`86af43d` (run record *Whole sign-off run of release 1.3*), unless the row
+names another run. Main's later commits change no design file that the run
+read, except `eco/eco.mk`, whose fix (`7cca055`) stops make from running
+the ECO stage again when nothing changed; the stage's output is the same
+byte for byte.
 
-| Target of release 1.3 | Bar | Main | Run |
+| Target of release 1.3 | Bar | Result | Run |
 |---|---|---|---|
-| Route-F1 setup at SS | at least +30 ps | +28.1 ps (missed) | `--only slack,power,electrical,clocks` on route-F1 |
-| Route-F1 hold at FF | at least +2.3 ps | +1.1 ps (missed), on a scan input in func | the same |
-| Route-F1 power in the workload | at most 56.406 mW | 56.456 mW (missed) | the same |
-| Route-F1 hold cells (release 1.1: at most 1,200) | at most 1,200 | 2,900 (missed) | `make hold-cells` |
-| ECO 1: cells added, removed, resized, moved | 0 each | 0 each (the stage's own count) | `flow/eco1.tcl` report |
-| ECO 1: setup at SS, hold at FF | at least +30 ps and +2.3 ps | -241 ps at 41 ends, +1.0 ps (both missed) | `--only slack,electrical,frozen,goals,power` on the ECO layout |
-| ECO 1: slew | at most 320 ps | 12 pins over, worst 378 ps (missed) | the same |
-| ECO 1: frozen (ports, pins, pin order, outline, base layers, clock tree, M7 to M9) | unchanged | 9 of 9 items pass; 580 nets rerouted | the same |
-| ECO 1: power in the workload | at most 56.376 mW | 56.482 mW (missed) | the same |
-| ECO 1: equivalence to the patched RTL (rtl) and to its resynthesis (equiv) | pass | rtl passes (7 of 7); equiv ERROR: 11 unused spare flops' next states undecided; structure passes | `--only equiv,rtl,structure` on the ECO layout |
-| Route-F1: equiv and structure | pass | both pass (6 of 6 each) | `--only equiv,structure` on route-F1 |
-| Project checks on both layouts | pass | scan flush (17 chains), four-state reset check on RTL and netlist, rule report (0 violations), SLVT share (6.5% of 64,076), spare list and its self-test pass on route-F1; the same and 16 of 16 mutations caught on the ECO layout (`make eco-checks`) | `make scan-flush reset-xcheck rule-check spare-list spare-list-selftest`, `make eco-checks` |
-| ECO 1: spares unused | half of all, a third of each master | 70.8% of 1,383; the lowest master BUFx4 at 37.0% | `scripts/spare_list.py` on the ECO DEF |
+| Route-F1 signed off | SIGNOFF PASS | SIGNOFF PASS (27 checks; lock checked apart, below) | whole run |
+| Route-F1 setup at SS | at least +30 ps | +40.0 ps | whole run |
+| Route-F1 hold at FF | at least +2.3 ps | +5.9 ps | whole run |
+| Route-F1 power in the workload | at most 56.406 mW | 56.466 mW (missed by 0.060 mW) | whole run |
+| ECO layout (eco2-G) signed off | SIGNOFF PASS | SIGNOFF OPEN: slack, electrical and the setup goal | whole run |
+| ECO 1: cells added, removed, resized, moved | 0 each | 0 each; frozen passes 9 of 9 with M7, M8 and M9 held | whole run |
+| ECO 1: setup at SS, hold at FF | at least +30 ps and +2.3 ps | -241.8 ps at 39 ends (missed), +5.8 ps | whole run |
+| ECO 1: slew | at most 320 ps | 14 pins over, worst 411 ps (missed) | whole run |
+| ECO 1: power in the workload | at most 56.376 mW | 56.492 mW (missed) | whole run |
+| ECO 1: equivalence (equiv, rtl), mutants, coverage, bench, gate-level | pass | all pass | whole run |
+| ECO 1: nets rerouted, layers changed | recorded | 681 nets; M2 to M6 and VIA12 to VIA56 | whole run, `make eco-layers` |
+| ECO 1: spares unused | half of all, a third of each master | 70.6% of 1,383; lowest master BUFx4 at 37.0% | `scripts/spare_list.py` in the whole run |
+| Project checks on both layouts | pass | scan flush (17 chains), four-state reset check on RTL and netlist, rule report (0 violations), SLVT share (6.4% of 64,380), spare list and its self-test, 16 of 16 mutations caught | whole run |
+| Release 1.1's targets | hold cells at most 1,200; power, area and wire below release 1.0 | route-F1: 3,204 hold cells, 56.466 mW, 9,904.6 µm², 562,790 µm; eco2-G: 3,204, 56.492 mW, 9,904.6 µm², 575,409 µm (all missed) | `scripts/release_targets.py` on the whole run |
+| Hand-off views of eco2-G | checks pass | read-back within 2.12 ps, LEF check passes (and fails on the router's abstract) | `make handoff` on main's build of `86af43d`'s layouts |
 
-`make ci` (`.ci/run`) passed on a fresh clone of `0e0ee8b` with an empty
-HOME in 12 min 37 s. Not run on main's layouts: the whole sign-off run of either
-configuration (so the bench, coverage, mutants, gate-level, drc, lvs, ir and
-timing audit checks of both), and the hand-off views.
+`signoff lock` on a clean checkout of `86af43d` beside the locked limits
+gave LOCK PASS; the whole run's own clone had no locked limits beside it, so
+its lock check was not applicable. `make ci` (`.ci/run`) passed on a fresh
+clone of `dda1bc6` with an empty HOME in 5 min 47 s.
 
 ## Closed and open
 
@@ -137,38 +147,46 @@ integration notes*), and the cause of the Liberty read-back gap on
 
 Open:
 
-- Release 1.3 (issue of spare cells and ECO 1 on metal only) is open: its
-  whole sign-off run was not made, and route-F1 misses its setup, hold and
-  power targets by 1.9 ps, 1.2 ps and 0.05 mW, and the ECO layout its
-  setup floor by some 320 ps (`signoff/pending`, rows `route-f1-targets`
-  and those of `dhole_ire_eco1`). The patch's answer gates take AO22x1
-  spares up to 90 µm from their registers, since the spare budget (2% of
-  the cells, spread with no regard to ECO 1) holds too few near them.
+- Release 1.3 (spare cells and ECO 1 on metal only) is open. Its whole
+  run signed route-F1 off, but the metal-only ECO (eco2-G) misses its setup
+  floor by 272 ps (-241.8 ps at SS at 39 endpoints, rows
+  `dhole_ire_eco1:slack` and `dhole_ire_eco1:goals:setup_slack_ns`): the
+  patch's answer gates and count logic take x1 spares up to 90 µm from
+  their registers, since the spare budget (2% of the cells, spread with no
+  regard to ECO 1) holds too few near them; seven assignments and repairs
+  were tried (run record *ECO 1 on metal only*). 14 pins exceed the slew
+  limit (row `dhole_ire_eco1:electrical`): 10 on long patch nets and 4 on
+  scan links that the ECO's chain-tail order makes. The ECO layout draws
+  56.492 mW against eco1-D's 56.376 mW, and route-F1 56.466 mW against its
+  56.406 mW target (row `route-f1-targets`).
 - Review finding E1 of ECO 1 (*Dhole-IRE design review*): a copy write that
   is answered with an error leaves its line undefined in the new set, and
   only the COPY_ERRORS count shows it. That is a weakness of the released
   function of release 1.2.
 
 - Release 1.1's hold-cell target is missed: route-E1 has 2,384 hold cells
-  and the ECO layout 2,392, against at most 1,200 (`signoff/pending`, row
-  `hold-cells`). The port inputs keep 2,107 and 2,112 of them. Their hold
+  and eco1-D 2,392, route-F1 and eco2-G 3,204, against at most 1,200
+  (`signoff/pending`, row `hold-cells`). The port inputs keep 2,107, 2,112
+  and 2,510 of them. Their hold
   checks get no reconvergence credit against the register that the budgets
   count from, and the three ways of clocking their registers ahead of the
   mean that were built moved the need to the registers that they feed (run
   record *Clock structure of release 1.1*).
-- Release 1.1's wire-length target is missed on both layouts (row
-  `release-targets`). The falling seam order that spares 271 scan hold
+- Release 1.1's wire-length target is missed on every layout since
+  release 1.1, and on route-F1 and eco2-G its power and cell-area targets
+  too (row `release-targets`; the spares take 1.75% of the cell area). The falling seam order that spares 271 scan hold
   cells lengthens the chains, and the shorter orders and larger leaf
   clusters that were tried gave more hold cells or missed the setup floor.
-- Release 1.1's power target (lower than release 1.0) is missed on the ECO
-  layout: 56.376 mW against 56.315 mW (row `release-targets`). The 34 new
+- Release 1.1's power target (lower than release 1.0) is missed on eco1-D:
+  56.376 mW against 56.315 mW (row `release-targets`). The 34 new
   flops and the clock leaves that drive them take most of the 0.070 mW
   that the ECO adds. A trial with one clock gate for them reached
   56.323 mW, and a trial of power recovery on released cells broke the
   released placement (run record *ECO 1 on route-E1 (release 1.2)*).
   `make release-targets` and `make eco-release-targets` show these misses.
-- The placed count is 66,949 instances with taps and macros on the ECO
-  layout, about a third above the statement of work's estimate.
+- The placed count is 69,244 instances with taps and macros on route-F1
+  and eco2-G (66,949 on eco1-D), about two fifths above the statement of
+  work's estimate of 50,000.
 - Mutant 26 survives (27 in the ECO's draw). It leaves one entry of one
   bitmap write queue without its forced write, so that row waits until the
   copy marks pause while later rows use the other three entries. The queue
@@ -207,8 +225,9 @@ everything from a clean checkout first. On release 1.2 (`6256ef3`) that is
 route-E1 and then ECO 1 on it, and the two sign-off runs go side by side
 (about two hours). On main it builds route-F1 and the metal-only ECO on it, and
 adds the spare list and its self-test to the project's checks. On release 1.1 (`c32c2cb`) and release 1.0 (`cb2eaad`) it
-builds and signs off route-E1 and route-D1. `make gds` stops at route-E1's
-GDS, and `make eco-gds` at the ECO's.
+builds and signs off route-E1 and route-D1. `make gds` stops at the base
+layout's GDS (route-F1 on main), and `make eco-gds` at the ECO's. On main
+the whole `make signoff` took 46 minutes on this machine (15 cores).
 
 | Command | What it does |
 |---|---|
@@ -217,12 +236,13 @@ GDS, and `make eco-gds` at the ECO's.
 | `make place`, `make gds` | layout through placement, then to route-F1's routed GDS (main; route-E1 on `6256ef3`) |
 | `make eco-sources` | the patched copy of the sources under `build/eco/src/`, from `eco/*.patch` |
 | `make eco`, `make eco-gds` | ECO 1 on metal only on route-F1's routed database (main; on route-E1 at `6256ef3`), then its GDS, under `build/eco/flow/` |
-| `make handoff` | the hand-off views of release 1.2 under `build/eco/flow/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the func and shift SDC and the rule report, with the LEF, SDC and Liberty read-back checks (`HANDOFF_FLOW=build/flow` gives route-E1's under `build/flow/views/`) |
+| `make handoff` | the hand-off views of the ECO layout (eco2-G on main, eco1-D on `6256ef3`) under `build/eco/flow/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the func and shift SDC and the rule report, with the LEF, SDC and Liberty read-back checks (`HANDOFF_FLOW=build/flow` gives the base layout's under `build/flow/views/`) |
 | `make signoff` | both whole sign-off runs and the project's own checks of both layouts (scan flush, four-state reset check, rule report, SLVT share, the ECO's mutation check) |
 | `make eco-bench`, `make eco-mutants`, `make eco-checks` | the ECO's bench runs, its 16 hand-written mutations, and its own layout checks |
-| `make hold-cells`, `make eco-hold-cells`, `make hold-correlation` | hold cells by endpoint class on route-E1 (against release 1.1's target) and on the ECO layout, and each stage's hold estimate against the extraction after it (the last after `make signoff`) |
+| `make hold-cells`, `make eco-hold-cells`, `make hold-correlation` | hold cells by endpoint class on the base layout (against release 1.1's target) and on the ECO layout, and each stage's hold estimate against the extraction after it (the last after `make signoff`) |
 | `make release-targets`, `make eco-release-targets` | release 1.1's targets against release 1.0 on either layout, from the whole run's figures (after `make signoff`) |
 | `make integration-tables LAYOUT_RUN=NAME` | the pin table, reserved M7 tracks and clock insertion tables of the integration notes (`INTEGRATION_FLOW=build/eco/flow` for the ECO layout), and `make eco-port-arcs` the table of moved port arcs |
+| `make cell-area`, `make eco-layers` | the cell area with the spares' share, used and unused apart (`SPARE_DEF=build/eco/flow/final.def SPARE_REPORT=build/eco/flow/reports/spare_list.txt` for the ECO layout), and the shapes that the ECO changed by layer |
 | `make model` | the protocol models, outside CI |
 
 The test command that CI runs is `make ci`. CI runs the ECO's twelve bench
