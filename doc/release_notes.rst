@@ -4,75 +4,99 @@ Dhole-IRE releases
 Release 1.3 (open)
 ------------------
 
-Release 1.3 is not named. Main holds its work, and its whole sign-off run
-was not made.
+Release 1.3 is not named. Its whole sign-off run, ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of ``86af43d``, gave SIGNOFF PASS
+for ``dhole_ire`` (route-F1) and SIGNOFF OPEN for ``dhole_ire_eco1``
+(eco2-G), with every project check passing on both layouts (run record
+*Whole sign-off run of release 1.3*). Main holds the figures that run
+recorded in ``runs/signoff.csv``. The ECO layout misses its setup floor, so
+release 1.3 cannot be named as built.
 
 What changes
 ~~~~~~~~~~~~
 
 The layout scripts gain a spare-cell stage, and ``make`` builds route-F1, a
-new base layout of the frozen RTL with 1,383 spare cells on a grid, in
-place of route-E1 (plan, *Spare cells*). ECO 1, as released in 1.2, is then
-made on route-F1 by wiring alone: the patch is synthesized onto the spare
-masters, each of its cells takes a free spare of its master by least
-weighted wire length, and slew, setup and hold are repaired with further
-spares (plan, *ECO 1 on metal only*). The RTL, testbench, cases, model and
-constraints are unchanged. Route-E1 and eco1-D build from ``6256ef3``.
+new base layout of the frozen RTL with 1,383 spare cells on a grid and 53
+tie cells, in place of route-E1 (plan, *Spare cells*). Its last repair
+keeps 9 ps of hold margin and repairs setup up to 30 ps on the extracted
+wires, for release 1.3's +30 ps and +2.3 ps at sign-off. ECO 1, as released
+in 1.2, is then made on route-F1 by wiring alone (eco2-G): the patch is
+synthesized onto the spare masters, each of its cells takes a free spare of
+its master by least weighted wire length, slew, setup and hold are
+repaired with further spares, and each chain's tail is ordered again so
+that the used spare flops come before the unused ones (plan, *ECO 1 on
+metal only*). The RTL, testbench, cases, model and constraints are
+unchanged. Route-E1 and eco1-D build from ``6256ef3``.
 
 Figures against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All from the two whole runs (release 1.2's and release 1.3's), except
+where named.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.2 (route-E1, eco1-D)
-     - Main (route-F1, its metal-only ECO)
-     - Run on main
+     - Release 1.3 (route-F1, eco2-G)
    * - Base setup at SS, hold at FF
      - +45.0 ps, +4.6 ps
-     - +28.1 ps, +1.1 ps (targets +30 and +2.3 missed)
-     - ``signoff run signoff/dhole_ire.toml --only slack,power,electrical,clocks``
+     - +40.0 ps, +5.9 ps (targets +30 ps and +2.3 ps met)
    * - Base power in the workload
      - 56.306 mW
-     - 56.456 mW (target 56.406 mW missed)
-     - the same
-   * - Base hold cells
+     - 56.466 mW (target 56.406 mW missed)
+   * - Base cell area, wire length
+     - 9,691.9 µm², 562,294 µm
+     - 9,904.6 µm² (spares and ties 1.75%), 562,790 µm
+   * - Base hold cells (``make hold-cells``)
      - 2,384
-     - 2,900
-     - ``make hold-cells``
+     - 3,204
    * - ECO cells added, removed, resized, moved
-     - 272 added
-     - 0, 0, 0, 0; frozen check 9 of 9 with M7 to M9 held
-     - ``flow/eco1.tcl`` report; ``--only frozen`` on the ECO layout
-   * - ECO setup at SS
-     - +44.5 ps
-     - about -291 ps on the flow's extraction (floor +30 ps missed)
-     - ``flow/eco1.tcl`` report
+     - 272, 0, 0, 0
+     - 0, 0, 0, 0; frozen 9 of 9 with M7 to M9 held; 681 nets rerouted
+       on M2 to M6
+   * - ECO setup at SS, hold at FF
+     - +44.5 ps, +4.6 ps
+     - -241.8 ps (floor +30 ps missed), +5.8 ps
+   * - ECO slew at SS
+     - within 320 ps
+     - 14 pins over, worst 411 ps (missed)
+   * - ECO power in the workload
+     - 56.376 mW
+     - 56.492 mW (target 56.376 mW missed)
+   * - ECO wire length
+     - 566,921 µm
+     - 575,409 µm
    * - Spares unused after ECO 1
      - (no spares)
-     - 979 of 1,383 (70.8%); each master at least 37.0%
-     - ``scripts/spare_list.py``
+     - 976 of 1,383 (70.6%); each master at least 37.0% (targets met)
+   * - ECO equivalence, bench, coverage, mutants, gate-level
+     - pass
+     - pass; 16 of 16 mutations of the new logic caught
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-The whole sign-off run of either configuration, and the hand-off views of
-the ECO layout. On main's layouts the scan flush, the four-state reset check,
-the rule report, the SLVT share and the spare list passed, and the ECO's 16
-mutations were caught. Sign-off's rtl check of the ECO netlist against the
-patched RTL passed; its equiv check against the resynthesized patched RTL
-ended in ERROR on 11 unused spare flops whose next states it left undecided,
-and that row stays open.
+The whole run's clone had no locked limits beside it, so its lock check was
+not applicable; ``signoff lock`` on a clean checkout of ``86af43d`` beside
+them passed. DRC sampled 50 of 247 windows and LVS traced metal to pins
+without device extraction, as in every release. The hand-off views of
+eco2-G were built and checked on main's build of the same layouts, not in
+the whole run.
 
 What stays open
 ~~~~~~~~~~~~~~~
 
-- The misses above, in ``signoff/pending``.
+- The ECO layout's setup (-241.8 ps) and slew (14 pins) misses, and the
+  power of both layouts, in ``signoff/pending`` with their causes. The
+  spare budget (2% of the cells, spread with no regard to ECO 1) holds too
+  few spares near the configuration registers for a single-cycle patch
+  path of nine gates at SS; seven assignments and repairs were tried.
 - Review finding E1 of ECO 1: a copy write answered with an error leaves its
   line undefined in the new set, and only COPY_ERRORS shows it. It is a
   weakness of the function released in 1.2.
-- Release 1.1's hold-cell, power and wire targets, as in release 1.2.
+- Release 1.1's hold-cell, power, area and wire targets.
 
 Release 1.2
 -----------
