@@ -1016,7 +1016,13 @@ are met as it saves. In route-D1 it was 7 ps. At 0 ps the global routes added
 block ended with 137 fewer. On the routed block, with extracted wires, the
 flow keeps 7 ps. The flow's extraction reads hold within 4.2 ps of
 sign-off's near hold (route-D1), and the release keeps at least release
-1.0's +2.3 ps at sign-off. With 5 ps a trial ended at +2.2 ps.
+1.0's +2.3 ps at sign-off. With 5 ps a trial ended at +2.2 ps. Route-F1
+keeps 9 ps: at 7 ps sign-off read +1.1 ps on a scan input that the flow
+read at 6.5 ps, against release 1.3's +2.3 ps, and at 9 ps it read +5.9 ps
+for 304 more hold cells. Route-F1's last repair also repairs setup up to
+30 ps on the extracted wires, since the flow read 22.1 ps where sign-off
+read +28.1 ps against release 1.3's +30 ps; sign-off then read +40.0 ps
+(run record *Spare cells on route-F1*, F1-H).
 
 The estimates on global routes read the extraction rules. Without them they
 price wires by the platform's layer values, which read the clock nets 10 to
@@ -1922,7 +1928,8 @@ Repair is done with further spares only. A patch net whose loads see too
 slow a slew takes the free BUFx4, else BUFx2, nearest to its loads, if one
 lies within 20 µm, and the loads move behind it. A register's data or scan
 input or a gate's enable short of hold gets hold buffers (HB1xp67) or BUFx2 cells in
-series, up to four, with 7 ps of margin as in release 1.2's stage. The stage
+series, up to four, with the same hold margin as route-F1's last repair
+(9 ps). The stage
 reports setup, hold, slew and load after each round, and sign-off judges
 them.
 
