@@ -121,8 +121,19 @@ The count flops take 17 register groups at the 28 dense points, two a point,
 so one count spans four or more points 20 µm apart, and its carry and clear
 nets cross them. The route-F1 budget of spares (2% of the cells, spread over
 the die with no regard to ECO 1) cannot meet single-cycle paths of nine
-gates at SS for a patch of this size. Six attempts missed the +30 ps floor,
-and the miss stands in ``signoff/pending`` with eco2-F's sign-off figure.
+gates at SS for a patch of this size. Seven attempts (eco2-A to eco2-G)
+missed the +30 ps floor, and the miss stands in ``signoff/pending`` with
+the sign-off figure of eco2-G.
+
+In release 1.3's whole run (run record *Whole sign-off run of release
+1.3*) the 39 endpoints of eco2-G that miss at SS fall into four groups: the
+error flags' gate enable and its two flag flops, which the ``rp_drs`` and
+``rp_ndr`` ports reach through the error decode (-241.8, -154.8 and
+-18.3 ps); 15 answer registers of the configuration read (-210.6 to
+-7.9 ps); 19 count flops (-134.4 to -9.3 ps); and two released registers of the response input
+(``u_response.u_drs_input`` bit 512, -90.1 and -74.4 ps), whose input port
+``rp_drs_opcode[0]`` now also drives the patch's decode over a long wire.
+No single change of the assignment or the repair reaches all four.
 
 Metal only
 ----------
