@@ -96,10 +96,11 @@ are under `runs/`.
 
 Figures from release 1.3's whole sign-off run on a clean clone of
 `86af43d` (run record *Whole sign-off run of release 1.3*), unless the row
-names another run. Main's later commits change no design file that the run
-read, except `eco/eco.mk`, whose fix (`7cca055`) stops make from running
-the ECO stage again when nothing changed; the stage's output is the same
-byte for byte.
+names another run. Of the files that the run read, main's later commits
+change only `eco/eco.mk`, whose fix (`7cca055`) stops make from running the
+ECO stage again when nothing changed (the stage's output is the same byte
+for byte), and `tests/checks.mk`, which gains the report target `make
+cell-area`; the rest are docs, records and the integration tables' script.
 
 | Target of release 1.3 | Bar | Result | Run |
 |---|---|---|---|
