@@ -363,10 +363,20 @@ reads ``rp_drs_valid``, ``rp_drs_opcode``, ``rp_drs_tag[15:7]``,
 ``rp_ndr_tag[15:7]``, so their setup arcs grew by up to 149 ps and their
 hold arcs fell. Others moved by a few ps to 30 ps, where the ECO added
 loads to clock leaves, rerouted nets or added hold cells (the west arcs of
-``ha_req_valid`` and ``ha_rwd_data[155]``, for example). The table lists every arc
-whose value at the ports' operating point moved by 5 ps or more. A top that
+``ha_req_valid`` and ``ha_rwd_data[155]``, for example). A top that
 was timed against release 1.1's views should be timed again against
 release 1.2's.
+
+The table below is generated from main's layouts: it lists every arc whose
+value at the ports' operating point moved by 5 ps or more from route-F1 to
+eco2-G, ECO 1 on metal only (100 arcs). The error decode of the metal-only
+ECO lies on spares across the die, so the setup arcs of the ``rp_drs`` and
+``rp_ndr`` tag, opcode, poison and valid inputs grew by up to 430 ps
+(``rp_drs_tag[10]``), which is the same cause as the ECO layout's setup
+miss (run record *ECO 1 on metal only*); ``ha_drs_data`` and
+``ha_rwd_data`` outputs and inputs near rerouted nets moved by 5 to
+12 ps, and the insertion delay of ``core_clk`` by -15.7 ps on its shortest
+path. These views are not released.
 
 .. include:: port_arcs.inc
 
