@@ -373,9 +373,10 @@ eco2-G, ECO 1 on metal only (100 arcs). The error decode of the metal-only
 ECO lies on spares across the die, so the setup arcs of the ``rp_drs`` and
 ``rp_ndr`` tag, opcode, poison and valid inputs grew by up to 430 ps
 (``rp_drs_tag[10]``), which is the same cause as the ECO layout's setup
-miss (run record *ECO 1 on metal only*); ``ha_drs_data`` and
-``ha_rwd_data`` outputs and inputs near rerouted nets moved by 5 to
-12 ps, and the insertion delay of ``core_clk`` by -15.7 ps on its shortest
+miss (run record *ECO 1 on metal only*); the clock-to-output arcs of
+some ``ha_drs_data``, ``rp_rwd`` and ``rp_req`` outputs moved by 5 to
+14 ps and the setup and hold arcs of some ``ha_rwd_data`` inputs by -5 to
++20 ps, near rerouted nets and the spare clock gates' leaves, and the insertion delay of ``core_clk`` by -15.7 ps on its shortest
 path. These views are not released.
 
 .. include:: port_arcs.inc
