@@ -376,7 +376,8 @@ ECO lies on spares across the die, so the setup arcs of the ``rp_drs`` and
 miss (run record *ECO 1 on metal only*); the clock-to-output arcs of
 some ``ha_drs_data``, ``rp_rwd`` and ``rp_req`` outputs moved by 5 to
 14 ps and the setup and hold arcs of some ``ha_rwd_data`` inputs by -5 to
-+20 ps, near rerouted nets and the spare clock gates' leaves, and the insertion delay of ``core_clk`` by -15.7 ps on its shortest
++20 ps (likely the rerouted nets and the used spare gates on shared
+clock leaves; not traced), and the insertion delay of ``core_clk`` by -15.7 ps on its shortest
 path. These views are not released.
 
 .. include:: port_arcs.inc
