@@ -123,8 +123,8 @@ cell-area`; the rest are docs, records and the integration tables' script.
 `signoff lock` on a clean checkout of `86af43d` beside the locked limits
 gave LOCK PASS; the whole run's own clone had no locked limits beside it, so
 its lock check was not applicable. `make ci` (`.ci/run`) passed on fresh
-clones of `dda1bc6` (5 min 47 s) and `ffc8ed9` (5 min 27 s) with an empty
-HOME; later commits change only this file.
+clones of `dda1bc6` (5 min 47 s), `ffc8ed9` (5 min 27 s) and `8ce6ff9`
+(5 min 21 s) with an empty HOME; later commits change only this file.
 
 ## Closed and open
 
