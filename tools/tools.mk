@@ -27,6 +27,8 @@ reference_command = TMPDIR=/tmp $(SYNTH) ref --top $(2) --threads $(THREADS) \
 # Place and route
 # Run as $(PNR) SCRIPT
 PNR := laypnr -threads $(THREADS) -no_init -exit
+# The ECO's probes of the assignment's starts, eight at once beside the stage's own session
+PNR_PROBE := laypnr -threads 1 -no_init -exit
 # Tree builder: a skew bound keeps the registers on port paths near the mean arrival, and copies of the
 # clock gates sit near their leaves (with one copy the large gates ran 175 ps ahead of their leaves).
 PNR_CTS_ARGS := -max_skew 30 -clone_clock_gates
