@@ -97,7 +97,7 @@ $(ECO_FLOW_DIR)/9_final.odb $(ECO_FINAL) $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)
 	$(FLOW_ENV) $(BACKEND_ENV) FLOW_DIR=$(abspath $(ECO_FLOW_DIR)) ECO_START=$(abspath $(FLOW_DIR))/9_final.odb \
 	  ECO_RULES=$(abspath $(FLOW_DIR))/rules.tcl ECO_CELLS=$(abspath $(ECO_CELLS)) \
 	  ECO_CHAINS_IN=$(abspath $(FLOW_DIR))/scan_chains.txt ECO_ASSIGN=$(abspath eco/assign_spares.py) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(PNR) $(abspath flow/eco1.tcl) > $(ECO_FLOW_DIR)/eco1.log 2>&1 || { tail -40 $(ECO_FLOW_DIR)/eco1.log; exit 1; }
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PROBE_PNR="$(PNR_PROBE)" $(PNR) $(abspath flow/eco1.tcl) > $(ECO_FLOW_DIR)/eco1.log 2>&1 || { tail -40 $(ECO_FLOW_DIR)/eco1.log; exit 1; }
 	cp $(FLOW_DIR)/final.sdc $(FLOW_DIR)/vars.sh $(FLOW_DIR)/rules.tcl $(ECO_FLOW_DIR)/
 	# The stage copies the chain list with its old date, which left that target older than route-F1's
 	# database, so every later make ran the stage again.

@@ -89,7 +89,12 @@ module eco1_patch (
 
   // Clock gates
   assign clear_counts = reset | ~start_n;
-  assign flags_enable = reset | copy_read_error | copy_write_error | next_read_error | next_write_error;
+  // The flags' gate opens on every error answer to a copy, whichever migration it names and whether the
+  // input takes it: the flags then load their next state, which differs from the present one only on
+  // such an answer or while a flag is set. The tag compare and the ready stay off the gate's enable,
+  // whose setup at the gate is long.
+  assign flags_enable = reset | copy_read_error | copy_write_error
+                      | (rp_drs_valid & input_read_error) | (rp_ndr_valid & input_write_error);
   assign read_count_enable = clear_counts | copy_read_error;
   assign write_count_enable = clear_counts | copy_write_error;
 

@@ -1,5 +1,6 @@
 # ECO 1 on route-F1's routed database, on metal only: the patch takes spare cells into use
 
+set eco_script [file normalize [info script]]
 source $::env(FLOW_SCRIPTS)/open.tcl
 source $::env(ECO_RULES)
 source $::env(ECO_CELLS)
@@ -75,7 +76,14 @@ proc register_output {name} {
 }
 
 # A port's net after its input buffer
-proc port_input {name} {
+# A port whose only load is a hold buffer is read ahead of it (the poison bit excepted), through a
+# spare buffer that the patch takes for it: the hold buffer delays the port by some 130 ps at SS for the
+# released registers' hold, while the patch's paths from the port are several gates deep, and hold
+# repair below covers any that fall short. The spare keeps a buffer between the port and the patch's
+# logic (read straight from the port, 8 ports met logic with none in trial eco2-H). It is the nearest
+# free BUFx4 or BUFx2 within 30 um of the port, else the nearest free HB1xp67.
+set port_taps {}
+proc port_input {name {tap 1}} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL"} {
     error "eco1: no port $name"
@@ -84,11 +92,49 @@ proc port_input {name} {
   set sinks [$net getITerms]
   if {[llength $sinks] == 1} {
     set inst [[lindex $sinks 0] getInst]
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^BUF} [[$inst getMaster] getName]] || (!$tap && [regexp {^HB} [[$inst getMaster] getName]])} {
       return [output_net $inst]
+    }
+    if {[regexp {^HB} [[$inst getMaster] getName]]} {
+      return [port_tap $bterm $net]
     }
   }
   return $net
+}
+proc port_tap {bterm net} {
+  set box [$bterm getBBox]
+  set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set best ""
+  foreach {masters reach} [list {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R} [expr {30 * $::dbu}] HB1xp67_ASAP7_75t_R -1] {
+    foreach master_name $masters {
+      if {![dict exists $::free_gates $master_name]} {
+        continue
+      }
+      foreach spare [dict get $::free_gates $master_name] {
+        set d [distance $place [centre $spare]]
+        if {($reach < 0 || $d <= $reach) && ($best eq "" || $d < $best_distance)} {
+          set best $spare
+          set best_distance $d
+        }
+      }
+    }
+    if {$best ne ""} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    error "eco1: no free spare buffer for port [$bterm getName]"
+  }
+  set master_name [[$best getMaster] getName]
+  dict set ::free_gates $master_name [lsearch -all -inline -not -exact [dict get $::free_gates $master_name] $best]
+  set input [$best findITerm A]
+  set tie [$input getNet]
+  $input disconnect
+  $input connect $net
+  set out [odb::dbNet_create $::block "eco1_port_tap[llength $::port_taps]"]
+  [output_iterm $best] connect $out
+  lappend ::port_taps [list [$bterm getName] $best $net $out $tie]
+  return $out
 }
 
 # Free spares
@@ -186,9 +232,12 @@ global_route -start_incremental
 
 # Nets that the patch reads
 set anchors [dict create]
-foreach name {core_rst_n scan_mode rp_drs_valid rp_drs_poison rp_ndr_valid} {
+foreach name {core_rst_n scan_mode rp_drs_valid rp_ndr_valid} {
   dict set anchors $name [port_input $name]
 }
+# The poison bit's loads move behind the patch's OR with the error (below), so it is read after its
+# hold buffer, which stays in front of the OR.
+dict set anchors rp_drs_poison [port_input rp_drs_poison 0]
 dict set anchors scan_en [[$block findBTerm scan_en] getNet]
 for {set bit 0} {$bit < 3} {incr bit} {
   dict set anchors "rp_drs_opcode\[$bit\]" [port_input "rp_drs_opcode\[$bit\]"]
@@ -239,6 +288,51 @@ dict for {name net} $anchors {
   dict set anchor_places $name [driver_place $net]
 }
 
+# Timing at the patch's boundary, for the assignment
+# The assignment estimates the patch's paths from the base's own timing at SS, on the placement
+# estimate of the wires that the repairs below use too: when each net that the patch reads arrives,
+# how much slower its driver gets per fF of the patch's load, and the slack of the base's own paths
+# through it, which that load costs too.
+estimate_parasitics -placement
+set boundary [dict create]
+# Delay per fF of load at SS, by the drive strength in the master's name (x1 about 8 ps)
+proc drive_factor {master_name} {
+  if {![regexp {x(p?)(\d+)} $master_name -> fraction digits]} {
+    return 8.0
+  }
+  set strength [expr {$fraction eq "p" ? double("0.$digits") : double($digits)}]
+  return [expr {8.0 / $strength}]
+}
+proc sta_pin {iterm} {
+  return [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
+    -filter "lib_pin_name == [[$iterm getMTerm] getName]"]
+}
+proc slack_field {slack} {
+  return [expr {$slack eq "INF" ? "none" : [format %.1f $slack]}]
+}
+# A port's arrival is read at its first load, and the driving cell of the SDC (BUFx2) drives it.
+proc source_timing {net} {
+  foreach bterm [$net getBTerms] {
+    set load [lindex [$net getITerms] 0]
+    return [list [format %.1f [get_property [sta_pin $load] arrival_max]] [drive_factor BUFx2] \
+      [slack_field [get_property [get_ports [$bterm getName]] slack_max]]]
+  }
+  set driver [$net getFirstOutput]
+  set pin [sta_pin $driver]
+  return [list [format %.1f [get_property $pin arrival_max]] \
+    [drive_factor [[[$driver getInst] getMaster] getName]] [slack_field [get_property $pin slack_max]]]
+}
+# The time by which a load pin must see its data
+proc required_time {iterm} {
+  set pin [sta_pin $iterm]
+  return [expr {[get_property $pin arrival_max] + [get_property $pin slack_max]}]
+}
+dict for {name net} $anchors {
+  if {$name ne "scan_en"} {
+    dict set boundary $name [list source {*}[source_timing $net]]
+  }
+}
+
 # Loads that move to the patch
 # The answer registers take their next state from the patch, which reads the present one. These pin
 # moves are wiring, as is every other change below.
@@ -254,13 +348,10 @@ proc patched_input {pin net_name} {
 foreach {count register_base port_base} {34 cfg_drs_data cfg_drs_data 3 cfg_drs_opcode cfg_drs_opcode} {
   for {set bit 0} {$bit < $count} {incr bit} {
     set flop [register "u_config.$register_base\[$bit\]"]
-    set slack [get_property [get_pins -of_objects [get_cells [$flop getName]] -filter "lib_pin_name == D"] slack_max]
-    dict set answer_slack "eco1_${port_base}_patched\[$bit\]" $slack
-  }
-}
-foreach {count register_base port_base} {34 cfg_drs_data cfg_drs_data 3 cfg_drs_opcode cfg_drs_opcode} {
-  for {set bit 0} {$bit < $count} {incr bit} {
-    set flop [register "u_config.$register_base\[$bit\]"]
+    # The old next state keeps only the patch as its load, so no base path through it stays.
+    lassign [source_timing [[$flop findITerm D] getNet]] arrival factor
+    dict set boundary "${port_base}_next\[$bit\]" [list source $arrival $factor none]
+    dict set boundary "${port_base}_patched\[$bit\]" [list sink [format %.1f [required_time [$flop findITerm D]]]]
     lassign [patched_input [$flop findITerm D] "eco1_${port_base}_patched\[$bit\]"] old new
     dict set anchors "${port_base}_next\[$bit\]" $old
     dict set anchors "${port_base}_patched\[$bit\]" $new
@@ -276,8 +367,13 @@ set poison_in [odb::dbNet_create $block eco1_drs_poison_in]
 set poison_sum_x 0
 set poison_sum_y 0
 set poison_loads 0
+set poison_required ""
 foreach iterm [$poison getITerms] {
   if {![$iterm isOutputSignal]} {
+    set required [required_time $iterm]
+    if {$poison_required eq "" || $required < $poison_required} {
+      set poison_required $required
+    }
     lassign [centre [$iterm getInst]] x y
     incr poison_sum_x $x
     incr poison_sum_y $y
@@ -287,6 +383,7 @@ foreach iterm [$poison getITerms] {
   }
 }
 dict set anchors drs_poison_in $poison_in
+dict set boundary drs_poison_in [list sink [format %.1f $poison_required]]
 dict set anchor_places drs_poison_in [list [expr {$poison_sum_x / $poison_loads}] [expr {$poison_sum_y / $poison_loads}]]
 
 # Patch cells and nets
@@ -350,6 +447,17 @@ dict for {gate flops} $flops_of_gate {
     puts $problem "pair $gate $first $second"
   }
 }
+# Clock of the patch's registers and gates: the period, the SDC's setup uncertainty, and each free spare
+# gate's clock arrival at SS
+puts $problem "clock [format %.1f [get_property [get_clocks core_clk] period]] 28.0"
+foreach group $free_groups {
+  set spare_gate [lindex $group 0]
+  set clock_pin [get_pins -of_objects [get_cells [$spare_gate getName]] -filter "lib_pin_name == CLK"]
+  puts $problem "latency [$spare_gate getName] [format %.1f [get_property $clock_pin arrival_min]]"
+}
+dict for {net_name timing} $boundary {
+  puts $problem "timing $net_name $timing"
+}
 dict for {net_name place} $anchor_places {
   lassign $place x y
   puts $problem "anchor $net_name [um $x] [um $y]"
@@ -371,7 +479,41 @@ foreach group $free_groups {
   puts $problem "group [$spare_gate getName] [um $gx] [um $gy] [$first getName] [um $x1] [um $y1] [$second getName] [um $x2] [um $y2]"
 }
 close $problem
-puts [exec python3 $::env(ECO_ASSIGN) $report_dir/eco1_assign_in.txt -o $report_dir/eco1_assign_out.txt]
+# Each start of the assignment is wired in a session of its own (a probe, ECO_PROBE_ANSWER), up to the
+# first timing on the placement estimate, and the start whose worst path, then total shortfall, is
+# least there is the one wired here; the first start wins a tie. The model that ranks a start's places
+# is coarse, and the timer's own estimate of the wired patch picks among them better.
+if {[info exists ::env(ECO_PROBE_ANSWER)]} {
+  file copy -force $::env(ECO_PROBE_ANSWER) $report_dir/eco1_assign_out.txt
+} else {
+  puts [exec python3 $::env(ECO_ASSIGN) $report_dir/eco1_assign_in.txt -o $report_dir/eco1_assign_out.txt \
+    --keep-all $report_dir/starts]
+  set probes [lsort -dictionary [glob $report_dir/starts/start*.txt]]
+  set script {}
+  foreach start $probes {
+    set probe_dir [file rootname $start]
+    file mkdir $probe_dir
+    append script "ECO_PROBE_ANSWER=$start FLOW_DIR=$probe_dir $::env(ECO_PROBE_PNR) $::eco_script > $probe_dir/eco1.log 2>&1 &\n"
+  }
+  append script "wait\n"
+  exec sh -c $script
+  set best ""
+  foreach start $probes {
+    set probe_file [file rootname $start]/reports/probe.txt
+    if {![file exists $probe_file]} {
+      error "eco1: the probe of $start wrote no result (log [file rootname $start]/eco1.log)"
+    }
+    set handle [open $probe_file]
+    lassign [read $handle] worst total
+    close $handle
+    puts "eco1: probe [file tail $start]: setup $worst ps, total shortfall $total ps"
+    if {$best eq "" || $worst > [lindex $best 1] || ($worst == [lindex $best 1] && $total > [lindex $best 2])} {
+      set best [list $start $worst $total]
+    }
+  }
+  puts "eco1: [file tail [lindex $best 0]] wired"
+  file copy -force [lindex $best 0] $report_dir/eco1_assign_out.txt
+}
 
 set assigned [dict create]
 set assigned_gates [dict create]
@@ -392,6 +534,27 @@ foreach line [split [read $answer] "\n"] {
       lassign $line kind name spare
       dict set assigned $name [$block findInst $spare]
       set master_name [dict get $cell_master $name]
+      dict set free_gates $master_name [lsearch -all -inline -not -exact [dict get $free_gates $master_name] \
+        [$block findInst $spare]]
+    }
+    removed {
+      # An answer gate that the assignment built from two other spares
+      set name [lindex $line 1]
+      dict unset cell_master $name
+      dict unset cell_pins $name
+    }
+    newcell {
+      set name [lindex $line 1]
+      set master_name [lindex $line 2]
+      set spare [lindex $line 3]
+      set pins {}
+      foreach word [lrange $line 4 end] {
+        set at [string first = $word]
+        lappend pins [string range $word 0 [expr {$at - 1}]] [string range $word [expr {$at + 1}] end]
+      }
+      dict set cell_master $name $master_name
+      dict set cell_pins $name $pins
+      dict set assigned $name [$block findInst $spare]
       dict set free_gates $master_name [lsearch -all -inline -not -exact [dict get $free_gates $master_name] \
         [$block findInst $spare]]
     }
@@ -465,6 +628,12 @@ dict for {name net} $moved_loads {
 }
 foreach net_name [dict keys $anchors] {
   touch [dict get $anchors $net_name]
+}
+foreach tap $port_taps {
+  lassign $tap port spare net out tie
+  touch $net
+  touch $out
+  touch $tie
 }
 dict unset touched scan_en
 dict unset touched [[dict get $anchors scan_en] getName]
@@ -624,8 +793,8 @@ proc order_chain_tail {scan_in} {
 # Hold repair with spares
 # A register's data or scan input, or a gate's enable, on a changed net that is short of hold gets a free hold buffer, or else a free buffer, in series, the one nearest to it,
 # until it meets the margin or four are in.
-proc free_repeater {place} {
-  foreach master_name {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
+proc free_repeater {place {masters {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}}} {
+  foreach master_name $masters {
     set candidates [expr {[dict exists $::free_gates $master_name] ? [dict get $::free_gates $master_name] : {}}]
     set best -1
     set best_distance 0
@@ -648,7 +817,13 @@ proc free_repeater {place} {
 }
 set repair_count 0
 proc insert_repeater {iterm} {
-  set spare [free_repeater [centre [$iterm getInst]]]
+  # A hold buffer costs some 80 ps at SS: a pin with less setup slack than that to spare takes a BUFx2.
+  set masters {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+  set pin [sta_pin $iterm]
+  if {$pin ne "" && [get_property $pin slack_max] < 80.0 + $::env(ECO_SETUP_MARGIN)} {
+    set masters {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+  }
+  set spare [free_repeater [centre [$iterm getInst]] $masters]
   if {$spare eq ""} {
     return 0
   }
@@ -782,6 +957,100 @@ proc split_net {net} {
 }
 # A buffer farther than this from the loads that it takes over would add more wire than it saves.
 set repair_reach [expr {20 * $dbu}]
+# A patch net with many loads, such as the answer gates' select, gets a tree instead: its loads fall into
+# clusters of about six by their places, and each cluster moves behind a free BUFx4, else a BUFx2,
+# else two INVx3 in series, nearest to the cluster's centre and within reach of it. A cluster with no
+# such spare stays on the driver. Each master keeps a third of its spares free for the next ECO.
+proc clusters_of {loads count} {
+  set places [lmap iterm $loads {centre [$iterm getInst]}]
+  # k-means from centres spread over the loads in their order along x
+  set order [lsort -integer -indices [lmap place $places {lindex $place 0}]]
+  set centres {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend centres [lindex $places [lindex $order [expr {($k * [llength $order]) / $count}]]]
+  }
+  for {set iteration 0} {$iteration < 10} {incr iteration} {
+    set members [lrepeat $count {}]
+    set index 0
+    foreach place $places {
+      set best 0
+      for {set k 1} {$k < $count} {incr k} {
+        if {[distance $place [lindex $centres $k]] < [distance $place [lindex $centres $best]]} {
+          set best $k
+        }
+      }
+      lset members $best [concat [lindex $members $best] $index]
+      incr index
+    }
+    for {set k 0} {$k < $count} {incr k} {
+      set group [lindex $members $k]
+      if {[llength $group]} {
+        set x [expr {round([::tcl::mathop::+ {*}[lmap i $group {lindex $places $i 0}]] / double([llength $group]))}]
+        set y [expr {round([::tcl::mathop::+ {*}[lmap i $group {lindex $places $i 1}]] / double([llength $group]))}]
+        lset centres $k [list $x $y]
+      }
+    }
+  }
+  set result {}
+  for {set k 0} {$k < $count} {incr k} {
+    set group [lindex $members $k]
+    if {[llength $group]} {
+      lappend result [list [lindex $centres $k] [lmap i $group {lindex $loads $i}]]
+    }
+  }
+  return $result
+}
+proc buffer_tree {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set inserted 0
+  foreach cluster [clusters_of $loads [expr {([llength $loads] + 5) / 6}]] {
+    lassign $cluster place members
+    set chain {}
+    foreach master_name {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
+      set spare [take_nearest $master_name $place $::repair_reach]
+      if {$spare ne ""} {
+        set chain [list $spare]
+        break
+      }
+    }
+    if {[llength $chain] == 0} {
+      set first [take_nearest INVx3_ASAP7_75t_R $place $::repair_reach]
+      if {$first ne ""} {
+        set second [take_nearest INVx3_ASAP7_75t_R [centre $first] [expr {10 * $::dbu}]]
+        if {$second ne ""} {
+          set chain [list $first $second]
+        } else {
+          dict lappend ::free_gates INVx3_ASAP7_75t_R $first
+        }
+      }
+    }
+    if {[llength $chain] == 0} {
+      continue
+    }
+    set in_net $net
+    foreach spare $chain {
+      rewire [$spare findITerm A] $in_net
+      set out_net [odb::dbNet_create $::block "eco1_repair_net$::repair_count"]
+      incr ::repair_count
+      [output_iterm $spare] connect $out_net
+      touch $out_net
+      set in_net $out_net
+    }
+    foreach iterm $members {
+      rewire $iterm $in_net
+    }
+    lappend ::repairs [list [join [lmap spare $chain {$spare getName}] +] \
+      [join [lmap spare $chain {[$spare getMaster] getName}] +] [[lindex $members 0] getInst] \
+      "[[[lindex $members 0] getMTerm] getName] and [expr {[llength $members] - 1}] more"]
+    incr inserted [llength $chain]
+  }
+  return $inserted
+}
 proc repair_slew_with_spares {} {
   set inserted 0
   for {set round 0} {$round < 3} {incr round} {
@@ -790,7 +1059,12 @@ proc repair_slew_with_spares {} {
       break
     }
     foreach net $nets {
-      incr inserted [split_net $net]
+      set load_count [llength [lsearch -all -inline [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
+      if {$load_count > 4} {
+        incr inserted [buffer_tree $net]
+      } else {
+        incr inserted [split_net $net]
+      }
     }
     estimate_parasitics -placement
   }
@@ -882,7 +1156,9 @@ proc split_for_setup {net} {
     set chain [list $first]
   }
   set in_net $net
+  set ::last_split [list $net $far {}]
   foreach spare $chain {
+    lset ::last_split 2 end+1 [list $spare [[$spare findITerm A] getNet]]
     rewire [$spare findITerm A] $in_net
     set out_net [odb::dbNet_create $::block "eco1_setup_net$::repair_count"]
     incr ::repair_count
@@ -925,6 +1201,25 @@ proc slowest_changed_net {path_end} {
   }
   return $best
 }
+# A split that does not make its path faster, or that makes the worst path slower, is taken back: its
+# loads return to the net, and its spares to their tie nets and the free list.
+proc undo_split {} {
+  lassign $::last_split net far chain
+  foreach iterm $far {
+    rewire $iterm $net
+  }
+  foreach link [lreverse $chain] {
+    lassign $link spare tie
+    set out_net [output_net $spare]
+    [output_iterm $spare] disconnect
+    rewire [$spare findITerm A] $tie
+    dict unset ::touched [$out_net getName]
+    odb::dbNet_destroy $out_net
+    dict lappend ::free_gates [[$spare getMaster] getName] $spare
+  }
+  lset ::repairs end {}
+  set ::repairs [lrange $::repairs 0 end-1]
+}
 proc repair_setup_with_spares {margin} {
   set inserted 0
   for {set round 0} {$round < 6} {incr round} {
@@ -933,10 +1228,20 @@ proc repair_setup_with_spares {margin} {
                         -slack_max $margin] {
       set net [slowest_changed_net $path_end]
       if {$net ne "NULL"} {
+        set endpoint [get_property $path_end endpoint]
+        set before [get_property $endpoint slack_max]
+        set worst_before [sta::worst_slack_cmd max]
         set count [split_for_setup $net]
         if {$count > 0} {
-          incr inserted $count
-          incr split
+          estimate_parasitics -placement
+          if {[get_property $endpoint slack_max] <= $before + 1.0 || \
+              [sta::worst_slack_cmd max] < $worst_before - 1e-12 * 0.5} {
+            undo_split
+            estimate_parasitics -placement
+          } else {
+            incr inserted $count
+            incr split
+          }
         } else {
           dict set ::setup_split [$net getName] 1
         }
@@ -949,6 +1254,147 @@ proc repair_setup_with_spares {margin} {
     puts "eco1: setup round $round, $split nets split, [violations]"
   }
   return $inserted
+}
+
+# Setup repair by choosing other spares
+# A gate of the patch on a path short of the setup margin tries the free spares of its master nearest to
+# the centre of the pins that it connects to, within 25 um of it, on the timer's own estimate of the
+# wires; it takes the one that makes the path fastest, if that is at least 1 ps faster and leaves the
+# worst path no slower. Its pins move as they are, so repairs made on its nets stay. The spare that it
+# leaves gets its inputs back on its point's tie net.
+proc patch_spares {} {
+  set result [dict create]
+  dict for {name spare} $::assigned {
+    if {![string match SDF* [[$spare getMaster] getName]]} {
+      dict set result [$spare getName] $name
+    }
+  }
+  return $result
+}
+proc move_spare {from to} {
+  set region [lindex [split [$from getName] _] 1]
+  set tie [$::block findNet "spare_${region}_tie_lo"]
+  set target_region [lindex [split [$to getName] _] 1]
+  foreach iterm [$from getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set other [$to findITerm [[$iterm getMTerm] getName]]
+    if {[$iterm isInputSignal]} {
+      rewire $iterm $tie
+      rewire $other $net
+    } else {
+      touch $net
+      $iterm disconnect
+      $other connect $net
+    }
+  }
+  set master_name [[$from getMaster] getName]
+  dict set ::free_gates $master_name [concat [lsearch -all -inline -not -exact [dict get $::free_gates $master_name] $to] \
+    [list $from]]
+}
+proc pin_centre {spare} {
+  set xs {}
+  set ys {}
+  foreach iterm [$spare getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [string match spare_*_tie_lo [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $spare} {
+        lassign [centre [$other getInst]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    return [centre $spare]
+  }
+  return [list [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+set cell_moves {}
+proc move_cells_for_setup {margin} {
+  set moved 0
+  set tried [dict create]
+  for {set round 0} {$round < 3} {incr round} {
+    set spares [patch_spares]
+    set improved 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1 \
+                        -slack_max $margin] {
+      set endpoint [get_property $path_end endpoint]
+      set cells {}
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[catch {set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]}]} {
+          continue
+        }
+        if {$inst ne "NULL" && [dict exists $spares [$inst getName]] && [lsearch -exact $cells $inst] < 0} {
+          lappend cells $inst
+        }
+      }
+      foreach spare $cells {
+        if {[dict exists $tried [$spare getName]]} {
+          continue
+        }
+        dict set tried [$spare getName] 1
+        set master_name [[$spare getMaster] getName]
+        set place [pin_centre $spare]
+        set candidates {}
+        foreach free [expr {[dict exists $::free_gates $master_name] ? [dict get $::free_gates $master_name] : {}}] {
+          set d [distance $place [centre $free]]
+          if {$d <= 25 * $::dbu && $d < [distance $place [centre $spare]]} {
+            lappend candidates [list $d $free]
+          }
+        }
+        set candidates [lrange [lsort -integer -index 0 $candidates] 0 5]
+        if {[llength $candidates] == 0} {
+          continue
+        }
+        set before [get_property $endpoint slack_max]
+        set worst_before [sta::worst_slack_cmd max]
+        set best ""
+        set best_slack [expr {$before + 1.0}]
+        set current $spare
+        foreach candidate $candidates {
+          set free [lindex $candidate 1]
+          move_spare $current $free
+          set current $free
+          estimate_parasitics -placement
+          set slack [get_property $endpoint slack_max]
+          if {$slack > $best_slack && [sta::worst_slack_cmd max] >= $worst_before - 0.5e-12} {
+            set best $free
+            set best_slack $slack
+          }
+        }
+        set target [expr {$best eq "" ? $spare : $best}]
+        if {$current ne $target} {
+          move_spare $current $target
+        }
+        estimate_parasitics -placement
+        if {$best ne ""} {
+          set name [dict get $spares [$spare getName]]
+          dict set ::assigned $name $best
+          dict unset spares [$spare getName]
+          dict set spares [$best getName] $name
+          dict set tried [$best getName] 1
+          lappend ::cell_moves "$name [$spare getName] [$best getName]"
+          incr moved
+          incr improved
+        }
+      }
+    }
+    if {$improved == 0} {
+      break
+    }
+    puts "eco1: move round $round, $improved patch cells moved, [violations]"
+  }
+  return $moved
 }
 
 set tail_input [dict create]
@@ -978,10 +1424,18 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 puts "eco1: $reordered chain tails ordered with their used spare flops first"
 estimate_parasitics -placement
 puts "eco1: wired, [violations]"
+if {[info exists ::env(ECO_PROBE_ANSWER)]} {
+  set handle [open $report_dir/probe.txt w]
+  puts $handle "[format %.2f [sta::time_sta_ui [sta::worst_slack_cmd max]]] [format %.2f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+  close $handle
+  exit
+}
 set slew_inserted [repair_slew_with_spares]
 puts "eco1: $slew_inserted spare buffers for slew and load, [violations]"
 set setup_inserted [repair_setup_with_spares $::env(ECO_SETUP_MARGIN)]
 puts "eco1: $setup_inserted spare repeaters for setup, [violations]"
+set moved_cells [move_cells_for_setup $::env(ECO_SETUP_MARGIN)]
+puts "eco1: $moved_cells patch cells moved to other spares for setup, [violations]"
 set hold_inserted [repair_hold_with_spares $::env(ECO_HOLD_MARGIN)]
 puts "eco1: $hold_inserted spare hold buffers in, [violations]"
 
@@ -1053,6 +1507,16 @@ puts $report "buffers from spares for slew and load $slew_inserted, repeaters fr
 foreach entry $repairs {
   lassign $entry spare master inst pin
   puts $report "  $spare $master before [$inst getName]/$pin"
+}
+puts $report "patch cells moved to other spares for setup [llength $cell_moves]"
+foreach entry $cell_moves {
+  lassign $entry name from to
+  puts $report "  $name from $from to $to"
+}
+puts $report "port buffers from spares [llength $port_taps]"
+foreach tap $port_taps {
+  lassign $tap port spare
+  puts $report "  [$spare getName] [[$spare getMaster] getName] after $port"
 }
 puts $report "cells added $added, removed $removed, changed $changed"
 puts $report "chain tails ordered again, used spare flops first: $reordered"
