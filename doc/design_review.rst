@@ -532,7 +532,9 @@ F1-A). The shared tie cell, hold repair, the padding and the M7 tracks held.
      - serious
      - One AO22x1 with joined inputs serves as AO21 or AND2, and the
        assignment weighs the answer nets four times. The AO22x1 cells still
-       come from most of the die, and the setup miss stays open.
+       come from most of the die. eco2-H assigns by a delay model of the
+       patch and makes an answer gate with no AO22x1 near its register from
+       an AOI21x1 and an INVx3 there; the setup miss stays open (-72.5 ps).
      - run record *ECO 1 on metal only*, ECO sign-off slack
    * - S5
      - Only 2 register groups lie within 20 µm of eco1-D's flops, and a count's
@@ -541,15 +543,18 @@ F1-A). The shared tie cell, hold repair, the padding and the M7 tracks held.
      - The patch gates on error, START and reset only, with saturation in the
        next state, and synthesis counts wire on every load, which made the
        logic 9 to 10 gates deep. Pairs and gates are assigned by weighted
-       wire length. The miss stays open.
+       wire length. eco2-H keeps each count's pairs in a compact cluster of
+       groups and synthesizes the patch at 520 ps. The miss stays open.
      - run record *ECO 1 on metal only*
    * - S6
      - The stage repairs hold only, ignores the setup margin that make passes,
        and writes the layout whatever its setup.
      - moderate
-     - The stage splits slow nets with spare buffers within 20 µm, repairs
-       hold with spares, reports setup, hold, slew and load after each round,
-       and leaves the verdict to sign-off.
+     - The stage splits slow nets with spare buffers within 20 µm (eco2-H:
+       spare buffer trees on nets of more than four loads, repeaters taken
+       back where they do not help, and patch gates moved to better
+       spares), repairs hold with spares, reports setup, hold, slew and load
+       after each round, and leaves the verdict to sign-off.
      - ECO stage report, ECO sign-off slack and electrical
    * - S7
      - Sign-off timed none of the 112 spare flops in any mode, because the
@@ -562,7 +567,8 @@ F1-A). The shared tie cell, hold repair, the padding and the M7 tracks held.
      - The gates that feed the answer registers took spares in name order, so
        the tightest bit got one of the farthest.
      - moderate
-     - Replaced by the assignment by weighted wire length.
+     - Replaced by the assignment by weighted wire length, and in eco2-H by
+       wire and a delay model of the patch.
      - run record *ECO 1 on metal only*
    * - S9
      - The make pattern for spare masters also caught the group width 7.02 as

@@ -1861,38 +1861,62 @@ spare flop comes with a gate. The patch has three gates:
      - the same
    * - error flags
      - 2
-     - reset, either flag, or either next flag
+     - reset, either flag, or an error answer to a copy on either input
      - 0 on reset, otherwise the next flag
 
 A flop is then clocked only when it may change, as in trial eco1-G, which
 drew 56.323 mW on route-E1 with one gate for all 34 flops. The saturation
 test stays out of the enable, because a gate's enable needs about 100 ps of
-setup at SS. Each answer bit gets one AO22x1 with one input pair joined, which
+setup at SS. For the same reason the flags' gate opens on every error
+answer to a copy, whichever migration it names and whether the input takes
+it (eco2-H): the flags then load their next state, which differs from the
+present one only on such an answer or while a flag is set, and the tag
+compare stays on the flags' data inputs. Each answer bit gets one AO22x1 with one input pair joined, which
 is an AO21 (data | count & shown) or an AND2 (data & not ID), since the spares
 hold no OR2 or AND2 and the answer's next state arrives late. Synthesis maps
 the rest onto the spare masters alone, with all other cells barred and about
-3 fF of wire counted on every load, because spares lie far apart.
+3 fF of wire counted on every load, because spares lie far apart. It runs at
+a 520 ps period, with the inputs' delays shortened as much, so that the
+inputs keep the time that they have in the block and the counts' paths come
+out 9 gates deep rather than 14 (``eco/patch.sdc``).
 
 Assignment
 ~~~~~~~~~~
 
 A spare gate is free while its inputs are on its tie net, and a register
 group while its gate's ENA carries ``scan_en`` and its flops' D pins are
-tied. The cost of an assignment is the wire length of the patch's nets, as
-the half perimeter of each net's pins, with the released pins that a net
-reaches fixed. The nets of the answer registers and of the gates' enables
-weigh four times as much, because their paths are the tightest.
-``eco/assign_spares.py`` first places every patch cell at the mean of its
-neighbours and snaps it to the nearest free spare of its master, shortest
-moves first. It then improves the assignment by annealing: a cell moves to
-one of the few free spares of its master nearest to its neighbours, or swaps
-with a cell of the same master. Distance is therefore the cost, and the
-weights bring the slack in.
+tied. ``eco/assign_spares.py`` first places every patch cell at the mean of
+its neighbours and snaps it to the nearest free spare of its master,
+shortest moves first. It then anneals in two phases. The first takes the
+wire length of the patch's nets as the cost, as the half perimeter of each
+net's pins with the released pins fixed, the nets of the answer registers
+and of the gates' enables weighing four times as much and the deepest paths
+up to eight times. The second adds a delay model of the patch at SS: each
+gate's delay grows with its load of pins and wire, a load sees the wire's
+delay from its driver, and the released side comes from the base's own
+timing on the placement estimate, which the stage writes out with the
+problem: when each net that the patch reads arrives, how much slower its
+driver gets per fF of the patch's load, the slack of the base's paths
+through it, the required time of each pin that the patch drives, and the
+clock arrival of each free spare gate. The cost is then the wire plus twice
+the shortfall of the model's slack below +50 ps at every end, and ten times
+that of the worst; most moves take a cell from the fan-in of one of the
+eight ends most short. An answer gate that the model still finds short,
+with no AO22x1 within 15 µm of its register, then becomes an AOI21x1 and
+an INVx3 there (the same function), and the annealing goes on. Eight starts
+run at once, each from its own seed, and the model ranks them.
+
+The model is coarse, so the stage wires each start in a session of its own
+(a probe), up to its first timing on the placement estimate, and keeps the
+start whose worst path, then total shortfall, is least there. Sets are
+walked in sorted order, so that a run repeats exactly.
 
 Flops go in pairs of the same gate. A pair takes a register group, and that
 group's gate gets the patch gate's enable on its ENA. For example, the read
 count's 16 flops take eight register groups, and the count's enable drives
-all eight spare gates. The patch uses 17 of the 56 register groups. The used
+all eight spare gates. The pairs of one gate first take a compact cluster of
+free groups, the gate with most pairs first, and afterwards only swap with
+other pairs, so that a count is not spread over the die. The patch uses 17 of the 56 register groups. The used
 spares keep their names, so sign-off's equivalence checks match the
 patch's 34 registers to spare flops by function, not by name.
 
@@ -1908,6 +1932,15 @@ Each spare taken into use moves its inputs from the tie net to the patch
 nets, and its output drives its patch net. The D pins of the configuration
 answer's 34 data and 3 opcode registers, and the loads of the poison input,
 move to the patch as in release 1.2.
+
+A port whose only load is a hold buffer (the base's hold repair put one in
+front of most inputs) is read ahead of that buffer, since it delays the port
+by some 130 ps at SS for the released registers' hold while the patch's
+paths from the port are several gates deep. The patch reads it through a
+spare buffer of its own, the nearest free BUFx4 or BUFx2 within 30 µm of the
+port, else the nearest HB1xp67, so that a buffer stays between the port and
+any logic. The poison bit, whose loads move behind the patch, is still read
+after its hold buffer.
 
 A used spare flop is a compared register. Where it followed an unused spare
 flop in its chain's tail, the unused flop's output reached its scan input,
@@ -1926,10 +1959,20 @@ inputs with the data pins.
 
 Repair is done with further spares only. A patch net whose loads see too
 slow a slew takes the free BUFx4, else BUFx2, nearest to its loads, if one
-lies within 20 µm, and the loads move behind it. A register's data or scan
+lies within 20 µm, and the loads move behind it. A net of more than four
+loads, such as the answer gates' select, gets a tree instead: its loads
+fall into clusters of about six by their places, and each cluster moves
+behind the free BUFx4, else BUFx2, else pair of INVx3 nearest to it. A path
+short of +30 ps then gets a repeater beside the driver of its slowest
+changed net, as before, and the stage takes a repeater back when it does not
+make its path faster or makes the worst path slower. Last, a patch gate on
+a path still short tries the free spares of its master nearer to the centre
+of its pins, within 25 µm, on the timer's own estimate, and moves to the
+one that makes the path fastest. A register's data or scan
 input or a gate's enable short of hold gets hold buffers (HB1xp67) or BUFx2 cells in
 series, up to four, with the same hold margin as route-F1's last repair
-(9 ps). The stage
+(9 ps); a pin with less than 110 ps of setup slack takes a BUFx2 first,
+since a hold buffer costs some 80 ps at SS. The stage
 reports setup, hold, slew and load after each round, and sign-off judges
 them.
 
@@ -1981,13 +2024,18 @@ half of its 0.10 mW allowance.
 Known limits
 ~~~~~~~~~~~~
 
-The patch takes 312 spare gates and 17 register groups, a quarter of all
-spares, and its anchors lie across the die: the east ports, the response
+The patch takes some 330 spare gates and 17 register groups, a quarter of
+all spares, and its anchors lie across the die: the east ports, the response
 and configuration registers in the middle and the request buffer in the
-west. A master that the patch needs in numbers, such as the 47 AO22x1 of
-81, comes from most of the die, and a chain of its gates crosses tens of
-microns between spares. Route-F1's spares cannot meet a single-cycle path of
-nine or ten such gates at SS (run record *ECO 1 on metal only*), so the ECO
-misses its setup floor. Hold repair draws on 108 hold buffers and 27 BUFx2
+west. A master that the patch needs in numbers comes from most of the die:
+within 20 µm of the answer registers' centre lie 4 AO22x1, 5 AOI21x1, 10 NOR2x1 and
+16 inverters for 37 answer gates, and a chain of x1 gates crosses tens of
+microns between spares. Route-F1's spares cannot meet every single-cycle
+path of the patch at SS (run record *ECO 1 on metal only*): eco2-H misses
+the setup floor on the counts' carry paths, launched by an x1 spare flop
+that drives the whole carry logic, and on answer registers whose gate lies
+far from them. A repeater on each patch flop's output took the BUFx4 and
+INVx3 spares that slew repair needs, within the third of each master kept
+free, and the slew misses rose from 8 to 40. Hold repair draws on 108 hold buffers and 27 BUFx2
 and 27 BUFx4 cells spread over the die, so a cluster of hold misses in one
 area can use up the nearby ones.
