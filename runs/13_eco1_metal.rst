@@ -101,6 +101,11 @@ and the slew misses from 21 to 10; the worst path stays:
      - -286.4
      - 52
      - 16
+   * - eco2-H
+     - timing-driven assignment, port taps, buffer trees, probes of eight starts (*Timing-driven assignment (eco2-H)* below)
+     - -121.8
+     - 23
+     - 8
 
 Why it misses
 -------------
@@ -257,6 +262,118 @@ are shift paths at 10 ns, and they stand in the row
 first eco2-G netlist (17 chains, 1,867 shift cycles); the whole run repeats
 it on the final one. Setup still misses by 242 ps, for the cause above.
 Power is 56.492 mW, 0.116 mW over eco1-D's 56.376 mW.
+
+Timing-driven assignment (eco2-H)
+---------------------------------
+
+eco2-H, at commit ``210249c``, attacks the four groups of eco2-G's misses
+with one set of changes (plan, *ECO 1 on metal only*):
+
+- The error flags' gate opens on every error answer to a copy, so the tag
+  compare leaves the gate's enable, whose setup is long, for the flags'
+  data inputs.
+- Ports that only a hold buffer loads are read ahead of it, through a
+  spare buffer of the patch's own, so that the patch's paths from the ports
+  no longer carry the base's 130 ps hold delay and the released registers
+  behind those ports no longer carry the patch's load.
+- The assignment anneals a second time on a delay model of the patch, fed
+  with the base's arrival and required times at the patch's boundary; the
+  counts' register pairs take compact clusters; an answer gate with no
+  AO22x1 near its register becomes an AOI21x1 and an INVx3.
+- Eight starts are probed on the timer's own estimate and the best is
+  wired; nets of more than four loads get spare buffer trees; setup
+  repeaters that do not help are taken back; patch gates on short paths
+  move to better free spares.
+- The patch is synthesized at 520 ps, which takes the counts from 14 gates
+  deep to 9.
+
+The main steps, judged on the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 10 10
+
+   * - Step
+     - Setup, SS (ps)
+     - Ends short
+     - Slew misses
+   * - timing phase, port taps straight from the port, flags' gate
+     - -234.3
+     - 59
+     - 22
+   * - the same with the count clusters, wire-only annealing
+     - -762.9 before routing
+     - 74
+     - 20
+   * - the original assignment with the port taps and the flags' gate
+     - -632.5
+     - 74
+     - 35
+   * - timing phase with the clusters, AOI21x1 and INVx3 answer gates
+     - -160.7
+     - 71
+     - 21
+   * - spare buffers at the port taps, patch at 520 ps
+     - -144.2
+     - 27
+     - 73
+   * - buffer trees, split undo
+     - -89.9
+     - 23
+     - 2
+   * - sorted sets (a run repeats), eight probed starts, cell moves, BUFx2 for hold where setup is short
+     - -121.8
+     - 23
+     - 8
+
+The assignment alone swings the result by some 30 ps from one start to the
+next, and the model ranks starts only roughly (its worst slack was -76 ps
+on a start that routed at -100 ps), so the probes pick among eight starts
+on the timer's own estimate. The row before the last came from a start
+that a run could not repeat, since the annealer then walked sets in hash
+order; from that change on a run repeats exactly.
+
+The first version read the ports straight from their nets. Sign-off's
+electrical check then failed ``port_buffers`` on eight ports that met logic
+with no buffer between, which the spare buffers at the taps cured. Its
+sign-off read setup -116.1 ps at 46 endpoints.
+
+``signoff run signoff/dhole_ire_eco1.toml --only
+equiv,rtl,structure,frozen,slack,electrical,power`` on the last step (the
+layout that ``210249c`` builds) read:
+
+::
+
+    PASS  structure    6 of 6 items passed, 36 s
+    PASS  equiv        6 of 6 items passed, 85 s
+    PASS  frozen       9 of 9 items passed, 117 s
+    OPEN  electrical   11 of 13 items passed, 154 s
+            fail slew/func/SS: 7 pins over; worst spare_c1r7_37/SI 0.4034 ns (at most 0.32), spare_c5r0_28/SI 0.3939 ns (at most 0.32)
+    OPEN  slack        35 of 36 items passed, 154 s
+            fail setup/func/SS: -0.072462 ns (at least 0), spare_c1r2_30/QN to spare_c0r1_31/D; 14 of 30260 endpoints miss, by 0.5916 ns in all
+    PASS  rtl          6 of 6 items passed, 197 s
+    PASS  power        4 of 4 items passed, 288 s
+    figures: power_mw=56.491 period_ns=0.943 setup_slack_ns=-0.072462 hold_slack_ns=0.006254
+
+Against eco2-G the worst setup path gained 169 ps, the endpoints short fell
+from 39 to 14 and their total from 2.558 to 0.592 ns, TT now meets, and the
+slew misses fell from 14 to 7. ``make eco-checks`` passed on it: scan flush,
+the four-state reset check on both netlists, the rule report, the SLVT
+share, the spare list and 16 of 16 mutations.
+
+What still misses, on the flow's extraction: the counts' carry paths,
+launched by the x1 spare flop of a count's low bit, which drives the whole
+carry logic (26 fF, 249 ps at SS, -121.8 ps), and answer registers whose
+gate lies far from them (-84 ps), behind the read decode and the released
+next-state gate that now drives the wire to it. Two further steps were
+tried and dropped: a repeater beside every patch flop that feeds more than
+three patch loads took the count paths to -82.2 ps at 12 ends, but used the
+BUFx4 and INVx3 spares that slew repair needed within the third of each
+master kept free, and the slew misses rose to 40; hold buffers as the
+first choice of slew repair on nets with slack to spare were too weak for
+those nets (39 misses, up to 508 ps at their outputs). The spares are the
+bound: within 20 µm of the answer registers' centre lie 4 AO22x1, 5
+AOI21x1, 10 NOR2x1 and 16 inverters for 37 answer gates.
 
 Not checked here
 ----------------
