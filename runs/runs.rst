@@ -295,3 +295,14 @@ without fill.
      - 9,905 and 2,809 of macros, 56.7% (no cell added)
      - 69,244
      - 13_eco1_metal, 14_whole_signoff
+   * - eco2-H
+     - route-F1 with ECO 1 on metal only, timing-driven assignment, port taps, buffer trees, probes
+     - ECO stage, whole sign-off
+     - -121.8 (-72.5 at sign-off, 14 ends)
+     - not read (592 at sign-off)
+     - +8.3 (+6.3 at sign-off)
+     - not read
+     - 0
+     - 9,905 and 2,809 of macros, 56.7% (no cell added)
+     - 69,244
+     - 13_eco1_metal, 15_whole_signoff
