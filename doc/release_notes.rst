@@ -4,13 +4,14 @@ Dhole-IRE releases
 Release 1.3 (open)
 ------------------
 
-Release 1.3 is not named. Its whole sign-off run, ``make signoff
-SIGNOFF_FLAGS=--record`` on a clean clone of ``86af43d``, gave SIGNOFF PASS
+Release 1.3 is not named. Its latest whole sign-off run, ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of ``210249c``, gave SIGNOFF PASS
 for ``dhole_ire`` (route-F1) and SIGNOFF OPEN for ``dhole_ire_eco1``
-(eco2-G), with every project check passing on both layouts (run record
-*Whole sign-off run of release 1.3*). Main holds the figures that run
-recorded in ``runs/signoff.csv``. The ECO layout misses its setup floor, so
-release 1.3 cannot be named as built.
+(eco2-H), with every project check passing on both layouts (run record
+*Whole sign-off run of eco2-H*). Main holds the figures that run recorded in
+``runs/signoff.csv``. The ECO layout misses its setup floor and the slew
+limit, so release 1.3 cannot be named as built. The first whole run, on
+``86af43d`` with eco2-G, is recorded in *Whole sign-off run of release 1.3*.
 
 What changes
 ~~~~~~~~~~~~
@@ -20,26 +21,29 @@ new base layout of the frozen RTL with 1,383 spare cells on a grid and 53
 tie cells, in place of route-E1 (plan, *Spare cells*). Its last repair
 keeps 9 ps of hold margin and repairs setup up to 30 ps on the extracted
 wires, for release 1.3's +30 ps and +2.3 ps at sign-off. ECO 1, as released
-in 1.2, is then made on route-F1 by wiring alone (eco2-G): the patch is
+in 1.2, is then made on route-F1 by wiring alone (eco2-H): the patch is
 synthesized onto the spare masters, each of its cells takes a free spare of
-its master by least weighted wire length, slew, setup and hold are
-repaired with further spares, and each chain's tail is ordered again so
-that the used spare flops come before the unused ones (plan, *ECO 1 on
-metal only*). The RTL, testbench, cases, model and constraints are
+its master by wire and a delay model of the patch, with the counts' flops
+in compact clusters and answer gates made of two spares where no AO22x1 is
+near; eight starts are probed on the timer's estimate; ports are read ahead
+of their hold buffers through spare buffers; slew, setup and hold are
+repaired with further spares, with buffer trees on nets of many loads; and
+each chain's tail is ordered again so that the used spare flops come before
+the unused ones (plan, *ECO 1 on metal only*). The RTL, testbench, cases, model and constraints are
 unchanged. Route-E1 and eco1-D build from ``6256ef3``.
 
 Figures against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-All from the two whole runs (release 1.2's and release 1.3's), except
-where named.
+All from the whole runs (release 1.2's and the latest of release 1.3),
+except where named.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.2 (route-E1, eco1-D)
-     - Release 1.3 (route-F1, eco2-G)
+     - Release 1.3 (route-F1, eco2-H)
    * - Base setup at SS, hold at FF
      - +45.0 ps, +4.6 ps
      - +40.0 ps, +5.9 ps (targets +30 ps and +2.3 ps met)
@@ -54,23 +58,24 @@ where named.
      - 3,204
    * - ECO cells added, removed, resized, moved
      - 272, 0, 0, 0
-     - 0, 0, 0, 0; frozen 9 of 9 with M7 to M9 held; 681 nets rerouted
+     - 0, 0, 0, 0; frozen 9 of 9 with M7 to M9 held; 588 nets rerouted
        on M2 to M6
    * - ECO setup at SS, hold at FF
      - +44.5 ps, +4.6 ps
-     - -241.8 ps (floor +30 ps missed), +5.8 ps
+     - -72.5 ps at 14 endpoints (floor +30 ps missed; eco2-G -241.8 ps at
+       39), +6.3 ps
    * - ECO slew at SS
      - within 320 ps
-     - 14 pins over, worst 411 ps (missed)
+     - 7 pins over, worst 403 ps (missed; eco2-G 14 pins)
    * - ECO power in the workload
      - 56.376 mW
-     - 56.492 mW (target 56.376 mW missed)
+     - 56.491 mW (target 56.376 mW missed)
    * - ECO wire length
      - 566,921 µm
-     - 575,409 µm
+     - 575,250 µm
    * - Spares unused after ECO 1
      - (no spares)
-     - 976 of 1,383 (70.6%); each master at least 37.0% (targets met)
+     - 974 of 1,383 (70.4%); each master at least 37.0% (targets met)
    * - ECO equivalence, bench, coverage, mutants, gate-level
      - pass
      - pass; 16 of 16 mutations of the new logic caught
@@ -79,20 +84,21 @@ What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
 The whole run's clone had no locked limits beside it, so its lock check was
-not applicable; ``signoff lock`` on a clean checkout of ``86af43d`` beside
+not applicable; ``signoff lock`` on a clean checkout of ``857b391`` beside
 them passed. DRC sampled 50 of 247 windows and LVS traced metal to pins
 without device extraction, as in every release. The hand-off views of
-eco2-G were built and checked on main's build of the same layouts, not in
+eco2-H were built and checked on main's build of the same layouts, not in
 the whole run.
 
 What stays open
 ~~~~~~~~~~~~~~~
 
-- The ECO layout's setup (-241.8 ps) and slew (14 pins) misses, and the
-  power of both layouts, in ``signoff/pending`` with their causes. The
-  spare budget (2% of the cells, spread with no regard to ECO 1) holds too
-  few spares near the configuration registers for a single-cycle patch
-  path of nine gates at SS; seven assignments and repairs were tried.
+- The ECO layout's setup (-72.5 ps at 14 endpoints) and slew (7 pins)
+  misses, and the power of both layouts, in ``signoff/pending`` with their
+  causes. The spare budget (2% of the cells, spread with no regard to
+  ECO 1) holds too few spares near the configuration registers and the
+  counts for the patch's single-cycle paths at SS; eight assignments and
+  repairs were tried, the last (eco2-H) timing-driven.
 - Review finding E1 of ECO 1: a copy write answered with an error leaves its
   line undefined in the new set, and only COPY_ERRORS shows it. It is a
   weakness of the function released in 1.2.

@@ -12,25 +12,27 @@ for the done bitmap.
 ![Routed layout](runs/layout.png)
 
 The picture is the routed layout of main: route-F1 with ECO 1 on metal only
-(layout eco2-G, run record *ECO 1 on metal only*), drawn by
+(layout eco2-H, run record *ECO 1 on metal only*), drawn by
 `scripts/layout_picture.py` from `build/eco/flow/final.def` (`make
-eco-picture`) of commit `86af43d`. Spare cells are drawn white where unused
-(976) and magenta where the ECO took them into use (407).
+eco-picture`) of commit `210249c`. Spare cells are drawn white where unused
+(974) and magenta where the ECO took them into use (409).
 
 **Release 1.3 is not named yet: it is open.** Main holds its work: route-F1, a
 new base layout of the frozen RTL with 1,383 spare cells (plan, *Spare
-cells*), and ECO 1 made on route-F1 on metal only, layout eco2-G (plan,
-*ECO 1 on metal only*). `make` on main builds route-F1 and eco2-G; route-E1
-and eco1-D build from release 1.2's commit `6256ef3`. Release 1.3's whole
+cells*), and ECO 1 made on route-F1 on metal only, layout eco2-H (plan,
+*ECO 1 on metal only*). `make` on main builds route-F1 and eco2-H; route-E1
+and eco1-D build from release 1.2's commit `6256ef3`. The latest whole
 sign-off run, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
-`86af43d`, gave SIGNOFF PASS for `dhole_ire` (route-F1) and SIGNOFF OPEN
-for `dhole_ire_eco1` (eco2-G), whose setup misses its floor by 272 ps
-(-241.8 ps against +30 ps at SS) and whose slew misses at 14 pins (run
-record *Whole sign-off run of release 1.3*; `runs/signoff.csv` holds the
-figures that it recorded). Every project check passed on both layouts.
+`210249c`, gave SIGNOFF PASS for `dhole_ire` (route-F1) and SIGNOFF OPEN
+for `dhole_ire_eco1` (eco2-H), whose setup misses its floor by 102 ps
+(-72.5 ps against +30 ps at SS, at 14 endpoints) and whose slew misses at
+7 pins (run record *Whole sign-off run of eco2-H*; `runs/signoff.csv` holds
+the figures that it recorded). Every project check passed on both layouts.
 Route-F1 meets release 1.3's setup and hold targets and misses its power
 target by 0.060 mW. So release 1.3 cannot be named as built; the misses
-stand in `signoff/pending` with their causes.
+stand in `signoff/pending` with their causes. The first whole run of
+release 1.3, on `86af43d` with eco2-G, is recorded in *Whole sign-off run
+of release 1.3*.
 
 **Release 1.2 is commit `6256ef3` (tag `v1.2`), and it is signed off.** It
 adds ECO 1: a copy read that the old target answers with an error opcode now
@@ -94,13 +96,11 @@ are under `runs/`.
 
 ## Release 1.3 status
 
-Figures from release 1.3's whole sign-off run on a clean clone of
-`86af43d` (run record *Whole sign-off run of release 1.3*), unless the row
-names another run. Of the files that the run read, main's later commits
-change only `eco/eco.mk`, whose fix (`7cca055`) stops make from running the
-ECO stage again when nothing changed (the stage's output is the same byte
-for byte), and `tests/checks.mk`, which gains the report target `make
-cell-area`; the rest are docs, records and the integration tables' script.
+Figures from the whole sign-off run on a clean clone of `210249c` (run
+record *Whole sign-off run of eco2-H*), unless the row names another run.
+Main's later commits change docs, records, the integration notes' generated
+tables, the label of `make eco-port-arcs` and the reasons of the pending
+rows.
 
 | Target of release 1.3 | Bar | Result | Run |
 |---|---|---|---|
@@ -108,23 +108,23 @@ cell-area`; the rest are docs, records and the integration tables' script.
 | Route-F1 setup at SS | at least +30 ps | +40.0 ps | whole run |
 | Route-F1 hold at FF | at least +2.3 ps | +5.9 ps | whole run |
 | Route-F1 power in the workload | at most 56.406 mW | 56.466 mW (missed by 0.060 mW) | whole run |
-| ECO layout (eco2-G) signed off | SIGNOFF PASS | SIGNOFF OPEN: slack, electrical and the setup goal | whole run |
+| ECO layout (eco2-H) signed off | SIGNOFF PASS | SIGNOFF OPEN: slack, electrical and the setup goal | whole run |
 | ECO 1: cells added, removed, resized, moved | 0 each | 0 each; frozen passes 9 of 9 with M7, M8 and M9 held | whole run |
-| ECO 1: setup at SS, hold at FF | at least +30 ps and +2.3 ps | -241.8 ps at 39 ends (missed), +5.8 ps | whole run |
-| ECO 1: slew | at most 320 ps | 14 pins over, worst 411 ps (missed) | whole run |
-| ECO 1: power in the workload | at most 56.376 mW | 56.492 mW (missed) | whole run |
+| ECO 1: setup at SS, hold at FF | at least +30 ps and +2.3 ps | -72.5 ps at 14 ends (missed; eco2-G -241.8 ps at 39), +6.3 ps | whole run |
+| ECO 1: slew | at most 320 ps | 7 pins over, worst 403 ps (missed; eco2-G 14) | whole run |
+| ECO 1: power in the workload | at most 56.376 mW | 56.491 mW (missed) | whole run |
 | ECO 1: equivalence (equiv, rtl), mutants, coverage, bench, gate-level | pass | all pass | whole run |
-| ECO 1: nets rerouted, layers changed | recorded | 681 nets; M2 to M6 and VIA12 to VIA56 | whole run, `make eco-layers` |
-| ECO 1: spares unused | half of all, a third of each master | 70.6% of 1,383; lowest master BUFx4 at 37.0% | `scripts/spare_list.py` in the whole run |
+| ECO 1: nets rerouted, layers changed | recorded | 588 nets in the stage's last round; M2 to M6 and VIA12 to VIA56 | whole run, `make eco-layers` |
+| ECO 1: spares unused | half of all, a third of each master | 70.4% of 1,383; lowest master BUFx4 at 37.0% | `scripts/spare_list.py` in the whole run |
 | Project checks on both layouts | pass | scan flush (17 chains), four-state reset check on RTL and netlist, rule report (0 violations), SLVT share (6.4% of 64,380), spare list and its self-test, 16 of 16 mutations caught | whole run |
-| Release 1.1's targets | hold cells at most 1,200; power, area and wire below release 1.0 | route-F1: 3,204 hold cells, 56.466 mW, 9,904.6 µm², 562,790 µm; eco2-G: 3,204, 56.492 mW, 9,904.6 µm², 575,409 µm (all missed) | `scripts/release_targets.py` on the whole run |
-| Hand-off views of eco2-G | checks pass | read-back within 2.12 ps, LEF check passes (and fails on the router's abstract) | `make handoff` on main's build of `86af43d`'s layouts |
+| Release 1.1's targets | hold cells at most 1,200; power, area and wire below release 1.0 | route-F1: 3,204 hold cells, 56.466 mW, 9,904.6 µm², 562,790 µm; eco2-H: 3,204, 56.491 mW, 9,904.6 µm², 575,250 µm (all missed) | `scripts/release_targets.py` on the whole run |
+| Hand-off views of eco2-H | checks pass | read-back within 0.01 ps, LEF check passes (and fails on the router's abstract) | `make handoff` on main's build of `210249c`'s layouts |
 
-`signoff lock` on a clean checkout of `86af43d` beside the locked limits
+`signoff lock` on a clean checkout of `857b391` beside the locked limits
 gave LOCK PASS; the whole run's own clone had no locked limits beside it, so
 its lock check was not applicable. `make ci` (`.ci/run`) passed on fresh
 clones of `dda1bc6` (5 min 47 s), `ffc8ed9` (5 min 27 s) and `8ce6ff9`
-(5 min 21 s) with an empty HOME; later commits change only this file.
+(5 min 21 s) with an empty HOME; its result on main's head is below.
 
 ## Closed and open
 
@@ -149,25 +149,28 @@ integration notes*), and the cause of the Liberty read-back gap on
 
 Open:
 
-- Release 1.3 (spare cells and ECO 1 on metal only) is open. Its whole
-  run signed route-F1 off, but the metal-only ECO (eco2-G) misses its setup
-  floor by 272 ps (-241.8 ps at SS at 39 endpoints, rows
+- Release 1.3 (spare cells and ECO 1 on metal only) is open. Its latest
+  whole run signed route-F1 off, but the metal-only ECO (eco2-H) misses its
+  setup floor by 102 ps (-72.5 ps at SS at 14 endpoints, rows
   `dhole_ire_eco1:slack` and `dhole_ire_eco1:goals:setup_slack_ns`): the
-  patch's answer gates and count logic take x1 spares up to 90 µm from
-  their registers, since the spare budget (2% of the cells, spread with no
-  regard to ECO 1) holds too few near them; seven assignments and repairs
-  were tried (run record *ECO 1 on metal only*). 14 pins exceed the slew
-  limit (row `dhole_ire_eco1:electrical`): 10 on long patch nets and 4 on
-  scan links that the ECO's chain-tail order makes. The ECO layout draws
-  56.492 mW against eco1-D's 56.376 mW, and route-F1 56.466 mW against its
-  56.406 mW target (row `route-f1-targets`).
+  counts' carry paths, launched by an x1 spare flop that drives the whole
+  carry logic, and answer registers whose gate lies far from them, since
+  the spare budget (2% of the cells) holds too few spares near the
+  registers; eight assignments and repairs were tried, the last a
+  timing-driven assignment with port taps and buffer trees that took the
+  miss from -241.8 ps at 39 endpoints to -72.5 ps at 14 (run record *ECO 1
+  on metal only*). 7 pins exceed the slew limit (row
+  `dhole_ire_eco1:electrical`): 4 on the output net of a count's low-bit
+  spare flop and 3 on scan links that the ECO's chain-tail order makes. The
+  ECO layout draws 56.491 mW against eco1-D's 56.376 mW, and route-F1
+  56.466 mW against its 56.406 mW target (row `route-f1-targets`).
 - Review finding E1 of ECO 1 (*Dhole-IRE design review*): a copy write that
   is answered with an error leaves its line undefined in the new set, and
   only the COPY_ERRORS count shows it. That is a weakness of the released
   function of release 1.2.
 
 - Release 1.1's hold-cell target is missed: route-E1 has 2,384 hold cells
-  and eco1-D 2,392, route-F1 and eco2-G 3,204, against at most 1,200
+  and eco1-D 2,392, route-F1 and eco2-H 3,204, against at most 1,200
   (`signoff/pending`, row `hold-cells`). The port inputs keep 2,107, 2,112
   and 2,510 of them. Their hold
   checks get no reconvergence credit against the register that the budgets
@@ -175,7 +178,7 @@ Open:
   mean that were built moved the need to the registers that they feed (run
   record *Clock structure of release 1.1*).
 - Release 1.1's wire-length target is missed on every layout since
-  release 1.1, and on route-F1 and eco2-G its power and cell-area targets
+  release 1.1, and on route-F1 and eco2-H its power and cell-area targets
   too (row `release-targets`; the spares take 1.75% of the cell area). The falling seam order that spares 271 scan hold
   cells lengthens the chains, and the shorter orders and larger leaf
   clusters that were tried gave more hold cells or missed the setup floor.
@@ -187,7 +190,7 @@ Open:
   released placement (run record *ECO 1 on route-E1 (release 1.2)*).
   `make release-targets` and `make eco-release-targets` show these misses.
 - The placed count is 69,244 instances with taps and macros on route-F1
-  and eco2-G (66,949 on eco1-D), about two fifths above the statement of
+  and eco2-H (66,949 on eco1-D), about two fifths above the statement of
   work's estimate of 50,000.
 - Mutant 26 survives (27 in the ECO's draw). It leaves one entry of one
   bitmap write queue without its forced write, so that row waits until the
@@ -229,7 +232,9 @@ route-E1 and then ECO 1 on it, and the two sign-off runs go side by side
 adds the spare list and its self-test to the project's checks. On release 1.1 (`c32c2cb`) and release 1.0 (`cb2eaad`) it
 builds and signs off route-E1 and route-D1. `make gds` stops at the base
 layout's GDS (route-F1 on main), and `make eco-gds` at the ECO's. On main
-the whole `make signoff` took 46 minutes on this machine (15 cores).
+the whole `make signoff` took 46 minutes on this machine (15 cores). The
+metal-only ECO stage runs its eight assignment starts, and then eight
+one-thread probes of them, at once, about 1.5 minutes in all.
 
 | Command | What it does |
 |---|---|
@@ -238,7 +243,7 @@ the whole `make signoff` took 46 minutes on this machine (15 cores).
 | `make place`, `make gds` | layout through placement, then to route-F1's routed GDS (main; route-E1 on `6256ef3`) |
 | `make eco-sources` | the patched copy of the sources under `build/eco/src/`, from `eco/*.patch` |
 | `make eco`, `make eco-gds` | ECO 1 on metal only on route-F1's routed database (main; on route-E1 at `6256ef3`), then its GDS, under `build/eco/flow/` |
-| `make handoff` | the hand-off views of the ECO layout (eco2-G on main, eco1-D on `6256ef3`) under `build/eco/flow/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the func and shift SDC and the rule report, with the LEF, SDC and Liberty read-back checks (`HANDOFF_FLOW=build/flow` gives the base layout's under `build/flow/views/`) |
+| `make handoff` | the hand-off views of the ECO layout (eco2-H on main, eco1-D on `6256ef3`) under `build/eco/flow/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the func and shift SDC and the rule report, with the LEF, SDC and Liberty read-back checks (`HANDOFF_FLOW=build/flow` gives the base layout's under `build/flow/views/`) |
 | `make signoff` | both whole sign-off runs and the project's own checks of both layouts (scan flush, four-state reset check, rule report, SLVT share, the ECO's mutation check) |
 | `make eco-bench`, `make eco-mutants`, `make eco-checks` | the ECO's bench runs, its 16 hand-written mutations, and its own layout checks |
 | `make hold-cells`, `make eco-hold-cells`, `make hold-correlation` | hold cells by endpoint class on the base layout (against release 1.1's target) and on the ECO layout, and each stage's hold estimate against the extraction after it (the last after `make signoff`) |
