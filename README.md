@@ -123,8 +123,9 @@ rows.
 `signoff lock` on a clean checkout of `857b391` beside the locked limits
 gave LOCK PASS; the whole run's own clone had no locked limits beside it, so
 its lock check was not applicable. `make ci` (`.ci/run`) passed on fresh
-clones of `dda1bc6` (5 min 47 s), `ffc8ed9` (5 min 27 s) and `8ce6ff9`
-(5 min 21 s) with an empty HOME; its result on main's head is below.
+clones of `dda1bc6` (5 min 47 s), `ffc8ed9` (5 min 27 s), `8ce6ff9`
+(5 min 21 s) and `719da28` (6 min 29 s) with an empty HOME; later commits
+change only this file.
 
 ## Closed and open
 
