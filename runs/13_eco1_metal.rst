@@ -106,6 +106,11 @@ and the slew misses from 21 to 10; the worst path stays:
      - -121.8
      - 23
      - 8
+   * - eco2-I
+     - eco2-H with the counts' saturation in their gates' enable and repeaters on long scan links (*Saturation in the gates' enable (eco2-I)* below)
+     - -61.9
+     - 8
+     - 1
 
 Why it misses
 -------------
@@ -374,6 +379,77 @@ first choice of slew repair on nets with slack to spare were too weak for
 those nets (39 misses, up to 508 ps at their outputs). The spares are the
 bound: within 20 µm of the answer registers' centre lie 4 AO22x1, 5
 AOI21x1, 10 NOR2x1 and 16 inverters for 37 answer gates.
+
+Saturation in the gates' enable (eco2-I)
+----------------------------------------
+
+eco2-H's worst paths were the counts' carry paths: every count bit's next
+state held the 16-bit saturation test, so the x1 spare flop of each bit
+drove the whole carry and saturation logic. eco2-I, at commit ``580a1aa``,
+moves the saturation test into the count's clock gate: the gate opens on
+reset, START, or the error flag while the count is below ``0xFFFF``, so a
+saturated count is never clocked and its next state is only the increment
+(``eco/patch.sv``). Each count flop is still clocked only when it changes.
+The patch came out 10 cells smaller (314), and the counts left the list of
+misses. Trials on the flow's extraction, each from eco2-H's stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 10 10
+
+   * - Step
+     - Setup, SS (ps)
+     - Ends short
+     - Slew misses
+   * - saturation in the gates' enable
+     - -55.7
+     - 5
+     - 3
+   * - the same, the root-port inputs 200 ps later in the patch's synthesis, for a shallower error decode
+     - -121.8
+     - 19
+     - 20
+   * - the same, the answer gates placed first, tightest first, and held (AO22x1, or AOI21x1 and INVx3)
+     - -107.9
+     - 51
+     - 10
+   * - saturation in the gates' enable, repeaters on scan links longer than 100 µm
+     - -61.9
+     - 8
+     - 1
+
+The second and third rows changed the patch or the answer gates' places,
+and with them the whole assignment: the answer registers missed by up to
+122 ps in the second, and the counts' gate enables by up to 108 ps in the
+third, where the answer gates had taken the spares near the counts. Both
+were dropped. A second slew and setup round on the extracted wires, tried on
+eco2-H, found no spare within reach and rerouted the patch for nothing, and
+was dropped too. On the first row ``signoff run ... --only
+slack,electrical`` read setup -46.8 ps at 4 endpoints and 2 slew pins, both
+on chain-tail scan links (``spare_c5r0_28/SI`` at 389 ps, the output of
+``spare_c2r6_36`` at 373 ps) that the placement estimate had read below the
+limit. The last row gives every such link longer than 100 µm a repeater
+beside its driver (7 links), as setup repair takes one. On it, sign-off
+read:
+
+::
+
+    FAIL  electrical   13 of 14 items passed, 145 s
+            fail pending/*: nothing fails under the pending row dhole_ire_eco1:electrical: remove the row
+    OPEN  slack        35 of 36 items passed, 146 s
+            fail setup/func/SS: -0.047343 ns (at least 0), rp_drs_opcode[0] to spare_c5r1_33/D; 4 of 30260 endpoints miss, by 0.08382 ns in all
+    PASS  structure    6 of 6 items passed, 32 s
+    PASS  equiv        6 of 6 items passed, 79 s
+    PASS  frozen       9 of 9 items passed, 111 s
+
+Every pin now meets the slew limit, so the pending row of the electrical
+check was removed. ``make eco-checks`` passed on it. The four endpoints
+that still miss are the two error flags, whose data paths from the
+root-port inputs run through a 12-gate decode on x1 spares and end in a
+BUFx2 that hold repair put before the flag (-47.3 and -0.1 ps), and two
+answer registers behind the released read decode (-31.7 and -4.6 ps).
+Without that BUFx2 the worst flag would read about -4 ps; the hold repair
+pads the flag's data pin as a whole, although only its short paths need it.
 
 Not checked here
 ----------------
