@@ -534,8 +534,7 @@ F1-A). The shared tie cell, hold repair, the padding and the M7 tracks held.
        assignment weighs the answer nets four times. The AO22x1 cells still
        come from most of the die. eco2-H assigns by a delay model of the
        patch and makes an answer gate with no AO22x1 near its register from
-       an AOI21x1 and an INVx3 there; the setup miss stays open (eco2-I:
-       -47.3 ps at 4 endpoints).
+       an AOI21x1 and an INVx3 there; the setup miss stays open (-72.5 ps).
      - run record *ECO 1 on metal only*, ECO sign-off slack
    * - S5
      - Only 2 register groups lie within 20 µm of eco1-D's flops, and a count's
@@ -545,10 +544,7 @@ F1-A). The shared tie cell, hold repair, the padding and the M7 tracks held.
        next state, and synthesis counts wire on every load, which made the
        logic 9 to 10 gates deep. Pairs and gates are assigned by weighted
        wire length. eco2-H keeps each count's pairs in a compact cluster of
-       groups and synthesizes the patch at 520 ps, and eco2-I moves the
-       saturation test into the counts' gate enables; the counts then meet
-       setup, and the miss stays open on the error flags and two answer
-       registers.
+       groups and synthesizes the patch at 520 ps. The miss stays open.
      - run record *ECO 1 on metal only*
    * - S6
      - The stage repairs hold only, ignores the setup margin that make passes,

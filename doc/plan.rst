@@ -1852,9 +1852,9 @@ spare flop comes with a gate. The patch has three gates:
      - Next state
    * - read count
      - 16
-     - reset, START, or the read error flag while the count is below
-       ``0xFFFF``
-     - 0 on reset or START, otherwise the count + 1
+     - reset, START, or the read error flag
+     - 0 on reset or START, otherwise the count + 1 below ``0xFFFF`` and
+       the count at it
    * - write count
      - 16
      - the same with the write error flag
@@ -1865,13 +1865,9 @@ spare flop comes with a gate. The patch has three gates:
      - 0 on reset, otherwise the next flag
 
 A flop is then clocked only when it may change, as in trial eco1-G, which
-drew 56.323 mW on route-E1 with one gate for all 34 flops. A gate's enable
-needs about 100 ps of setup at SS, so until eco2-H the saturation test
-stayed out of the enable, in every count bit's next state; there it made
-each bit's x1 spare flop drive the whole carry and saturation logic, and
-the counts' carry paths missed setup. From eco2-I the test is in the
-enable, where it costs one AND tree ahead of the gate, and a saturated
-count is simply not clocked. The flags' gate opens on every error
+drew 56.323 mW on route-E1 with one gate for all 34 flops. The saturation
+test stays out of the enable, because a gate's enable needs about 100 ps of
+setup at SS. For the same reason the flags' gate opens on every error
 answer to a copy, whichever migration it names and whether the input takes
 it (eco2-H): the flags then load their next state, which differs from the
 present one only on such an answer or while a flag is set, and the tag
@@ -1961,10 +1957,7 @@ after it that every core chain still ends at its own scan output with no
 used spare flop after an unused one. Hold repair counts the moved scan
 inputs with the data pins.
 
-Repair is done with further spares only. A chain-tail scan link longer
-than 100 µm first gets a repeater beside its driver, since the placement
-estimate reads such links below the slew limit that their routes then
-break. A patch net whose loads see too
+Repair is done with further spares only. A patch net whose loads see too
 slow a slew takes the free BUFx4, else BUFx2, nearest to its loads, if one
 lies within 20 µm, and the loads move behind it. A net of more than four
 loads, such as the answer gates' select, gets a tree instead: its loads
@@ -2038,10 +2031,11 @@ west. A master that the patch needs in numbers comes from most of the die:
 within 20 µm of the answer registers' centre lie 4 AO22x1, 5 AOI21x1, 10 NOR2x1 and
 16 inverters for 37 answer gates, and a chain of x1 gates crosses tens of
 microns between spares. Route-F1's spares cannot meet every single-cycle
-path of the patch at SS (run record *ECO 1 on metal only*): eco2-I misses
-the setup floor on the error flags' data paths from the root-port inputs
-and on two answer registers. A repeater on each patch flop's output took
-the BUFx4 and INVx3 spares that slew repair needs, within the third of each
-master kept free, and the slew misses rose from 8 to 40 (eco2-H). Hold repair draws on 108 hold buffers and 27 BUFx2
+path of the patch at SS (run record *ECO 1 on metal only*): eco2-H misses
+the setup floor on the counts' carry paths, launched by an x1 spare flop
+that drives the whole carry logic, and on answer registers whose gate lies
+far from them. A repeater on each patch flop's output took the BUFx4 and
+INVx3 spares that slew repair needs, within the third of each master kept
+free, and the slew misses rose from 8 to 40. Hold repair draws on 108 hold buffers and 27 BUFx2
 and 27 BUFx4 cells spread over the die, so a cluster of hold misses in one
 area can use up the nearby ones.

@@ -95,8 +95,8 @@ module eco1_patch (
   // whose setup at the gate is long.
   assign flags_enable = reset | copy_read_error | copy_write_error
                       | (rp_drs_valid & input_read_error) | (rp_ndr_valid & input_write_error);
-  assign read_count_enable = clear_counts | (copy_read_error & ~&copy_read_errors);
-  assign write_count_enable = clear_counts | (copy_write_error & ~&copy_write_errors);
+  assign read_count_enable = clear_counts | copy_read_error;
+  assign write_count_enable = clear_counts | copy_write_error;
 
   ICGx1_ASAP7_75t_R u_flags_gate (
     .CLK(clk),
@@ -131,12 +131,12 @@ module eco1_patch (
   end
 
   // Counts
-  // A count's gate stays shut once the count has saturated, so its next state is only the increment,
-  // and the saturation test leaves the sixteen bits' data paths for the gate's enable.
+  // The gates open on every error answer, so a count that has saturated is held in its next state. The
+  // saturation test stays off the gate's enable, whose setup at the gate is long.
   always_ff @(posedge read_count_clk) begin
     if (clear_counts) begin
       copy_read_errors <= 16'd0;
-    end else begin
+    end else if (~&copy_read_errors) begin
       copy_read_errors <= copy_read_errors + 16'd1;
     end
   end
@@ -144,7 +144,7 @@ module eco1_patch (
   always_ff @(posedge write_count_clk) begin
     if (clear_counts) begin
       copy_write_errors <= 16'd0;
-    end else begin
+    end else if (~&copy_write_errors) begin
       copy_write_errors <= copy_write_errors + 16'd1;
     end
   end

@@ -1430,27 +1430,6 @@ if {[info exists ::env(ECO_PROBE_ANSWER)]} {
   close $handle
   exit
 }
-# Long scan links
-# The chain tails' new links can run over most of the die's height from an x1 spare flop, and the
-# placement estimate reads their slew below what the routed wire gives (two such links missed the slew
-# limit at sign-off in trial eco2-H). A link longer than 100 um gets a repeater beside its driver, as
-# setup repair takes one: a free BUFx4, else two INVx3, else a BUFx2, each master keeping a third free.
-set link_repeaters 0
-dict for {name net} $touched {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set loads [lsearch -all -inline [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ?*]
-  set driver [$net getFirstOutput]
-  if {[llength $loads] != 1 || $driver eq "NULL" || [[[lindex $loads 0] getMTerm] getName] ne "SI"} {
-    continue
-  }
-  if {[distance [centre [$driver getInst]] [centre [[lindex $loads 0] getInst]]] > 100 * $dbu} {
-    incr link_repeaters [split_for_setup $net]
-  }
-}
-estimate_parasitics -placement
-puts "eco1: $link_repeaters spare repeaters on long scan links, [violations]"
 set slew_inserted [repair_slew_with_spares]
 puts "eco1: $slew_inserted spare buffers for slew and load, [violations]"
 set setup_inserted [repair_setup_with_spares $::env(ECO_SETUP_MARGIN)]
@@ -1524,7 +1503,7 @@ if {$added || $changed || $removed} {
 }
 set report [open $report_dir/eco1.txt w]
 puts $report "patch cells [llength $eco_cells], on spares [dict size $assigned], spare clock gates [llength $used_gates]"
-puts $report "repeaters from spares on long scan links $link_repeaters, buffers from spares for slew and load $slew_inserted, repeaters from spares for setup $setup_inserted, hold buffers from spares [expr {$hold_inserted + $late_hold}]"
+puts $report "buffers from spares for slew and load $slew_inserted, repeaters from spares for setup $setup_inserted, hold buffers from spares [expr {$hold_inserted + $late_hold}]"
 foreach entry $repairs {
   lassign $entry spare master inst pin
   puts $report "  $spare $master before [$inst getName]/$pin"
