@@ -383,7 +383,7 @@ AOI21x1, 10 NOR2x1 and 16 inverters for 37 answer gates.
 Saturation in the gates' enable (eco2-I)
 ----------------------------------------
 
-eco2-H's worst paths were the counts' carry paths: every count bit's next
+This trial is not on main (below). eco2-H's worst paths were the counts' carry paths: every count bit's next
 state held the 16-bit saturation test, so the x1 spare flop of each bit
 drove the whole carry and saturation logic. eco2-I, at commit ``580a1aa``,
 moves the saturation test into the count's clock gate: the gate opens on
@@ -450,6 +450,24 @@ BUFx2 that hold repair put before the flag (-47.3 and -0.1 ps), and two
 answer registers behind the released read decode (-31.7 and -4.6 ps).
 Without that BUFx2 the worst flag would read about -4 ps; the hold repair
 pads the flag's data pin as a whole, although only its short paths need it.
+
+The whole run of eco2-I (run record *Whole sign-off run of eco2-I*) then
+failed the clocks check: the error flags, which the root-port inputs reach,
+are port registers, and eco2-I put their pair on a spare group whose gate
+hangs on a late leaf, 62.7 ps from the port registers' mean clock arrival
+against the 47.2 ps that sign-off allows (eco2-H: 33.5 ps). Main therefore
+keeps eco2-H's design. Two steps were tried after it, on the flow's
+extraction only:
+
+- eco2-J holds a register pair that a port reaches to the groups whose
+  clock arrives in the middle half of all groups'; the assignment that
+  followed routed at -81.6 ps at 10 endpoints with 9 slew misses.
+- Hold buffers placed on the short branch of the worst hold path, at the
+  first input of a patch gate whose own setup slack can take one, rather
+  than at the register's pin, took the worst error flag from -57 to -22 ps
+  on eco2-I, while an answer register stayed at -60 ps.
+
+Neither was signed off, and neither is on main.
 
 Not checked here
 ----------------

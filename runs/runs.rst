@@ -306,3 +306,14 @@ without fill.
      - 9,905 and 2,809 of macros, 56.7% (no cell added)
      - 69,244
      - 13_eco1_metal, 15_whole_signoff
+   * - eco2-I
+     - eco2-H with the counts' saturation in their gates' enable and repeaters on long scan links (not kept)
+     - ECO stage, whole sign-off (FAIL on port-register skew)
+     - -61.9 (-47.3 at sign-off, 4 ends)
+     - not read (84 at sign-off)
+     - +7.4 (+5.6 at sign-off)
+     - not read
+     - 0
+     - 9,905 and 2,809 of macros, 56.7% (no cell added)
+     - 69,244
+     - 13_eco1_metal, 16_whole_signoff
