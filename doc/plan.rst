@@ -2036,6 +2036,10 @@ the setup floor on the counts' carry paths, launched by an x1 spare flop
 that drives the whole carry logic, and on answer registers whose gate lies
 far from them. A repeater on each patch flop's output took the BUFx4 and
 INVx3 spares that slew repair needs, within the third of each master kept
-free, and the slew misses rose from 8 to 40. Hold repair draws on 108 hold buffers and 27 BUFx2
+free, and the slew misses rose from 8 to 40. The assignment does not hold a register pair that a port reaches
+(the error flags) to a spare group near the port registers' mean clock
+arrival, which sign-off bounds at 47.2 ps: eco2-H met it by where its
+flags landed (33.5 ps), and trial eco2-I missed it (62.7 ps, run record
+*Whole sign-off run of eco2-I*). Hold repair draws on 108 hold buffers and 27 BUFx2
 and 27 BUFx4 cells spread over the die, so a cluster of hold misses in one
 area can use up the nearby ones.

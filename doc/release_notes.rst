@@ -98,7 +98,10 @@ What stays open
   causes. The spare budget (2% of the cells, spread with no regard to
   ECO 1) holds too few spares near the configuration registers and the
   counts for the patch's single-cycle paths at SS; eight assignments and
-  repairs were tried, the last (eco2-H) timing-driven.
+  repairs were tried, the last (eco2-H) timing-driven. Trial eco2-I
+  reached -47.3 ps at 4 endpoints and met the slew limit, but failed the
+  port-register skew limit in its whole run (run record *Whole sign-off
+  run of eco2-I*), so it is not on main.
 - Review finding E1 of ECO 1: a copy write answered with an error leaves its
   line undefined in the new set, and only COPY_ERRORS shows it. It is a
   weakness of the function released in 1.2.

@@ -164,7 +164,14 @@ Open:
   `dhole_ire_eco1:electrical`): 4 on the output net of a count's low-bit
   spare flop and 3 on scan links that the ECO's chain-tail order makes. The
   ECO layout draws 56.491 mW against eco1-D's 56.376 mW, and route-F1
-  56.466 mW against its 56.406 mW target (row `route-f1-targets`).
+  56.466 mW against its 56.406 mW target (row `route-f1-targets`). A later
+  trial, eco2-I (the counts' saturation in their clock gates' enable and
+  repeaters on long scan links), reached -47.3 ps at 4 endpoints with every
+  pin within the slew limit, but its whole run failed the port-register
+  skew limit (62.7 ps against 47.2 ps at the error flags' spare flops), so
+  main keeps eco2-H (run record *Whole sign-off run of eco2-I*). The
+  assignment does not yet hold port registers to spare groups near the
+  mean clock arrival.
 - Review finding E1 of ECO 1 (*Dhole-IRE design review*): a copy write that
   is answered with an error leaves its line undefined in the new set, and
   only the COPY_ERRORS count shows it. That is a weakness of the released
