@@ -84,8 +84,8 @@ What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
 The whole run's clone had no locked limits beside it, so its lock check was
-not applicable; ``signoff lock`` on a clean checkout of ``857b391`` beside
-them passed. DRC sampled 50 of 247 windows and LVS traced metal to pins
+not applicable; ``signoff lock`` on clean checkouts of ``857b391`` and
+``9c7ca00`` beside them passed. DRC sampled 50 of 247 windows and LVS traced metal to pins
 without device extraction, as in every release. The hand-off views of
 eco2-H were built and checked on main's build of the same layouts, not in
 the whole run.

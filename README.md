@@ -120,12 +120,12 @@ rows.
 | Release 1.1's targets | hold cells at most 1,200; power, area and wire below release 1.0 | route-F1: 3,204 hold cells, 56.466 mW, 9,904.6 µm², 562,790 µm; eco2-H: 3,204, 56.491 mW, 9,904.6 µm², 575,250 µm (all missed) | `scripts/release_targets.py` on the whole run |
 | Hand-off views of eco2-H | checks pass | read-back within 0.01 ps, LEF check passes (and fails on the router's abstract) | `make handoff` on main's build of `210249c`'s layouts |
 
-`signoff lock` on a clean checkout of `857b391` beside the locked limits
-gave LOCK PASS; the whole run's own clone had no locked limits beside it, so
+`signoff lock` on clean checkouts of `857b391` and `9c7ca00` beside the
+locked limits gave LOCK PASS; the whole run's own clone had no locked limits beside it, so
 its lock check was not applicable. `make ci` (`.ci/run`) passed on fresh
 clones of `dda1bc6` (5 min 47 s), `ffc8ed9` (5 min 27 s), `8ce6ff9`
-(5 min 21 s) and `719da28` (6 min 29 s) with an empty HOME; later commits
-change only this file.
+(5 min 21 s), `719da28` (6 min 29 s) and `9c7ca00` (6 min 2 s) with an
+empty HOME; later commits change only this file and the release notes.
 
 ## Closed and open
 
