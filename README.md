@@ -21,9 +21,10 @@ eco-picture`) of commit `210249c`. Spare cells are drawn white where unused
 new base layout of the frozen RTL with 1,383 spare cells (plan, *Spare
 cells*), and ECO 1 made on route-F1 on metal only, layout eco2-H (plan,
 *ECO 1 on metal only*). `make` on main builds route-F1 and eco2-H; route-E1
-and eco1-D build from release 1.2's commit `6256ef3`. The latest whole
-sign-off run, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
-`210249c`, gave SIGNOFF PASS for `dhole_ire` (route-F1) and SIGNOFF OPEN
+and eco1-D build from release 1.2's commit `6256ef3`. The whole sign-off run
+of main's design, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
+`210249c` (whose design files the head has again after trial eco2-I, below),
+gave SIGNOFF PASS for `dhole_ire` (route-F1) and SIGNOFF OPEN
 for `dhole_ire_eco1` (eco2-H), whose setup misses its floor by 102 ps
 (-72.5 ps against +30 ps at SS, at 14 endpoints) and whose slew misses at
 7 pins (run record *Whole sign-off run of eco2-H*; `runs/signoff.csv` holds
