@@ -4,14 +4,16 @@ Dhole-IRE releases
 Release 1.3 (open)
 ------------------
 
-Release 1.3 is not named. Its latest whole sign-off run, ``make signoff
-SIGNOFF_FLAGS=--record`` on a clean clone of ``210249c``, gave SIGNOFF PASS
+Release 1.3 is not named. The whole sign-off run of main's design, ``make
+signoff SIGNOFF_FLAGS=--record`` on a clean clone of ``210249c``, gave SIGNOFF PASS
 for ``dhole_ire`` (route-F1) and SIGNOFF OPEN for ``dhole_ire_eco1``
 (eco2-H), with every project check passing on both layouts (run record
 *Whole sign-off run of eco2-H*). Main holds the figures that run recorded in
 ``runs/signoff.csv``. The ECO layout misses its setup floor and the slew
 limit, so release 1.3 cannot be named as built. The first whole run, on
-``86af43d`` with eco2-G, is recorded in *Whole sign-off run of release 1.3*.
+``86af43d`` with eco2-G, is recorded in *Whole sign-off run of release 1.3*,
+and the later run of trial eco2-I, on ``cd28ea5``, in *Whole sign-off run of
+eco2-I*.
 
 What changes
 ~~~~~~~~~~~~
