@@ -2040,6 +2040,8 @@ free, and the slew misses rose from 8 to 40. The assignment does not hold a regi
 (the error flags) to a spare group near the port registers' mean clock
 arrival, which sign-off bounds at 47.2 ps: eco2-H met it by where its
 flags landed (33.5 ps), and trial eco2-I missed it (62.7 ps, run record
-*Whole sign-off run of eco2-I*). Hold repair draws on 108 hold buffers and 27 BUFx2
+*Whole sign-off run of eco2-I*). The flags want the spare groups near the
+east ports, whose gates hang on late leaves, so that limit and their setup
+pull them apart. Hold repair draws on 108 hold buffers and 27 BUFx2
 and 27 BUFx4 cells spread over the die, so a cluster of hold misses in one
 area can use up the nearby ones.

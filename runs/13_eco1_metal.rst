@@ -456,7 +456,7 @@ failed the clocks check: the error flags, which the root-port inputs reach,
 are port registers, and eco2-I put their pair on a spare group whose gate
 hangs on a late leaf, 62.7 ps from the port registers' mean clock arrival
 against the 47.2 ps that sign-off allows (eco2-H: 33.5 ps). Main therefore
-keeps eco2-H's design. Two steps were tried after it, on the flow's
+keeps eco2-H's design. Three steps were tried after it, on the flow's
 extraction only:
 
 - eco2-J holds a register pair that a port reaches to the groups whose
@@ -467,7 +467,13 @@ extraction only:
   than at the register's pin, took the worst error flag from -57 to -22 ps
   on eco2-I, while an answer register stayed at -60 ps.
 
-Neither was signed off, and neither is on main.
+- Among eco2-I's eight probed starts, preferring those whose flags' pair
+  sits on a group clocked in the middle half found one such start of
+  eight, and it routed at -145.2 ps at 23 endpoints with 5 slew misses:
+  the flags want the groups near the east ports, whose gates hang on late
+  leaves.
+
+None of these was signed off, and none is on main.
 
 Not checked here
 ----------------

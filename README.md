@@ -126,7 +126,7 @@ locked limits gave LOCK PASS; the whole run's own clone had no locked limits bes
 its lock check was not applicable. `make ci` (`.ci/run`) passed on fresh
 clones of `dda1bc6` (5 min 47 s), `ffc8ed9` (5 min 27 s), `8ce6ff9`
 (5 min 21 s), `719da28` (6 min 29 s) and `9c7ca00` (6 min 2 s) with an
-empty HOME; later commits change only this file and the release notes.
+empty HOME; later commits change only docs and run records.
 
 ## Closed and open
 
