@@ -242,6 +242,46 @@ def is_scan_flop(master):
     return master.startswith("SDF")
 
 
+def gate_value(master, values):
+    """Output of a simple gate for input values 0, 1 or None (unknown), or None."""
+    kind = re.match(r"([A-Z]+\d*)", master).group(1) if re.match(r"[A-Z]", master) else ""
+
+    def v(pin):
+        return values.get(pin)
+
+    def and_(*items):
+        if any(item == 0 for item in items):
+            return 0
+        return 1 if all(item == 1 for item in items) else None
+
+    def or_(*items):
+        if any(item == 1 for item in items):
+            return 1
+        return 0 if all(item == 0 for item in items) else None
+
+    def not_(item):
+        return None if item is None else 1 - item
+
+    if is_buffer(master):
+        return v("A")
+    if is_inverter(master):
+        return not_(v("A"))
+    forms = {
+        "NAND2": lambda: not_(and_(v("A"), v("B"))),
+        "NOR2": lambda: not_(or_(v("A"), v("B"))),
+        "AND2": lambda: and_(v("A"), v("B")),
+        "OR2": lambda: or_(v("A"), v("B")),
+        "AO22": lambda: or_(and_(v("A1"), v("A2")), and_(v("B1"), v("B2"))),
+        "AOI22": lambda: not_(or_(and_(v("A1"), v("A2")), and_(v("B1"), v("B2")))),
+        "AO21": lambda: or_(and_(v("A1"), v("A2")), v("B")),
+        "AOI21": lambda: not_(or_(and_(v("A1"), v("A2")), v("B"))),
+        "OA21": lambda: and_(or_(v("A1"), v("A2")), v("B")),
+        "OAI21": lambda: not_(and_(or_(v("A1"), v("A2")), v("B"))),
+        "OAI22": lambda: not_(and_(or_(v("A1"), v("A2")), or_(v("B1"), v("B2")))),
+    }
+    return forms[kind]() if kind in forms else None
+
+
 class Connectivity:
     def __init__(self, netlist, outputs):
         self.netlist = netlist
@@ -259,6 +299,7 @@ class Connectivity:
             self.loads[right].append(("assign", left))
             self.driver[left] = ("assign", right)
         self.scan_outputs = {scan_out for _, scan_out, _ in CORE_CHAINS + [REF_CHAIN]}
+        self.shift_values = {}
 
     def scan_successors(self, net):
         """Scan inputs and output ports reached from a net through buffers and inverters."""
@@ -283,7 +324,53 @@ class Connectivity:
                     step = 1 if is_inverter(master) else 0
                     for bit in pins.get("Y", []):
                         pending.append((bit, inversions + step))
+                elif not is_scan_flop(master) and "Y" in pins:
+                    # A gate that, with scan_en high, passes this input alone is a scan mux of the link
+                    # (the answer registers' AO22x1 after ECO 1).
+                    step = self.passes(index, pin)
+                    if step is not None:
+                        for bit in pins["Y"]:
+                            pending.append((bit, inversions + step))
         return found
+
+    def shift_value(self, net, depth=0):
+        """Value of a net in shift mode (scan_en and scan_mode high), or None where it depends on state."""
+        if net in ("scan_en", "scan_mode"):
+            return 1
+        if net in ("1'b1", "1'h1"):
+            return 1
+        if net in ("1'b0", "1'h0"):
+            return 0
+        if depth > 64 or net not in self.driver:
+            return None
+        if net in self.shift_values:
+            return self.shift_values[net]
+        index, pin = self.driver[net]
+        if index == "assign":
+            value = self.shift_value(pin, depth + 1)
+        else:
+            master, _, pins = self.netlist.instances[index]
+            if is_scan_flop(master) or pin != "Y":
+                value = None
+            else:
+                value = gate_value(master, {name: self.shift_value(bits[0], depth + 1)
+                                            for name, bits in pins.items() if name != "Y" and bits})
+        self.shift_values[net] = value
+        return value
+
+    def passes(self, index, pin):
+        """0 or 1 (inversions) if the gate's output follows this input in shift mode, else None."""
+        master, _, pins = self.netlist.instances[index]
+        values = {name: self.shift_value(bits[0]) for name, bits in pins.items() if name != "Y" and bits}
+        outputs = []
+        for value in (0, 1):
+            values[pin] = value
+            outputs.append(gate_value(master, values))
+        if outputs == [0, 1]:
+            return 0
+        if outputs == [1, 0]:
+            return 1
+        return None
 
     def source(self, net, through_gates=False):
         """Port or cell behind a net, through buffers, inverters and, for clocks, clock gates."""
@@ -345,7 +432,8 @@ def trace_chains(netlist, connectivity):
         for index in chain["flops"]:
             master, name, pins = netlist.instances[index]
             enable, enable_inversions = connectivity.source(pins["SE"][0])
-            if enable != "scan_en" or enable_inversions % 2:
+            # An SE that gates make high whenever scan_en is (the answer registers' after ECO 1) serves.
+            if (enable != "scan_en" or enable_inversions % 2) and connectivity.shift_value(pins["SE"][0]) != 1:
                 problems.append(f"{name}: SE comes from {enable}, not scan_en")
             clock, _ = connectivity.source(pins["CLK"][0], through_gates=True)
             if clock != chain["clock"]:
