@@ -14,6 +14,7 @@ set dbu [$block getDbUnitsPerMicron]
 set report_dir $::env(FLOW_DIR)/reports
 file mkdir $report_dir
 
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 rules_clock_layers
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
@@ -48,6 +49,105 @@ proc distance {a b} {
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Clock arrivals of the base, on its own extracted wires
+# Sign-off holds each port register's clock arrival at SS within 5% of the period of the port
+# registers' mean. The assignment gives a port register only a spare group whose flops' clock arrives
+# within a window of that mean, read here before any wire changes. Sign-off reads these arrivals
+# lower than this stage does, the spare flops' by some 35 to 42 ps and the port registers' mean by
+# 18 ps, so a spare flop's distance from the mean reads some 19 ps less there (trial eco2-I,
+# spare_c5r1_34: +77 ps here, +62.7 ps in sign-off; trial eco2-K, spare_c5r2_28: -16 ps here, -39 ps
+# in sign-off). The window runs from the mean to 45 ps after it here, some -19 to +26 ps in
+# sign-off's terms, inside its 47 ps, and a port register clocked late has more time for its data.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $report_dir/eco1_base.spef
+read_spef $report_dir/eco1_base.spef
+proc clock_arrival {inst_name} {
+  set pin [get_pins -of_objects [get_cells $inst_name] -filter "lib_pin_name == CLK"]
+  return [get_property $pin arrival_max_rise]
+}
+# Port registers: the flops that a data input reaches through gates, and those that reach a data
+# output through gates
+proc is_flop {inst} {
+  return [string match SDF* [[$inst getMaster] getName]]
+}
+set port_registers [dict create]
+set seen_nets [dict create]
+set pending {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL" &&
+      ![regexp {^(core_clk|ref_clk|scan_en|scan_mode|scan_in.*|scan_ref_in|core_rst_n|ref_rst_n)$} $name]} {
+    lappend pending [$bterm getNet]
+  }
+}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {[dict exists $seen_nets [$net getName]]} {
+    continue
+  }
+  dict set seen_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_flop $inst]} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        dict set port_registers [$inst getName] 1
+      }
+    } elseif {[[$inst getMaster] getType] eq "CORE" && ![string match ICG* [[$inst getMaster] getName]]} {
+      set out [output_net $inst]
+      if {$out ne "NULL"} {
+        lappend pending $out
+      }
+    }
+  }
+}
+set seen_nets [dict create]
+set pending {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL" && ![string match scan_* [$bterm getName]]} {
+    lappend pending [$bterm getNet]
+  }
+}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {[dict exists $seen_nets [$net getName]]} {
+    continue
+  }
+  dict set seen_nets [$net getName] 1
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[is_flop $inst]} {
+    dict set port_registers [$inst getName] 1
+  } elseif {[[$inst getMaster] getType] eq "CORE"} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+}
+set port_clock_sum 0.0
+set port_clock_count 0
+dict for {name _} $port_registers {
+  set port_clock_sum [expr {$port_clock_sum + [clock_arrival $name]}]
+  incr port_clock_count
+}
+set port_clock_mean [expr {$port_clock_sum / $port_clock_count}]
+set port_clock_window {0.0 45.0}
+puts "eco1: $port_clock_count port registers, mean clock arrival\
+  [format %.1f $port_clock_mean] ps, window $port_clock_window ps from it"
+set spare_flop_clock [dict create]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    dict set spare_flop_clock [$inst getName] [clock_arrival [$inst getName]]
+  }
 }
 
 # Base figures for the report
@@ -105,7 +205,8 @@ proc port_tap {bterm net} {
   set box [$bterm getBBox]
   set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   set best ""
-  foreach {masters reach} [list {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R} [expr {30 * $::dbu}] HB1xp67_ASAP7_75t_R -1] {
+  foreach {masters reach} [list {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R} [expr {30 * $::dbu}] \
+      {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R} [expr {50 * $::dbu}] HB1xp67_ASAP7_75t_R -1] {
     foreach master_name $masters {
       if {![dict exists $::free_gates $master_name]} {
         continue
@@ -134,6 +235,45 @@ proc port_tap {bterm net} {
   set out [odb::dbNet_create $::block "eco1_port_tap[llength $::port_taps]"]
   [output_iterm $best] connect $out
   lappend ::port_taps [list [$bterm getName] $best $net $out $tie]
+  return $out
+}
+
+# A register output that the patch reads at both flags' tag compares, through a spare buffer of its
+# own: straight from the register, the compares' wire cost the released paths from the migration ID
+# register 20 ps of their slack in trial eco2-K. The buffer is the nearest free BUFx2, else BUFx4,
+# within 30 um of the register; with none there the patch reads the register's net.
+proc register_tap {name} {
+  set flop [register $name]
+  set net [[$flop findITerm QN] getNet]
+  set place [centre $flop]
+  set best ""
+  foreach master_name {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R} {
+    if {![dict exists $::free_gates $master_name]} {
+      continue
+    }
+    foreach spare [dict get $::free_gates $master_name] {
+      set d [distance $place [centre $spare]]
+      if {$d <= 30 * $::dbu && ($best eq "" || $d < $best_distance)} {
+        set best $spare
+        set best_distance $d
+      }
+    }
+    if {$best ne ""} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    return $net
+  }
+  set master_name [[$best getMaster] getName]
+  dict set ::free_gates $master_name [lsearch -all -inline -not -exact [dict get $::free_gates $master_name] $best]
+  set input [$best findITerm A]
+  set tie [$input getNet]
+  $input disconnect
+  $input connect $net
+  set out [odb::dbNet_create $::block "eco1_register_tap[llength $::port_taps]"]
+  [output_iterm $best] connect $out
+  lappend ::port_taps [list $name $best $net $out $tie]
   return $out
 }
 
@@ -254,15 +394,16 @@ foreach {name register} {
   start_n u_config.start
   cfg_drs_valid_n u_config.cfg_drs_valid
   req_valid_n u_ingress.u_req_skid.out_valid
-  rwd_valid_n u_ingress.u_rwd_skid.out_valid
-  rwd_turn_n u_steer.rwd_turn
   held_out_valid_n u_held_queue.out_valid
   held_out_write_n u_held_queue.out_write
 } {
   dict set anchors $name [register_output $register]
 }
+# The read decode's registers that start released paths within some 30 ps of the floor (trial eco2-K)
+dict set anchors rwd_valid_n [register_tap u_ingress.u_rwd_skid.out_valid]
+dict set anchors rwd_turn_n [register_tap u_steer.rwd_turn]
 for {set bit 0} {$bit < 7} {incr bit} {
-  dict set anchors "mig_id_n\[$bit\]" [register_output "u_config.mig_id\[$bit\]"]
+  dict set anchors "mig_id_n\[$bit\]" [register_tap "u_config.mig_id\[$bit\]"]
   # req buffer word: tag [15:0], address [67:16], opcode [71:68]
   dict set anchors "req_index_n\[$bit\]" [register_output "u_ingress.u_req_skid.out_data\[[expr {19 + $bit}]\]"]
 }
@@ -334,29 +475,91 @@ dict for {name net} $anchors {
 }
 
 # Loads that move to the patch
-# The answer registers take their next state from the patch, which reads the present one. These pin
-# moves are wiring, as is every other change below.
+# The answer registers keep their released next state on D. The patch drives their SI pins, which read
+# the chain's links through it, and their SE pins, which read scan_en through it. These pin moves are
+# wiring, as is every other change below.
 set moved_loads [dict create]
+set patch_sinks [dict create]
 proc patched_input {pin net_name} {
-  set net [odb::dbNet_create $::block $net_name]
   set old [$pin getNet]
+  if {[dict exists $::patch_sinks $net_name]} {
+    set net [dict get $::patch_sinks $net_name]
+  } else {
+    set net [odb::dbNet_create $::block $net_name]
+    dict set ::patch_sinks $net_name $net
+  }
   dict set ::moved_loads [$old getName] $old
   $pin disconnect
   $pin connect $net
   return [list $old $net]
 }
+# The scan enable that the patch reads is that of the first answer register, after the base's own
+# scan_en buffers.
+set answer_scan_en [[[register "u_config.cfg_drs_data\[0\]"] findITerm SE] getNet]
+dict set anchors answer_scan_en $answer_scan_en
+# scan_en is held at 0 in functional mode, so the model takes it as ready at the clock.
+dict set boundary answer_scan_en [list source 0.0 [drive_factor BUFx2] none]
+dict set anchor_places answer_scan_en [driver_place $answer_scan_en]
+set se_required [dict create]
+set se_places [dict create]
 foreach {count register_base port_base} {34 cfg_drs_data cfg_drs_data 3 cfg_drs_opcode cfg_drs_opcode} {
   for {set bit 0} {$bit < $count} {incr bit} {
     set flop [register "u_config.$register_base\[$bit\]"]
-    # The old next state keeps only the patch as its load, so no base path through it stays.
-    lassign [source_timing [[$flop findITerm D] getNet]] arrival factor
-    dict set boundary "${port_base}_next\[$bit\]" [list source $arrival $factor none]
-    dict set boundary "${port_base}_patched\[$bit\]" [list sink [format %.1f [required_time [$flop findITerm D]]]]
-    lassign [patched_input [$flop findITerm D] "eco1_${port_base}_patched\[$bit\]"] old new
-    dict set anchors "${port_base}_next\[$bit\]" $old
-    dict set anchors "${port_base}_patched\[$bit\]" $new
-    dict set anchor_places "${port_base}_next\[$bit\]" [driver_place $old]
-    dict set anchor_places "${port_base}_patched\[$bit\]" [centre $flop]
+    # The scan input must see its data by the time that the D pin must.
+    set required [format %.1f [required_time [$flop findITerm D]]]
+    set chain [[$flop findITerm SI] getNet]
+    dict set boundary "${port_base}_chain\[$bit\]" [list source {*}[source_timing $chain]]
+    lassign [patched_input [$flop findITerm SI] "eco1_${port_base}_si\[$bit\]"] old new
+    dict set anchors "${port_base}_chain\[$bit\]" $old
+    dict set anchors "${port_base}_si\[$bit\]" $new
+    dict set boundary "${port_base}_si\[$bit\]" [list sink $required]
+    dict set anchor_places "${port_base}_chain\[$bit\]" [driver_place $old]
+    dict set anchor_places "${port_base}_si\[$bit\]" [centre $flop]
+    if {$register_base eq "cfg_drs_opcode"} {
+      set se errors_se
+    } elseif {$bit >= 32} {
+      set se id_se
+    } else {
+      set se "counts_se\[[expr {$bit / 8}]\]"
+    }
+    lassign [patched_input [$flop findITerm SE] "eco1_[string map {\[ "" \] ""} $se]"] old new
+    dict set anchors $se $new
+    if {![dict exists $se_required $se] || $required < [dict get $se_required $se]} {
+      dict set se_required $se $required
+    }
+    dict lappend se_places $se [centre $flop]
+  }
+}
+dict for {se required} $se_required {
+  dict set boundary $se [list sink $required]
+  set places [dict get $se_places $se]
+  dict set anchor_places $se [list \
+    [expr {[::tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}] \
+    [expr {[::tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]]
+}
+# The stage reads the SDC with the test pins free, so that hold repair sees the shift paths, and bounds
+# scan_en by one period. Sign-off holds scan_en at 0 in functional mode and at 1 in shift mode, so its
+# paths into the answer registers' scan muxes are timed in neither: they get half a shift period here,
+# as the reset pins do in shift mode.
+set answer_scan_pins {}
+foreach {count register_base} {34 cfg_drs_data 3 cfg_drs_opcode} {
+  for {set bit 0} {$bit < $count} {incr bit} {
+    set flop_name [[register "u_config.$register_base\[$bit\]"] getName]
+    lappend answer_scan_pins [get_pins -of_objects [get_cells $flop_name] -filter "lib_pin_name == SE"] \
+      [get_pins -of_objects [get_cells $flop_name] -filter "lib_pin_name == SI"]
+  }
+}
+set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en] -to $answer_scan_pins
+# A scan_en buffer whose every load moved to the patch keeps its place and drives nothing.
+dict for {name net} $moved_loads {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    puts "eco1: [$net getName] has no load left"
   }
 }
 
@@ -454,6 +657,11 @@ foreach group $free_groups {
   set spare_gate [lindex $group 0]
   set clock_pin [get_pins -of_objects [get_cells [$spare_gate getName]] -filter "lib_pin_name == CLK"]
   puts $problem "latency [$spare_gate getName] [format %.1f [get_property $clock_pin arrival_min]]"
+}
+puts $problem "portclock [format %.1f $port_clock_mean] [join $port_clock_window " "]"
+foreach group $free_groups {
+  lassign $group spare_gate first second
+  puts $problem "flopclock [$spare_gate getName] [format %.1f [expr {max([dict get $spare_flop_clock [$first getName]], [dict get $spare_flop_clock [$second getName]])}]]"
 }
 dict for {net_name timing} $boundary {
   puts $problem "timing $net_name $timing"
@@ -664,7 +872,9 @@ proc scan_successor {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI" && [string match SDF* $master_name]} {
         lappend found [list flop $inst $current]
-      } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master_name]} {
+      } elseif {($pin eq "A" && [regexp {^(BUF|HB|INV)} $master_name]) ||
+                ($pin eq "A2" && [string match AO22* $master_name] && [string match spare_* [$inst getName]])} {
+        # A spare AO22x1 that reads a chain's link on A2 is an answer register's scan mux.
         set next [output_net $inst]
         if {$next ne "NULL"} {
           lappend pending $next
@@ -830,6 +1040,7 @@ proc insert_repeater {iterm} {
   set net [$iterm getNet]
   set new_net [odb::dbNet_create $::block "eco1_repair_net$::repair_count"]
   incr ::repair_count
+  set tie [[$spare findITerm A] getNet]
   foreach input [$spare getITerms] {
     if {[$input isInputSignal]} {
       rewire $input $net
@@ -838,9 +1049,56 @@ proc insert_repeater {iterm} {
   [output_iterm $spare] connect $new_net
   rewire $iterm $new_net
   lappend ::repairs [list [$spare getName] [[$spare getMaster] getName] [$iterm getInst] [[$iterm getMTerm] getName]]
+  set ::last_repeater [list $spare $iterm $net $new_net $tie]
   return 1
 }
+# Takes a repeater of insert_repeater back: the pin returns to its net and the spare to its tie net.
+proc remove_repeater {entry} {
+  lassign $entry spare iterm net new_net tie
+  $iterm disconnect
+  $iterm connect $net
+  foreach input [$spare getITerms] {
+    if {[$input isInputSignal]} {
+      $input disconnect
+      $input connect $tie
+    }
+  }
+  [output_iterm $spare] disconnect
+  dict unset ::touched [$new_net getName]
+  odb::dbNet_destroy $new_net
+  set master_name [[$spare getMaster] getName]
+  dict lappend ::free_gates $master_name $spare
+  set ::repairs [lrange $::repairs 0 end-1]
+}
 set repairs {}
+# A hold buffer goes where it slows only the short paths: on the worst hold path into the pin, walking
+# back from the pin, the first input of a patch gate whose own setup slack can take a hold buffer;
+# failing that, the pin itself (trial after eco2-I: an error flag from -57 to -22 ps of setup).
+proc hold_branch {iterm} {
+  set pin [sta_pin $iterm]
+  set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
+  if {$path eq ""} {
+    return $iterm
+  }
+  foreach point [lreverse [lrange [get_property $path points] 0 end-1]] {
+    set point_pin [get_property $point pin]
+    if {[get_property $point_pin direction] ne "input"} {
+      continue
+    }
+    if {[catch {set inst [$::block findInst [get_full_name [get_cells -of_objects $point_pin]]]}] || $inst eq "NULL"} {
+      continue
+    }
+    if {![string match spare_* [$inst getName]] || [string match SDF* [[$inst getMaster] getName]] || \
+        [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set slack [get_property $point_pin slack_max]
+    if {$slack ne "INF" && $slack >= 80.0 + $::env(ECO_SETUP_MARGIN)} {
+      return [$inst findITerm [get_property $point_pin lib_pin_name]]
+    }
+  }
+  return $iterm
+}
 proc repair_hold_with_spares {margin} {
   set inserted 0
   for {set round 0} {$round < 4} {incr round} {
@@ -861,31 +1119,52 @@ proc repair_hold_with_spares {margin} {
         continue
       }
       set slack [get_property $pin slack_min]
-      if {$slack ne "INF" && $slack < $margin} {
+      if {$slack ne "INF" && $slack < $margin && $pin_name ni $::hold_kept_short} {
         lappend short $pin_name
       }
     }
     if {[llength $short] == 0} {
       break
     }
+    set inserted_before $inserted
+    # A hold buffer that takes the pin's setup slack below the setup margin goes back out, unless the
+    # pin's hold slack was below 4 ps: sign-off's floor of 2.3 ps, and the 2 ps by which sign-off read
+    # hold worse than this stage in trial eco2-H. One buffer goes in at a time for that test.
     foreach pin_name $short {
       lassign [split $pin_name /] inst_name pin
       set inst [$::block findInst $inst_name]
-      if {[insert_repeater [$inst findITerm $pin]]} {
+      set iterm [$inst findITerm $pin]
+      set hold_before [get_property [get_pins $pin_name] slack_min]
+      if {![insert_repeater [hold_branch $iterm]]} {
+        continue
+      }
+      set entry $::last_repeater
+      estimate_parasitics -placement
+      set setup_after [get_property [get_pins $pin_name] slack_max]
+      if {$hold_before >= 4.0 && $setup_after ne "INF" && $setup_after < $::env(ECO_SETUP_MARGIN)} {
+        remove_repeater $entry
+        estimate_parasitics -placement
+        lappend ::hold_kept_short $pin_name
+        puts "eco1: no hold buffer at $pin_name (hold [format %.1f $hold_before] ps; setup would be\
+          [format %.1f $setup_after] ps)"
+      } else {
         incr inserted
       }
     }
-    estimate_parasitics -placement
+    if {$inserted == $inserted_before} {
+      break
+    }
   }
   return $inserted
 }
+set hold_kept_short {}
 
 # Slew and load repair with spares
 # A patch net whose loads see too slow a slew, or whose driver sees too much load, gets a free BUFx4,
 # else a BUFx2, nearest to the mean of its loads, and the loads move behind it. Spares lie far apart,
 # so a patch net is often long, and a single-strength spare cannot drive it. A net that such a buffer
 # drives is not split again, so that no chain of buffers grows across the die.
-proc violating_nets {} {
+proc violating_nets {{include_repairs 0}} {
   tee -file $::report_dir/eco1_electrical.txt -quiet {report_check_types -max_slew -max_capacitance -violators}
   set report_file [open $::report_dir/eco1_electrical.txt]
   set report [read $report_file]
@@ -903,7 +1182,7 @@ proc violating_nets {} {
     if {$net ne ""} {
       set db_net [$::block findNet [get_full_name $net]]
       if {$db_net ne "NULL" && [dict exists $::touched [$db_net getName]] && \
-          ![string match eco1_repair_net* [$db_net getName]]} {
+          ($include_repairs || ![string match eco1_repair_net* [$db_net getName]])} {
         dict set nets [$db_net getName] $db_net
       }
     }
@@ -1000,7 +1279,7 @@ proc clusters_of {loads count} {
   }
   return $result
 }
-proc buffer_tree {net} {
+proc buffer_tree {net {size 6}} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -1008,7 +1287,7 @@ proc buffer_tree {net} {
     }
   }
   set inserted 0
-  foreach cluster [clusters_of $loads [expr {([llength $loads] + 5) / 6}]] {
+  foreach cluster [clusters_of $loads [expr {([llength $loads] + $size - 1) / $size}]] {
     lassign $cluster place members
     set chain {}
     foreach master_name {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
@@ -1018,14 +1297,20 @@ proc buffer_tree {net} {
         break
       }
     }
-    if {[llength $chain] == 0} {
-      set first [take_nearest INVx3_ASAP7_75t_R $place $::repair_reach]
+    # With no buffer or INVx3 pair in reach, two INVx1 in series take the cluster: they are weak, but the
+    # driver then sees only their wire (trial eco2-K: clusters left on x1 drivers 50 to 100 um away
+    # made most of the slew misses on the extracted wires).
+    foreach master_name {INVx3_ASAP7_75t_R INVx1_ASAP7_75t_R} {
+      if {[llength $chain]} {
+        break
+      }
+      set first [take_nearest $master_name $place $::repair_reach]
       if {$first ne ""} {
-        set second [take_nearest INVx3_ASAP7_75t_R [centre $first] [expr {10 * $::dbu}]]
+        set second [take_nearest $master_name [centre $first] [expr {10 * $::dbu}]]
         if {$second ne ""} {
           set chain [list $first $second]
         } else {
-          dict lappend ::free_gates INVx3_ASAP7_75t_R $first
+          dict lappend ::free_gates $master_name $first
         }
       }
     }
@@ -1108,7 +1393,7 @@ proc take_nearest {master_name place reach} {
 # Loads nearer than this to the driver stay on it.
 set setup_near [expr {8 * $dbu}]
 set setup_split [dict create]
-proc split_for_setup {net} {
+proc split_for_setup {net {pair_reach 10}} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
     return 0
@@ -1140,7 +1425,7 @@ proc split_for_setup {net} {
   } else {
     set first [take_nearest INVx3_ASAP7_75t_R $origin $reach]
     if {$first ne ""} {
-      set second [take_nearest INVx3_ASAP7_75t_R [centre $first] [expr {10 * $::dbu}]]
+      set second [take_nearest INVx3_ASAP7_75t_R [centre $first] [expr {$pair_reach * $::dbu}]]
       if {$second ne ""} {
         set chain [list $first $second]
       } else {
@@ -1430,6 +1715,27 @@ if {[info exists ::env(ECO_PROBE_ANSWER)]} {
   close $handle
   exit
 }
+# Long scan links
+# The chain tails' new links can run over most of the die's height from an x1 spare flop, and the
+# placement estimate reads their slew below what the routed wire gives (two such links missed the slew
+# limit at sign-off in trial eco2-H). A link longer than 100 um gets a repeater beside its driver, as
+# setup repair takes one: a free BUFx4, else two INVx3, else a BUFx2, each master keeping a third free.
+set link_repeaters 0
+dict for {name net} $touched {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set loads [lsearch -all -inline [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ?*]
+  set driver [$net getFirstOutput]
+  if {[llength $loads] != 1 || $driver eq "NULL" || [[[lindex $loads 0] getMTerm] getName] ne "SI"} {
+    continue
+  }
+  if {[distance [centre [$driver getInst]] [centre [[lindex $loads 0] getInst]]] > 100 * $dbu} {
+    incr link_repeaters [split_for_setup $net]
+  }
+}
+estimate_parasitics -placement
+puts "eco1: $link_repeaters spare repeaters on long scan links, [violations]"
 set slew_inserted [repair_slew_with_spares]
 puts "eco1: $slew_inserted spare buffers for slew and load, [violations]"
 set setup_inserted [repair_setup_with_spares $::env(ECO_SETUP_MARGIN)]
@@ -1467,10 +1773,53 @@ read_spef $report_dir/eco1_patch.spef
 set after_patch [violations]
 puts "eco1: patch routed, $after_patch"
 
-# Second hold round on the extracted wires
+# On the extracted wires a slow net is most often one whose x1 driver sees the whole wire, the root
+# of a buffer tree among them, so the repeater goes beside the driver, as setup repair puts one, and
+# the net's far loads move behind it; a net with no such spare in reach gets a buffer at its loads.
+proc repair_slew_late {} {
+  set inserted 0
+  # A slow net left after the first round has its loads spread; a spare up to 35 um from their centre
+  # serves (two such nets of six loads had none within 20 um in trial eco2-K).
+  set ::repair_reach [expr {35 * $::dbu}]
+  for {set round 0} {$round < 2} {incr round} {
+    set count 0
+    foreach net [violating_nets 1] {
+      if {[dict exists $::setup_split [$net getName]]} {
+        puts "eco1: slew on [$net getName], which setup repair split already"
+        continue
+      }
+      set load_count [llength [lsearch -all -inline [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
+      set added [expr {$load_count > 4 ? [buffer_tree $net] : [split_for_setup $net]}]
+      if {$added == 0 && $load_count > 4} {
+        set added [split_for_setup $net]
+      }
+      if {$added == 0} {
+        set added [split_net $net]
+      }
+      puts "eco1: slew on [$net getName] ($load_count loads): $added spares (free beyond the third kept:\
+        [join [lmap master_name {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R INVx3_ASAP7_75t_R INVx1_ASAP7_75t_R HB1xp67_ASAP7_75t_R} {
+          string cat [lindex [split $master_name _] 0] " " [spare_budget $master_name]}] ", "])"
+      incr count $added
+    }
+    if {$count == 0} {
+      break
+    }
+    incr inserted $count
+    estimate_parasitics -placement
+  }
+  set ::repair_reach [expr {20 * $::dbu}]
+  return $inserted
+}
+
+# Second slew and hold round on the extracted wires
+# The placement estimate reads some long patch nets faster than the extraction does (trial eco2-K: 1
+# pin over the slew limit before routing, 4 after), so slew repair runs again on the extracted wires.
 set late_hold 0
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(ECO_HOLD_MARGIN)} {
+set late_slew 0
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(ECO_HOLD_MARGIN) || [sta::max_slew_violation_count] > 0} {
   global_route -start_incremental
+  set late_slew [repair_slew_late]
+  puts "eco1: $late_slew more spare buffers for slew and load, [violations]"
   set late_hold [repair_hold_with_spares $::env(ECO_HOLD_MARGIN)]
   set rerouted [route_touched eco1_repair]
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -1480,6 +1829,7 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(ECO_HOLD_MARGIN)} {
 set after_repair [violations]
 puts "eco1: $late_hold more spare hold buffers, $after_repair"
 check_antennas -report_file $report_dir/eco1_antennas.txt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/eco1_electrical_final.txt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 \
   -corner slow > $report_dir/eco1_setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 \
@@ -1503,7 +1853,7 @@ if {$added || $changed || $removed} {
 }
 set report [open $report_dir/eco1.txt w]
 puts $report "patch cells [llength $eco_cells], on spares [dict size $assigned], spare clock gates [llength $used_gates]"
-puts $report "buffers from spares for slew and load $slew_inserted, repeaters from spares for setup $setup_inserted, hold buffers from spares [expr {$hold_inserted + $late_hold}]"
+puts $report "repeaters from spares on long scan links $link_repeaters, buffers from spares for slew and load $slew_inserted, repeaters from spares for setup $setup_inserted, buffers from spares for slew on the extracted wires $late_slew, hold buffers from spares [expr {$hold_inserted + $late_hold}]"
 foreach entry $repairs {
   lassign $entry spare master inst pin
   puts $report "  $spare $master before [$inst getName]/$pin"
