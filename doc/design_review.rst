@@ -582,3 +582,24 @@ F1-A). The shared tie cell, hold repair, the padding and the M7 tracks held.
      - minor
      - Both corrected in the plan; ``make eco-layers`` counts shapes by layer.
      - plan, run record *ECO 1 on metal only*
+   * - S11
+     - eco2-K drives the answer registers' SE and SI from the patch, so the
+       scan flush check, which traced chains through buffers and inverters
+       only and asked every SE to come straight from ``scan_en``, failed on
+       its layout with 6 stitching faults, and a capture cycle of a scan test
+       now runs the answers' change.
+     - moderate
+     - The check follows a gate that passes the chain's link alone with
+       ``scan_en`` high and accepts an SE that gates hold high with it; the
+       plan states that the answer registers' SE is functional after ECO 1.
+     - scan flush on the ECO layout, and on two bad netlists (an answer
+       register's SE on a data net, a scan mux off ``scan_en``), run record
+       *ECO 1 on metal only*
+   * - S12
+     - The error flags are port registers, and the assignment gave their pair
+       a spare group clocked 62.7 ps from the port registers' mean (eco2-I),
+       over sign-off's 47.2 ps.
+     - major
+     - The stage reads the clock arrivals on the base's extraction and holds
+       such a pair to groups clocked 0 to 45 ps after the mean (eco2-K).
+     - sign-off clocks on eco2-K, run record *ECO 1 on metal only*

@@ -1852,33 +1852,51 @@ spare flop comes with a gate. The patch has three gates:
      - Next state
    * - read count
      - 16
-     - reset, START, or the read error flag
-     - 0 on reset or START, otherwise the count + 1 below ``0xFFFF`` and
-       the count at it
+     - reset, START, or the read error flag while the count is below
+       ``0xFFFF``
+     - 0 on reset or START, otherwise the count + 1
    * - write count
      - 16
      - the same with the write error flag
      - the same
    * - error flags
      - 2
-     - reset, either flag, or an error answer to a copy on either input
+     - reset, either flag, or a valid answer with tag bit 15 set on either
+       input
      - 0 on reset, otherwise the next flag
 
 A flop is then clocked only when it may change, as in trial eco1-G, which
-drew 56.323 mW on route-E1 with one gate for all 34 flops. The saturation
-test stays out of the enable, because a gate's enable needs about 100 ps of
-setup at SS. For the same reason the flags' gate opens on every error
-answer to a copy, whichever migration it names and whether the input takes
-it (eco2-H): the flags then load their next state, which differs from the
-present one only on such an answer or while a flag is set, and the tag
-compare stays on the flags' data inputs. Each answer bit gets one AO22x1 with one input pair joined, which
-is an AO21 (data | count & shown) or an AND2 (data & not ID), since the spares
-hold no OR2 or AND2 and the answer's next state arrives late. Synthesis maps
-the rest onto the spare masters alone, with all other cells barred and about
-3 fF of wire counted on every load, because spares lie far apart. It runs at
-a 520 ps period, with the inputs' delays shortened as much, so that the
-inputs keep the time that they have in the block and the counts' paths come
-out 9 gates deep rather than 14 (``eco/patch.sdc``).
+drew 56.323 mW on route-E1 with one gate for all 34 flops. A saturated count
+is never clocked, so its next state is only the increment (eco2-I). The
+flags' gate may open more often than the flags change, since an open gate
+loads the true next state: it opens on every valid answer with tag bit 15
+set, whatever its opcode and tag bit 14, so that a root-port input passes
+three gates to it (eco2-K).
+
+The configuration answer's 34 data and 3 opcode registers keep their
+released next state on D, so the released read decode keeps its timing.
+The change comes in through each register's own scan mux (eco2-K): its SE
+pin takes ``scan_en`` or the condition of the change (a read of index 14
+shown with the counts, a read of ID, a read of index 14 for the opcode),
+and its SI pin takes one AO22x1 whose A2 input is the chain's link: in shift
+mode (``scan_en`` high) SE is high and SI is the link as before, and in
+functional mode SI carries the new value (the count bit, 0 or 1). On a read
+of index 14 the released logic gives data 0 and opcode Err, and on a read of
+ID the released value, so taking the new value in those cycles alone gives
+the patched function; sign-off's equivalence proves it with ``scan_en`` held
+at 0. The scan muxes' select and the count bits' SE come from four INVx3
+each, one for every eight bits. The answer registers' SE is then a
+functional pin: in capture mode they take the new value as in functional
+mode, and an ATPG run sees the scan mux as logic.
+
+The error flags' next state and gate enable, and the counts' enables, are
+written in cells: a tree of NAND2 and NOR2 on the tag compare, so that a
+root-port input passes five gates to a flag where synthesis had chained
+eight. Synthesis maps the rest onto the spare masters alone, with all other
+cells barred and about 3 fF of wire counted on every load, because spares
+lie far apart. It runs at a 400 ps period with the root-port inputs 180 ps
+late, so that the inputs keep about the time that they have in the block
+(``eco/patch.sdc``).
 
 Assignment
 ~~~~~~~~~~
@@ -1903,8 +1921,24 @@ the shortfall of the model's slack below +50 ps at every end, and ten times
 that of the worst; most moves take a cell from the fan-in of one of the
 eight ends most short. An answer gate that the model still finds short,
 with no AO22x1 within 15 µm of its register, then becomes an AOI21x1 and
-an INVx3 there (the same function), and the annealing goes on. Eight starts
-run at once, each from its own seed, and the model ranks them.
+an INVx3 there (the same function), and the annealing goes on; since the
+answers moved to the scan muxes (eco2-K), no gate of the patch is such an
+answer gate. Eight starts run at once, each from its own seed, and the
+model ranks them.
+
+A register pair that a root-port or home-agent input reaches through the
+patch's gates (the error flags) is a port register, whose clock arrival
+sign-off holds at SS within 5% of the period (47.2 ps) of the port
+registers' mean. The stage reads the clock arrival of every register on
+the base's own extraction before it changes any wire, takes the mean over
+the 3,852 port registers (the flops that a data input reaches through gates
+and those that reach a data output), and gives such a pair only a spare
+group whose flops' clock arrives 0 to 45 ps after that mean. Sign-off reads
+the spare flops some 35 to 42 ps earlier than the stage does and the mean
+18 ps earlier, so that window is some -19 to +26 ps in sign-off's terms, and
+a flag clocked late has more time for its data (eco2-I's flags sat 62.7 ps
+late in sign-off's terms and failed the limit; eco2-K's window was chosen on
+those two readings).
 
 The model is coarse, so the stage wires each start in a session of its own
 (a probe), up to its first timing on the placement estimate, and keeps the
@@ -1929,17 +1963,26 @@ Connection and repair
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each spare taken into use moves its inputs from the tie net to the patch
-nets, and its output drives its patch net. The D pins of the configuration
-answer's 34 data and 3 opcode registers, and the loads of the poison input,
-move to the patch as in release 1.2.
+nets, and its output drives its patch net. The SI and SE pins of the
+configuration answer's 34 data and 3 opcode registers move to the patch's
+scan muxes and enables, and the loads of the poison input move behind the
+patch as in release 1.2. The patch reads ``scan_en`` from the net that fed
+the first answer register's SE. The stage reads the SDC with the test pins
+free, so that hold repair sees the shift paths, and bounds ``scan_en`` by one
+period; its paths into the scan muxes get half a shift period there, since
+sign-off holds ``scan_en`` at 0 in functional and at 1 in shift mode and so
+times them in neither. The migration ID register and the two registers of
+the read decode that start released paths within some 30 ps of the floor are
+read through a spare BUFx2 or BUFx4 within 30 µm of them, so that the
+patch's wire does not load the released paths.
 
 A port whose only load is a hold buffer (the base's hold repair put one in
 front of most inputs) is read ahead of that buffer, since it delays the port
 by some 130 ps at SS for the released registers' hold while the patch's
 paths from the port are several gates deep. The patch reads it through a
 spare buffer of its own, the nearest free BUFx4 or BUFx2 within 30 µm of the
-port, else the nearest HB1xp67, so that a buffer stays between the port and
-any logic. The poison bit, whose loads move behind the patch, is still read
+port, else within 50 µm, else the nearest HB1xp67, so that a buffer stays
+between the port and any logic. The poison bit, whose loads move behind the patch, is still read
 after its hold buffer.
 
 A used spare flop is a compared register. Where it followed an unused spare
@@ -1972,9 +2015,17 @@ one that makes the path fastest. A register's data or scan
 input or a gate's enable short of hold gets hold buffers (HB1xp67) or BUFx2 cells in
 series, up to four, with the same hold margin as route-F1's last repair
 (9 ps); a pin with less than 110 ps of setup slack takes a BUFx2 first,
-since a hold buffer costs some 80 ps at SS. The stage
-reports setup, hold, slew and load after each round, and sign-off judges
-them.
+since a hold buffer costs some 80 ps at SS. The buffer goes on the short
+branch: walking back along the worst hold path, at the first input of a
+patch gate whose own setup slack can take a hold buffer, else at the pin.
+A hold buffer that takes the pin's setup slack below +30 ps goes back out
+unless the pin's hold slack was below 4 ps (sign-off's 2.3 ps floor and the
+2 ps by which sign-off read hold worse than the stage in eco2-H). After
+routing, slew repair runs once more on the extracted wires, with buffer
+trees, a repeater beside the driver and a reach of 35 µm, since the
+placement estimate reads some long patch nets faster than the extraction
+does. The stage reports setup, hold, slew and load after each round, and
+sign-off judges them.
 
 Routing
 ~~~~~~~
@@ -2024,24 +2075,23 @@ half of its 0.10 mW allowance.
 Known limits
 ~~~~~~~~~~~~
 
-The patch takes some 330 spare gates and 17 register groups, a quarter of
+The patch takes some 360 spare gates and 17 register groups, a quarter of
 all spares, and its anchors lie across the die: the east ports, the response
 and configuration registers in the middle and the request buffer in the
-west. A master that the patch needs in numbers comes from most of the die:
-within 20 µm of the answer registers' centre lie 4 AO22x1, 5 AOI21x1, 10 NOR2x1 and
-16 inverters for 37 answer gates, and a chain of x1 gates crosses tens of
-microns between spares. Route-F1's spares cannot meet every single-cycle
-path of the patch at SS (run record *ECO 1 on metal only*): eco2-H misses
-the setup floor on the counts' carry paths, launched by an x1 spare flop
-that drives the whole carry logic, and on answer registers whose gate lies
-far from them. A repeater on each patch flop's output took the BUFx4 and
-INVx3 spares that slew repair needs, within the third of each master kept
-free, and the slew misses rose from 8 to 40. The assignment does not hold a register pair that a port reaches
-(the error flags) to a spare group near the port registers' mean clock
-arrival, which sign-off bounds at 47.2 ps: eco2-H met it by where its
-flags landed (33.5 ps), and trial eco2-I missed it (62.7 ps, run record
-*Whole sign-off run of eco2-I*). The flags want the spare groups near the
-east ports, whose gates hang on late leaves, so that limit and their setup
-pull them apart. Hold repair draws on 108 hold buffers and 27 BUFx2
+west. A master that the patch needs in numbers comes from most of the die,
+and a chain of x1 gates crosses tens of microns between spares. Trials up
+to eco2-J missed the setup floor on the counts' carry paths, on answer
+registers whose gate lay far from them, and on the error flags (run record
+*ECO 1 on metal only*); eco2-K took the answers off the released next state
+through the scan muxes and wrote the flags' logic in cells, and its
+sign-off trial met setup (+35.6 ps) and hold (+6.0 ps). Its slew repair
+still leaves one net over the limit: an x1 spare inverter of the counts'
+next-state logic whose six loads lie 30 to 50 µm away, with no free buffer
+or inverter pair within reach inside the third of each master kept free.
+The port-register window rests on two readings of how sign-off's clock
+arrivals differ from the stage's; a flag pair on a group near the window's
+ends could still miss the 47.2 ps limit, which only sign-off's clocks check
+shows. The answer registers' SE is a functional pin after ECO 1, so a scan
+test's capture cycle runs their change too. Hold repair draws on 108 hold buffers and 27 BUFx2
 and 27 BUFx4 cells spread over the die, so a cluster of hold misses in one
 area can use up the nearby ones.

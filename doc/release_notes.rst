@@ -5,15 +5,15 @@ Release 1.3 (open)
 ------------------
 
 Release 1.3 is not named. The whole sign-off run of main's design, ``make
-signoff SIGNOFF_FLAGS=--record`` on a clean clone of ``210249c``, gave SIGNOFF PASS
-for ``dhole_ire`` (route-F1) and SIGNOFF OPEN for ``dhole_ire_eco1``
-(eco2-H), with every project check passing on both layouts (run record
-*Whole sign-off run of eco2-H*). Main holds the figures that run recorded in
-``runs/signoff.csv``. The ECO layout misses its setup floor and the slew
-limit, so release 1.3 cannot be named as built. The first whole run, on
-``86af43d`` with eco2-G, is recorded in *Whole sign-off run of release 1.3*,
-and the later run of trial eco2-I, on ``cd28ea5``, in *Whole sign-off run of
-eco2-I*.
+signoff SIGNOFF_FLAGS=--record`` on a clean clone of ``d81d9bf``, gave SIGNOFF
+PASS for ``dhole_ire`` (route-F1) and SIGNOFF OPEN for ``dhole_ire_eco1``
+(eco2-K), whose only open check is the slew limit at 7 pins of one net, with
+every project check passing on both layouts (run record *Whole sign-off run
+of eco2-K*). Main holds the figures that run recorded in
+``runs/signoff.csv``. The ECO layout misses the slew limit and its power
+target, so release 1.3 cannot be named as built. The earlier whole runs, on
+``86af43d`` (eco2-G), ``210249c`` (eco2-H) and ``cd28ea5`` (trial eco2-I),
+are recorded in their own run records.
 
 What changes
 ~~~~~~~~~~~~
@@ -23,15 +23,20 @@ new base layout of the frozen RTL with 1,383 spare cells on a grid and 53
 tie cells, in place of route-E1 (plan, *Spare cells*). Its last repair
 keeps 9 ps of hold margin and repairs setup up to 30 ps on the extracted
 wires, for release 1.3's +30 ps and +2.3 ps at sign-off. ECO 1, as released
-in 1.2, is then made on route-F1 by wiring alone (eco2-H): the patch is
-synthesized onto the spare masters, each of its cells takes a free spare of
-its master by wire and a delay model of the patch, with the counts' flops
-in compact clusters and answer gates made of two spares where no AO22x1 is
-near; eight starts are probed on the timer's estimate; ports are read ahead
-of their hold buffers through spare buffers; slew, setup and hold are
-repaired with further spares, with buffer trees on nets of many loads; and
-each chain's tail is ordered again so that the used spare flops come before
-the unused ones (plan, *ECO 1 on metal only*). The RTL, testbench, cases, model and constraints are
+in 1.2, is then made on route-F1 by wiring alone (eco2-K): the patch is
+synthesized onto the spare masters, with the error flags' logic and the
+gates' enables written in cells; the configuration answer's registers keep
+their released next state on D and take the change through their own scan
+mux (SE and SI), so that the released read decode keeps its timing; each
+patch cell takes a free spare of its master by wire and a delay model of
+the patch, with the counts' flops in compact clusters and the error flags'
+pair on a spare group clocked near the port registers' mean; eight starts
+are probed on the timer's estimate; ports and three registers are read
+through spare buffers; slew, setup and hold are repaired with further
+spares, slew again on the extracted wires; and each chain's tail is ordered
+again so that the used spare flops come before the unused ones (plan, *ECO 1
+on metal only*). The scan flush check follows chains through the answer
+registers' scan muxes. The RTL, testbench, cases, model and constraints are
 unchanged. Route-E1 and eco1-D build from ``6256ef3``.
 
 Figures against release 1.2
@@ -45,7 +50,7 @@ except where named.
 
    * - Figure
      - Release 1.2 (route-E1, eco1-D)
-     - Release 1.3 (route-F1, eco2-H)
+     - Release 1.3 (route-F1, eco2-K)
    * - Base setup at SS, hold at FF
      - +45.0 ps, +4.6 ps
      - +40.0 ps, +5.9 ps (targets +30 ps and +2.3 ps met)
@@ -60,24 +65,25 @@ except where named.
      - 3,204
    * - ECO cells added, removed, resized, moved
      - 272, 0, 0, 0
-     - 0, 0, 0, 0; frozen 9 of 9 with M7 to M9 held; 588 nets rerouted
+     - 0, 0, 0, 0; frozen 9 of 9 with M7 to M9 held; 618 nets rerouted
        on M2 to M6
    * - ECO setup at SS, hold at FF
      - +44.5 ps, +4.6 ps
-     - -72.5 ps at 14 endpoints (floor +30 ps missed; eco2-G -241.8 ps at
-       39), +6.3 ps
+     - +35.6 ps, +6.0 ps (floors +30 ps and +2.3 ps met; eco2-H -72.5 ps
+       at 14 endpoints)
    * - ECO slew at SS
      - within 320 ps
-     - 7 pins over, worst 403 ps (missed; eco2-G 14 pins)
+     - 7 pins over, worst 366 ps, all on one net (missed; eco2-H 7 pins,
+       worst 403 ps)
    * - ECO power in the workload
      - 56.376 mW
-     - 56.491 mW (target 56.376 mW missed)
+     - 56.503 mW (target 56.376 mW missed)
    * - ECO wire length
      - 566,921 µm
-     - 575,250 µm
+     - 575,630 µm
    * - Spares unused after ECO 1
      - (no spares)
-     - 974 of 1,383 (70.4%); each master at least 37.0% (targets met)
+     - 964 of 1,383 (69.7%); each master at least 33.3% (targets met)
    * - ECO equivalence, bench, coverage, mutants, gate-level
      - pass
      - pass; 16 of 16 mutations of the new logic caught
@@ -86,24 +92,26 @@ What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
 The whole run's clone had no locked limits beside it, so its lock check was
-not applicable; ``signoff lock`` on clean checkouts of ``857b391`` and
-``9c7ca00`` beside them passed. DRC sampled 50 of 247 windows and LVS traced metal to pins
+not applicable; ``signoff lock`` on a clean checkout of ``d81d9bf`` beside
+them passed. DRC sampled 50 of 247 windows and LVS traced metal to pins
 without device extraction, as in every release. The hand-off views of
-eco2-H were built and checked on main's build of the same layouts, not in
-the whole run.
+eco2-K were built and checked on main's build of the same layouts, not in
+the whole run. The window that holds the error flags near the port
+registers' mean clock arrival rests on two readings of how sign-off's clock
+arrivals differ from the ECO stage's; the whole run read the flags' flop
+33.4 ps from the mean, 7 ps later than the stage's estimate. No ATPG run
+was made on the ECO layout, whose answer registers now have a functional
+SE.
 
 What stays open
 ~~~~~~~~~~~~~~~
 
-- The ECO layout's setup (-72.5 ps at 14 endpoints) and slew (7 pins)
-  misses, and the power of both layouts, in ``signoff/pending`` with their
-  causes. The spare budget (2% of the cells, spread with no regard to
-  ECO 1) holds too few spares near the configuration registers and the
-  counts for the patch's single-cycle paths at SS; eight assignments and
-  repairs were tried, the last (eco2-H) timing-driven. Trial eco2-I
-  reached -47.3 ps at 4 endpoints and met the slew limit, but failed the
-  port-register skew limit in its whole run (run record *Whole sign-off
-  run of eco2-I*), so it is not on main.
+- The ECO layout's slew miss (7 pins of one net, worst 366 ps) and the power
+  of both layouts, in ``signoff/pending`` with their causes. eco2-K met the
+  setup and hold floors (+35.6 ps and +6.0 ps) and the port-register skew
+  limit (33.4 ps); its late slew repair finds no free buffer or inverter
+  pair within reach of one x1 inverter's six far loads inside the third of
+  each master kept free.
 - Review finding E1 of ECO 1: a copy write answered with an error leaves its
   line undefined in the new set, and only COPY_ERRORS shows it. It is a
   weakness of the function released in 1.2.

@@ -111,6 +111,11 @@ and the slew misses from 21 to 10; the worst path stays:
      - -61.9
      - 8
      - 1
+   * - eco2-K
+     - answers through the registers' scan muxes, the flags' logic in cells, port registers held to a clock window (*Answers through the scan mux (eco2-K)* below)
+     - +23.3
+     - 0
+     - 7
 
 Why it misses
 -------------
@@ -474,6 +479,128 @@ extraction only:
   leaves.
 
 None of these was signed off, and none is on main.
+
+Answers through the scan mux (eco2-K)
+-------------------------------------
+
+eco2-K, at commit ``7cc13b8`` (with the scan flush check's new rule in
+``151379c``), starts from eco2-I and attacks what still missed there: the
+answer registers behind the released read decode, the error flags' decode
+from the root-port inputs, and the flags' port-register skew (plan, *ECO 1
+on metal only*).
+
+- The answer registers keep their released next state on D. The change
+  comes in through each register's scan mux: SE takes ``scan_en`` or the
+  condition of the change, and SI an AO22x1 whose A2 input is the chain's
+  link, so that the released read decode keeps its timing.
+- The error flags' next state, their gate's enable and the counts' enables
+  are written in cells, a NAND2 and NOR2 tree on the tag compare, and the
+  flags' gate opens on every valid answer with tag bit 15 set.
+- The stage reads every register's clock arrival on the base's own
+  extraction and holds the flags' pair to spare groups clocked 0 to 45 ps
+  after the port registers' mean.
+- The migration ID and two read-decode registers are read through spare
+  buffers; hold buffers go on the short branch and come back out where they
+  cost setup; slew repair runs again on the extracted wires.
+
+The steps, each judged on the flow's extraction after the late round:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 10 10
+
+   * - Step
+     - Setup, SS (ps)
+     - Ends short of 0
+     - Slew misses
+   * - answers through the scan muxes, one INVx3 for each select
+     - -220.9
+     - 35
+     - 55
+   * - the scan muxes' ``scan_en`` paths bounded as in shift, hold buffers that cost setup taken back, patch at 400 ps
+     - -64.3
+     - 1
+     - 20
+   * - the flags' next state in cells, port-register window of +-22 ps read on the falling edge
+     - -24.9
+     - 3
+     - 36
+   * - the window read on the rising edge, the flags' and counts' enables in cells
+     - -1.1
+     - 1
+     - 4
+   * - the flags' gate on valid and tag bit 15, port taps up to 50 µm, register taps
+     - +12.8
+     - 0
+     - 35
+   * - window 0 to +45 ps, four drivers for the selects, hold buffers on the short branch, slew repair beside the driver after routing
+     - +22.6
+     - 0
+     - 17
+   * - buffer trees, INVx1 pairs and a 35 µm reach in the late slew round
+     - +23.3
+     - 0
+     - 7
+
+The first row timed ``scan_en`` into the answer registers' SE pins at one
+period through the base's scan_en tree and the patch's OR (-220.9 ps);
+sign-off holds ``scan_en`` at a constant in both modes, so the stage now
+bounds those paths by half a shift period. On the third row the window was
+read on the falling edge, half a period late; it held the flags' pair to
+the right groups only by chance. Three sign-off trials (``signoff run
+signoff/dhole_ire_eco1.toml --only ...``) read, on the fourth, fifth and
+last rows' builds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - fourth row
+     - sixth row
+     - last row
+   * - setup, func at SS
+     - +1.3 ps (the flags' gate enable)
+     - +34.9 ps
+     - +35.6 ps
+   * - hold, func at FF
+     - +5.6 ps
+     - +6.1 ps
+     - +6.0 ps
+   * - slew pins over 320 ps
+     - 1
+     - 13
+     - 7 (one net, worst 366 ps)
+   * - clocks (port-register skew)
+     - PASS
+     - PASS
+     - not run (same assignment as the sixth row)
+   * - equiv, structure, frozen
+     - equiv PASS
+     - not run
+     - PASS
+
+The last row's remaining slew misses all sit on one net: an x1 spare
+inverter of the counts' next-state logic (``eco1_net_0092_``) whose six
+loads lie 30 to 50 µm away on spares that the counts fill, with no free
+BUFx4, BUFx2, INVx3 pair or INVx1 pair within 35 µm of their centre inside
+the third of each master kept free. Two more late rounds were tried and
+dropped: clusters of three loads (9 pins over) and a repeater beside the
+driver first with INVx3 pairs up to 20 µm apart (12 pins over).
+
+Synthesizing the patch at 400, 300 and 250 ps instead of 520 ps left its
+deepest paths at 9 gates (gate synthesis meets its own target with the
+same structure), which is why the flags' logic went into cells.
+
+The project's own checks on the last row: the scan flush failed at first,
+since it traced chains through buffers and inverters only and asked every
+SE to come straight from ``scan_en``; with the rule of ``151379c`` (a gate
+that passes the link alone with ``scan_en`` high, and an SE that gates hold
+high with it) it passed all 17 chains. The rule was seen to fail on two bad
+netlists: an answer register's SE moved to a data net, and a scan mux whose
+select left ``scan_en`` (the chain then broke after 101 flops). The
+four-state reset check, the rule report, the spare list and 16 of 16
+mutations passed.
 
 Not checked here
 ----------------

@@ -317,3 +317,14 @@ without fill.
      - 9,905 and 2,809 of macros, 56.7% (no cell added)
      - 69,244
      - 13_eco1_metal, 16_whole_signoff
+   * - eco2-K
+     - route-F1 with ECO 1 on metal only, answers through the registers' scan muxes, the flags' logic in cells, port-register clock window
+     - ECO stage, whole sign-off
+     - +23.3 (+35.6 at sign-off)
+     - 0
+     - +8.2 (+6.0 at sign-off)
+     - not read
+     - 0
+     - 9,905 and 2,809 of macros, 56.7% (no cell added)
+     - 69,244
+     - 13_eco1_metal, 17_whole_signoff
