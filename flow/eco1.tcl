@@ -1776,6 +1776,48 @@ puts "eco1: patch routed, $after_patch"
 # On the extracted wires a slow net is most often one whose x1 driver sees the whole wire, the root
 # of a buffer tree among them, so the repeater goes beside the driver, as setup repair puts one, and
 # the net's far loads move behind it; a net with no such spare in reach gets a buffer at its loads.
+# A slow net driven by a used INVx1 spare moves to a free INVx3 spare, the same function from a spare
+# of another master, nearest to the middle of its input's driver and its loads.
+proc upgrade_driver {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set inst [$driver getInst]
+  if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne "INVx1_ASAP7_75t_R"} {
+    return 0
+  }
+  set in_net [[$inst findITerm A] getNet]
+  set tie [$::block findNet "[regsub {_[0-9]+$} [$inst getName] {}]_tie_lo"]
+  if {$tie eq "NULL" || $in_net eq "NULL"} {
+    return 0
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [centre [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set load_place [list [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  set source_place [driver_place $in_net]
+  set place [list [expr {([lindex $load_place 0] + [lindex $source_place 0]) / 2}] \
+    [expr {([lindex $load_place 1] + [lindex $source_place 1]) / 2}]]
+  set strong [take_nearest INVx3_ASAP7_75t_R $place $::repair_reach]
+  if {$strong eq ""} {
+    return 0
+  }
+  rewire [$strong findITerm A] $in_net
+  rewire [$inst findITerm A] $tie
+  [output_iterm $inst] disconnect
+  [output_iterm $strong] connect $net
+  touch $net
+  dict lappend ::free_gates INVx1_ASAP7_75t_R $inst
+  lappend ::cell_moves [list [$net getName] [$inst getName] [$strong getName]]
+  return 1
+}
 proc repair_slew_late {} {
   set inserted 0
   # A slow net left after the first round has its loads spread; a spare up to 35 um from their centre
@@ -1789,7 +1831,10 @@ proc repair_slew_late {} {
         continue
       }
       set load_count [llength [lsearch -all -inline [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
-      set added [expr {$load_count > 4 ? [buffer_tree $net] : [split_for_setup $net]}]
+      set added [upgrade_driver $net]
+      if {$added == 0} {
+        set added [expr {$load_count > 4 ? [buffer_tree $net] : [split_for_setup $net]}]
+      }
       if {$added == 0 && $load_count > 4} {
         set added [split_for_setup $net]
       }
