@@ -2021,10 +2021,12 @@ patch gate whose own setup slack can take a hold buffer, else at the pin.
 A hold buffer that takes the pin's setup slack below +30 ps goes back out
 unless the pin's hold slack was below 4 ps (sign-off's 2.3 ps floor and the
 2 ps by which sign-off read hold worse than the stage in eco2-H). After
-routing, slew repair runs once more on the extracted wires, with buffer
-trees, a repeater beside the driver and a reach of 35 µm, since the
+routing, slew repair runs once more on the extracted wires, since the
 placement estimate reads some long patch nets faster than the extraction
-does. The stage reports setup, hold, slew and load after each round, and
+does: a slow net whose driver is a used INVx1 spare moves to a free INVx3
+spare near the middle of its input's driver and its loads (the same
+function on a spare of another master, eco2-K2), and other slow nets get
+buffer trees or a repeater beside the driver, within 35 µm. The stage reports setup, hold, slew and load after each round, and
 sign-off judges them.
 
 Routing
@@ -2084,10 +2086,12 @@ to eco2-J missed the setup floor on the counts' carry paths, on answer
 registers whose gate lay far from them, and on the error flags (run record
 *ECO 1 on metal only*); eco2-K took the answers off the released next state
 through the scan muxes and wrote the flags' logic in cells, and its
-sign-off trial met setup (+35.6 ps) and hold (+6.0 ps). Its slew repair
-still leaves one net over the limit: an x1 spare inverter of the counts'
-next-state logic whose six loads lie 30 to 50 µm away, with no free buffer
-or inverter pair within reach inside the third of each master kept free.
+sign-off trial met setup (+35.6 ps) and hold (+6.0 ps). One net of the
+counts' logic, an x1 spare inverter whose six loads lie 30 to 50 µm away,
+had no free buffer or inverter pair within reach inside the third of each
+master kept free, and broke the slew limit at 7 pins until eco2-K2 moved
+that inverter to a free INVx3 spare. BUFx4 ends at exactly a third unused,
+so a later ECO has no BUFx4 to spare beyond that third.
 The port-register window rests on two readings of how sign-off's clock
 arrivals differ from the stage's; a flag pair on a group near the window's
 ends could still miss the 47.2 ps limit, which only sign-off's clocks check

@@ -165,7 +165,7 @@ eco-mutants: $(ECO_DESIGN) eco/mutants.py
 .PHONY: eco-port-arcs
 eco-port-arcs: $(ECO_FLOW_DIR)/views/$(TOP)_ss.lib build/flow/views/$(TOP)_ss.lib scripts/liberty_compare.py
 	python3 scripts/liberty_compare.py build/flow/views/$(TOP)_ss.lib $(ECO_FLOW_DIR)/views/$(TOP)_ss.lib \
-	  --limit 5 --run "route-F1 to eco2-K at SS, both on the ports' operating point (20 ps, 4 fF)" -o doc/port_arcs.inc
+	  --limit 5 --run "route-F1 to eco2-K2 at SS, both on the ports' operating point (20 ps, 4 fF)" -o doc/port_arcs.inc
 
 # Release 1.1's targets on the ECO layout, from the whole run's figures and the ECO's final DEF
 .PHONY: eco-release-targets

@@ -116,6 +116,11 @@ and the slew misses from 21 to 10; the worst path stays:
      - +23.3
      - 0
      - 7
+   * - eco2-K2
+     - eco2-K with a slow net's INVx1 driver moved to a free INVx3 spare after routing
+     - +23.3
+     - 0
+     - 0
 
 Why it misses
 -------------
@@ -587,6 +592,16 @@ BUFx4, BUFx2, INVx3 pair or INVx1 pair within 35 µm of their centre inside
 the third of each master kept free. Two more late rounds were tried and
 dropped: clusters of three loads (9 pins over) and a repeater beside the
 driver first with INVx3 pairs up to 20 µm apart (12 pins over).
+
+eco2-K2, at commit ``fd503dd``, clears that net another way: in the late
+slew round a slow net whose driver is a used INVx1 spare moves to a free
+INVx3 spare near the middle of its input's driver and its loads, the same
+function on a spare of another master, and the INVx1 goes back to its tie
+net. On the flow's extraction every pin then met the slew limit, with setup
+and hold as in eco2-K (+23.3 ps, +8.3 ps); ``signoff run ... --only
+electrical,slack`` read 13 of 13 electrical items passed and setup
++35.6 ps, hold +6.0 ps. Its whole run is recorded in *Whole sign-off run of
+eco2-K2*.
 
 Synthesizing the patch at 400, 300 and 250 ps instead of 520 ps left its
 deepest paths at 9 gates (gate synthesis meets its own target with the
