@@ -1,19 +1,23 @@
 Dhole-IRE releases
 ==================
 
-Release 1.3 (open)
-------------------
+Release 1.3
+-----------
 
-Release 1.3 is not named. The whole sign-off run of main's design, ``make
-signoff SIGNOFF_FLAGS=--record`` on a clean clone of ``d81d9bf``, gave SIGNOFF
-PASS for ``dhole_ire`` (route-F1) and SIGNOFF OPEN for ``dhole_ire_eco1``
-(eco2-K), whose only open check is the slew limit at 7 pins of one net, with
-every project check passing on both layouts (run record *Whole sign-off run
-of eco2-K*). Main holds the figures that run recorded in
-``runs/signoff.csv``. The ECO layout misses the slew limit and its power
-target, so release 1.3 cannot be named as built. The earlier whole runs, on
-``86af43d`` (eco2-G), ``210249c`` (eco2-H) and ``cd28ea5`` (trial eco2-I),
-are recorded in their own run records.
+Release 1.3 is the commit tagged ``v1.3``: route-F1, a new base layout of
+the frozen RTL with 1,383 spare cells, and ECO 1 made on it on metal only,
+layout eco2-K2. A clean clone of ``fd503dd``, whose design files the
+release commit has, built both layouts and gave SIGNOFF PASS for
+``dhole_ire`` (route-F1) and ``dhole_ire_eco1`` (eco2-K2) in one ``make
+signoff SIGNOFF_FLAGS=--record``, with every project check passing on both
+layouts (run record *Whole sign-off run of eco2-K2*). The release commit
+holds the figures that run recorded in ``runs/signoff.csv``; the commits
+between ``fd503dd`` and it change docs, run records, the integration notes'
+generated tables, the label of ``make eco-port-arcs`` and the reasons of
+the pending rows. ``git checkout v1.3 && make`` builds route-F1 and eco2-K2,
+and ``make signoff`` signs both off. The earlier whole runs of release 1.3,
+on ``86af43d`` (eco2-G), ``210249c`` (eco2-H), ``cd28ea5`` (trial eco2-I)
+and ``d81d9bf`` (eco2-K), are recorded in their own run records.
 
 What changes
 ~~~~~~~~~~~~
@@ -23,7 +27,7 @@ new base layout of the frozen RTL with 1,383 spare cells on a grid and 53
 tie cells, in place of route-E1 (plan, *Spare cells*). Its last repair
 keeps 9 ps of hold margin and repairs setup up to 30 ps on the extracted
 wires, for release 1.3's +30 ps and +2.3 ps at sign-off. ECO 1, as released
-in 1.2, is then made on route-F1 by wiring alone (eco2-K): the patch is
+in 1.2, is then made on route-F1 by wiring alone (eco2-K2): the patch is
 synthesized onto the spare masters, with the error flags' logic and the
 gates' enables written in cells; the configuration answer's registers keep
 their released next state on D and take the change through their own scan
@@ -33,7 +37,8 @@ the patch, with the counts' flops in compact clusters and the error flags'
 pair on a spare group clocked near the port registers' mean; eight starts
 are probed on the timer's estimate; ports and three registers are read
 through spare buffers; slew, setup and hold are repaired with further
-spares, slew again on the extracted wires; and each chain's tail is ordered
+spares, slew again on the extracted wires, where a slow INVx1 driver moves
+to a free INVx3 spare; and each chain's tail is ordered
 again so that the used spare flops come before the unused ones (plan, *ECO 1
 on metal only*). The scan flush check follows chains through the answer
 registers' scan muxes. The RTL, testbench, cases, model and constraints are
@@ -50,7 +55,7 @@ except where named.
 
    * - Figure
      - Release 1.2 (route-E1, eco1-D)
-     - Release 1.3 (route-F1, eco2-K)
+     - Release 1.3 (route-F1, eco2-K2)
    * - Base setup at SS, hold at FF
      - +45.0 ps, +4.6 ps
      - +40.0 ps, +5.9 ps (targets +30 ps and +2.3 ps met)
@@ -73,14 +78,13 @@ except where named.
        at 14 endpoints)
    * - ECO slew at SS
      - within 320 ps
-     - 7 pins over, worst 366 ps, all on one net (missed; eco2-H 7 pins,
-       worst 403 ps)
+     - within 320 ps (worst 294 ps; eco2-H 7 pins over, worst 403 ps)
    * - ECO power in the workload
      - 56.376 mW
      - 56.503 mW (target 56.376 mW missed)
    * - ECO wire length
      - 566,921 µm
-     - 575,630 µm
+     - 575,690 µm
    * - Spares unused after ECO 1
      - (no spares)
      - 964 of 1,383 (69.7%); each master at least 33.3% (targets met)
@@ -92,10 +96,10 @@ What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
 The whole run's clone had no locked limits beside it, so its lock check was
-not applicable; ``signoff lock`` on a clean checkout of ``d81d9bf`` beside
-them passed. DRC sampled 50 of 247 windows and LVS traced metal to pins
+not applicable; ``signoff lock`` on clean checkouts of ``d81d9bf`` and of
+the release commit beside them passed. DRC sampled 50 of 247 windows and LVS traced metal to pins
 without device extraction, as in every release. The hand-off views of
-eco2-K were built and checked on main's build of the same layouts, not in
+eco2-K2 were built and checked on main's build of the same layouts, not in
 the whole run. The window that holds the error flags near the port
 registers' mean clock arrival rests on two readings of how sign-off's clock
 arrivals differ from the ECO stage's; the whole run read the flags' flop
@@ -106,12 +110,12 @@ SE.
 What stays open
 ~~~~~~~~~~~~~~~
 
-- The ECO layout's slew miss (7 pins of one net, worst 366 ps) and the power
-  of both layouts, in ``signoff/pending`` with their causes. eco2-K met the
-  setup and hold floors (+35.6 ps and +6.0 ps) and the port-register skew
-  limit (33.4 ps); its late slew repair finds no free buffer or inverter
-  pair within reach of one x1 inverter's six far loads inside the third of
-  each master kept free.
+- The power of both layouts, in ``signoff/pending`` with its causes:
+  route-F1 draws 56.466 mW against 56.406 mW, and the ECO layout 56.503 mW
+  against eco1-D's 56.376 mW.
+- The answer registers' SE is a functional pin after ECO 1, so a scan
+  test's capture cycle runs their change; BUFx4 ends at exactly a third of
+  its spares unused.
 - Review finding E1 of ECO 1: a copy write answered with an error leaves its
   line undefined in the new set, and only COPY_ERRORS shows it. It is a
   weakness of the function released in 1.2.

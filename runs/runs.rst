@@ -328,3 +328,14 @@ without fill.
      - 9,905 and 2,809 of macros, 56.7% (no cell added)
      - 69,244
      - 13_eco1_metal, 17_whole_signoff
+   * - eco2-K2
+     - eco2-K with a slow net's INVx1 driver moved to a free INVx3 spare after routing
+     - ECO stage, whole sign-off (SIGNOFF PASS)
+     - +23.3 (+35.6 at sign-off)
+     - 0
+     - +8.3 (+6.0 at sign-off)
+     - not read
+     - 0
+     - 9,905 and 2,809 of macros, 56.7% (no cell added)
+     - 69,244
+     - 13_eco1_metal, 18_whole_signoff

@@ -25,11 +25,11 @@ dhole_ire_eco1,core_area_um2,22426.4
 dhole_ire_eco1,die_area_um2,23091.5
 dhole_ire_eco1,excepted_endpoints,5900
 dhole_ire_eco1,exceptions,10
-dhole_ire_eco1,hold_slack_ns,0.006
+dhole_ire_eco1,hold_slack_ns,0.005989
 dhole_ire_eco1,max_delays_ns,5.943
 dhole_ire_eco1,period_ns,0.943
 dhole_ire_eco1,power_mw,56.5032
-dhole_ire_eco1,setup_slack_ns,0.03559
+dhole_ire_eco1,setup_slack_ns,0.035577
 dhole_ire_eco1,synth_cells,53022
 dhole_ire_eco1,timed_endpoints,63225
-dhole_ire_eco1,wire_length_um,575634
+dhole_ire_eco1,wire_length_um,575685

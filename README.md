@@ -12,29 +12,33 @@ for the done bitmap.
 ![Routed layout](runs/layout.png)
 
 The picture is the routed layout of main: route-F1 with ECO 1 on metal only
-(layout eco2-K, run record *ECO 1 on metal only*), drawn by
+(layout eco2-K2, run record *ECO 1 on metal only*), drawn by
 `scripts/layout_picture.py` from `build/eco/flow/final.def` (`make
-eco-picture`) of commit `d81d9bf`. Spare cells are drawn white where unused
+eco-picture`) of commit `fd503dd`. Spare cells are drawn white where unused
 (964) and magenta where the ECO took them into use (419).
 
-**Release 1.3 is not named yet: it is open.** Main holds its work: route-F1, a
-new base layout of the frozen RTL with 1,383 spare cells (plan, *Spare
-cells*), and ECO 1 made on route-F1 on metal only, layout eco2-K (plan,
-*ECO 1 on metal only*). `make` on main builds route-F1 and eco2-K; route-E1
-and eco1-D build from release 1.2's commit `6256ef3`. The whole sign-off run
-of main's design, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
-`d81d9bf`, gave SIGNOFF PASS for `dhole_ire` (route-F1) and SIGNOFF OPEN
-for `dhole_ire_eco1` (eco2-K), whose only open check is the slew limit at
-7 pins of one net (worst 366 ps against 320 ps); the ECO layout meets setup
-(+35.6 ps against +30 ps at SS), hold (+6.0 ps against +2.3 ps at FF), the
-port-register skew limit and the frozen check (run record *Whole sign-off
-run of eco2-K*; `runs/signoff.csv` holds the figures that it recorded).
-Every project check passed on both layouts. Route-F1 meets release 1.3's
-setup and hold targets and misses its power target by 0.060 mW, and the ECO
-layout misses its power target (56.503 mW against 56.376 mW). So release 1.3
-cannot be named as built; the misses stand in `signoff/pending` with their
-causes. Earlier whole runs of release 1.3 (eco2-G on `86af43d`, eco2-H on
-`210249c`, trial eco2-I on `cd28ea5`) are recorded in their own run records.
+**Release 1.3 is the head of main, tagged `v1.3`, and it is signed off.**
+It adds 1,383 spare cells to a new base layout of the frozen RTL, route-F1
+(plan, *Spare cells*), and makes ECO 1 on route-F1 on metal only, layout
+eco2-K2 (plan, *ECO 1 on metal only*). `make` on main builds route-F1 and
+eco2-K2; route-E1 and eco1-D build from release 1.2's commit `6256ef3`. The
+whole sign-off run, `make signoff SIGNOFF_FLAGS=--record` on a clean clone
+of `fd503dd`, gave SIGNOFF PASS for `dhole_ire` (route-F1) and for
+`dhole_ire_eco1` (eco2-K2), and every project check passed on both layouts
+(run record *Whole sign-off run of eco2-K2*). The release commit holds the
+figures that run recorded in `runs/signoff.csv`; its design files are those
+of `fd503dd`, and the commits after it change docs, run records, the
+integration notes' generated tables, the label of `make eco-port-arcs` and
+the reasons of the pending rows. The metal-only ECO adds, removes, resizes
+and moves no cell, leaves M7, M8 and M9 as route-F1 has them, and meets
+setup (+35.6 ps against +30 ps at SS), hold (+6.0 ps against +2.3 ps at FF),
+the slew limit and the port-register skew limit. Release 1.3's power targets
+are missed (route-F1 56.466 mW against 56.406 mW, the ECO layout 56.503 mW
+against eco1-D's 56.376 mW), and so are release 1.1's hold-cell, power, area
+and wire targets; they stand in `signoff/pending` with their causes and are
+listed under Open. Earlier whole runs of release 1.3 (eco2-G on `86af43d`,
+eco2-H on `210249c`, trial eco2-I on `cd28ea5`, eco2-K on `d81d9bf`) are
+recorded in their own run records.
 
 **Release 1.2 is commit `6256ef3` (tag `v1.2`), and it is signed off.** It
 adds ECO 1: a copy read that the old target answers with an error opcode now
@@ -98,8 +102,8 @@ are under `runs/`.
 
 ## Release 1.3 status
 
-Figures from the whole sign-off run on a clean clone of `d81d9bf` (run
-record *Whole sign-off run of eco2-K*), unless the row names another run.
+Figures from the whole sign-off run on a clean clone of `fd503dd` (run
+record *Whole sign-off run of eco2-K2*), unless the row names another run.
 Main's later commits change docs, records, the integration notes' generated
 tables, the label of `make eco-port-arcs` and the reasons of the pending
 rows.
@@ -110,25 +114,27 @@ rows.
 | Route-F1 setup at SS | at least +30 ps | +40.0 ps | whole run |
 | Route-F1 hold at FF | at least +2.3 ps | +5.9 ps | whole run |
 | Route-F1 power in the workload | at most 56.406 mW | 56.466 mW (missed by 0.060 mW) | whole run |
-| ECO layout (eco2-K) signed off | SIGNOFF PASS | SIGNOFF OPEN: electrical only (27 checks pass) | whole run |
+| ECO layout (eco2-K2) signed off | SIGNOFF PASS | SIGNOFF PASS (28 checks; lock checked apart, below) | whole run |
 | ECO 1: cells added, removed, resized, moved | 0 each | 0 each; frozen passes 9 of 9 with M7, M8 and M9 held | whole run |
 | ECO 1: setup at SS, hold at FF | at least +30 ps and +2.3 ps | +35.6 ps, +6.0 ps (met; eco2-H -72.5 ps at 14 ends) | whole run |
-| ECO 1: slew | at most 320 ps | 7 pins over, worst 366 ps, all loads of one net (missed; eco2-H 7 pins, worst 403 ps) | whole run |
+| ECO 1: slew | at most 320 ps | 0 pins over, worst 294 ps (eco2-K: 7 pins, worst 366 ps) | whole run |
 | ECO 1: port-register skew | at most 47.2 ps | 33.4 ps at the error flags' spare flop | whole run |
 | ECO 1: power in the workload | at most 56.376 mW | 56.503 mW (missed) | whole run |
 | ECO 1: equivalence (equiv, rtl), mutants, coverage, bench, gate-level | pass | all pass | whole run |
-| ECO 1: nets rerouted, layers changed | recorded | 618 nets in the stage's last round; M2 to M6 and VIA12 to VIA56 | whole run's build, `make eco-layers` |
+| ECO 1: nets rerouted, layers changed | recorded | 618 nets in the stage's last round; M2 to M6 and VIA12 to VIA56 | main's build of the same layout, `make eco-layers` |
 | ECO 1: spares unused | half of all, a third of each master | 69.7% of 1,383; lowest master BUFx4 at 33.3% | `scripts/spare_list.py` in the whole run |
-| Project checks on both layouts | pass | scan flush (17 chains, through the answer registers' scan muxes on eco2-K), four-state reset check on RTL and netlist, rule report (0 violations), SLVT share (6.4% of 64,380), spare list and its self-test, 16 of 16 mutations caught | whole run |
-| Release 1.1's targets | hold cells at most 1,200; power, area and wire below release 1.0 | route-F1: 3,204 hold cells, 56.466 mW, 9,904.6 µm², 562,790 µm; eco2-K: 3,204, 56.503 mW, 9,904.6 µm², 575,630 µm (all missed) | whole run |
-| Hand-off views of eco2-K | checks pass | read-back within 0.01 ps, LEF check passes (and fails on the router's abstract), LEF equal to route-F1's | `make handoff` on main's build of `d81d9bf` |
+| Project checks on both layouts | pass | scan flush (17 chains, through the answer registers' scan muxes on eco2-K2), four-state reset check on RTL and netlist, rule report (0 violations), SLVT share (6.4% of 64,380), spare list and its self-test, 16 of 16 mutations caught | whole run |
+| Release 1.1's targets | hold cells at most 1,200; power, area and wire below release 1.0 | route-F1: 3,204 hold cells, 56.466 mW, 9,904.6 µm², 562,790 µm; eco2-K2: 3,204, 56.503 mW, 9,904.6 µm², 575,690 µm (all missed) | whole run |
+| Hand-off views of eco2-K2 | checks pass | read-back within 0.01 ps, LEF check passes (and fails on the router's abstract), LEF equal to route-F1's | `make handoff` on main's build of `fd503dd` |
 
-`signoff lock` on a clean checkout of `d81d9bf` beside the locked limits gave
-LOCK PASS (0 of 17 locked files missing or changed); the whole run's own
+`signoff lock` on clean checkouts of `d81d9bf` and of the release commit
+beside the locked limits gave LOCK PASS (0 of 17 locked files missing or
+changed); the whole run's own
 clone had no locked limits beside it, so its lock check was not applicable.
 `make ci` (`.ci/run`) passed on fresh clones of `dda1bc6` (5 min 47 s),
 `ffc8ed9` (5 min 27 s), `8ce6ff9` (5 min 21 s), `719da28` (6 min 29 s) and
-`9c7ca00` (6 min 2 s) with an empty HOME; CI_LINE
+`9c7ca00` (6 min 2 s) and `9670fc7` (7 min 41 s, beside a whole run) with an
+empty HOME; CI_LINE
 
 ## Closed and open
 
@@ -153,29 +159,26 @@ integration notes*), and the cause of the Liberty read-back gap on
 
 Open:
 
-- Release 1.3 (spare cells and ECO 1 on metal only) is open. Its latest
-  whole run signed route-F1 off, and the metal-only ECO (eco2-K) passes every
-  check but the slew limit: 7 pins exceed 320 ps at SS (worst 366 ps, row
-  `dhole_ire_eco1:electrical`), all loads of one net of the counts'
-  next-state logic, an x1 spare inverter whose six loads lie 30 to 50 µm
-  away with no free buffer or inverter pair within reach inside the third
-  of each master kept free; two more late slew rounds were tried and left 9
-  and 12 pins over (run record *ECO 1 on metal only*). The ECO layout draws
-  56.503 mW against eco1-D's 56.376 mW, and route-F1 56.466 mW against its
-  56.406 mW target (rows `release-targets` and `route-f1-targets`). eco2-K
-  met setup (+35.6 ps) by taking the answer registers' change through their
-  scan muxes, so that their SE is now a functional pin and a scan test's
-  capture cycle runs that change too, and by writing the error flags' logic
-  in cells; it holds the flags to spare groups clocked 0 to 45 ps after the
-  port registers' mean on the stage's own reading, a window that rests on
-  two readings of how sign-off's clock arrivals differ from the stage's.
+- Release 1.3's power targets are missed: route-F1 draws 56.466 mW against
+  56.406 mW (row `route-f1-targets`: the spare gates' clock pins add leaf
+  load and tree power; three attempts missed it), and the ECO layout
+  56.503 mW against eco1-D's 56.376 mW, which route-F1's own miss already
+  rules out (row `release-targets`).
+- The answer registers' SE is a functional pin after ECO 1 (eco2-K): a scan
+  test's capture cycle runs the answers' change too, and no ATPG run was
+  made. The ECO holds the error flags to spare groups clocked 0 to 45 ps
+  after the port registers' mean on its own reading of the clock, a window
+  that rests on two readings of how sign-off's arrivals differ from the
+  stage's (the whole run read 33.4 ps against 47.2 ps). BUFx4 ends at
+  exactly a third unused, so the next ECO has no BUFx4 beyond the kept
+  third (run record *ECO 1 on metal only*).
 - Review finding E1 of ECO 1 (*Dhole-IRE design review*): a copy write that
   is answered with an error leaves its line undefined in the new set, and
   only the COPY_ERRORS count shows it. That is a weakness of the released
   function of release 1.2.
 
 - Release 1.1's hold-cell target is missed: route-E1 has 2,384 hold cells
-  and eco1-D 2,392, route-F1 and eco2-K 3,204, against at most 1,200
+  and eco1-D 2,392, route-F1 and eco2-K2 3,204, against at most 1,200
   (`signoff/pending`, row `hold-cells`). The port inputs keep 2,107, 2,112
   and 2,510 of them. Their hold
   checks get no reconvergence credit against the register that the budgets
@@ -183,7 +186,7 @@ Open:
   mean that were built moved the need to the registers that they feed (run
   record *Clock structure of release 1.1*).
 - Release 1.1's wire-length target is missed on every layout since
-  release 1.1, and on route-F1 and eco2-K its power and cell-area targets
+  release 1.1, and on route-F1 and eco2-K2 its power and cell-area targets
   too (row `release-targets`; the spares take 1.75% of the cell area). The falling seam order that spares 271 scan hold
   cells lengthens the chains, and the shorter orders and larger leaf
   clusters that were tried gave more hold cells or missed the setup floor.
@@ -195,7 +198,7 @@ Open:
   released placement (run record *ECO 1 on route-E1 (release 1.2)*).
   `make release-targets` and `make eco-release-targets` show these misses.
 - The placed count is 69,244 instances with taps and macros on route-F1
-  and eco2-K (66,949 on eco1-D), about two fifths above the statement of
+  and eco2-K2 (66,949 on eco1-D), about two fifths above the statement of
   work's estimate of 50,000.
 - Mutant 26 survives (27 in the ECO's draw). It leaves one entry of one
   bitmap write queue without its forced write, so that row waits until the
@@ -248,7 +251,7 @@ one-thread probes of them, at once, about 1.5 minutes in all.
 | `make place`, `make gds` | layout through placement, then to route-F1's routed GDS (main; route-E1 on `6256ef3`) |
 | `make eco-sources` | the patched copy of the sources under `build/eco/src/`, from `eco/*.patch` |
 | `make eco`, `make eco-gds` | ECO 1 on metal only on route-F1's routed database (main; on route-E1 at `6256ef3`), then its GDS, under `build/eco/flow/` |
-| `make handoff` | the hand-off views of the ECO layout (eco2-K on main, eco1-D on `6256ef3`) under `build/eco/flow/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the func and shift SDC and the rule report, with the LEF, SDC and Liberty read-back checks (`HANDOFF_FLOW=build/flow` gives the base layout's under `build/flow/views/`) |
+| `make handoff` | the hand-off views of the ECO layout (eco2-K2 on main and `v1.3`, eco1-D on `6256ef3`) under `build/eco/flow/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the func and shift SDC and the rule report, with the LEF, SDC and Liberty read-back checks (`HANDOFF_FLOW=build/flow` gives the base layout's under `build/flow/views/`) |
 | `make signoff` | both whole sign-off runs and the project's own checks of both layouts (scan flush, four-state reset check, rule report, SLVT share, the ECO's mutation check) |
 | `make eco-bench`, `make eco-mutants`, `make eco-checks` | the ECO's bench runs, its 16 hand-written mutations, and its own layout checks |
 | `make hold-cells`, `make eco-hold-cells`, `make hold-correlation` | hold cells by endpoint class on the base layout (against release 1.1's target) and on the ECO layout, and each stage's hold estimate against the extraction after it (the last after `make signoff`) |
