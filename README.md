@@ -134,7 +134,7 @@ clone had no locked limits beside it, so its lock check was not applicable.
 `make ci` (`.ci/run`) passed on fresh clones of `dda1bc6` (5 min 47 s),
 `ffc8ed9` (5 min 27 s), `8ce6ff9` (5 min 21 s), `719da28` (6 min 29 s) and
 `9c7ca00` (6 min 2 s) and `9670fc7` (7 min 41 s, beside a whole run) with an
-empty HOME; CI_LINE
+empty HOME; the CI result of the release commit is recorded on main after it.
 
 ## Closed and open
 
