@@ -17,7 +17,7 @@ The picture is the routed layout of main: route-F1 with ECO 1 on metal only
 eco-picture`) of commit `fd503dd`. Spare cells are drawn white where unused
 (964) and magenta where the ECO took them into use (419).
 
-**Release 1.3 is the head of main, tagged `v1.3`, and it is signed off.**
+**Release 1.3 is commit `63a81c3` (tag `v1.3`), and it is signed off.**
 It adds 1,383 spare cells to a new base layout of the frozen RTL, route-F1
 (plan, *Spare cells*), and makes ECO 1 on route-F1 on metal only, layout
 eco2-K2 (plan, *ECO 1 on metal only*). `make` on main builds route-F1 and
@@ -134,7 +134,7 @@ clone had no locked limits beside it, so its lock check was not applicable.
 `make ci` (`.ci/run`) passed on fresh clones of `dda1bc6` (5 min 47 s),
 `ffc8ed9` (5 min 27 s), `8ce6ff9` (5 min 21 s), `719da28` (6 min 29 s) and
 `9c7ca00` (6 min 2 s) and `9670fc7` (7 min 41 s, beside a whole run) with an
-empty HOME; the CI result of the release commit is recorded on main after it.
+empty HOME, and so did it on a fresh clone of the release commit `63a81c3` (5 min 58 s); later commits change only the README.
 
 ## Closed and open
 
@@ -236,11 +236,12 @@ project needs for its checks (only SIGNOFF PASS is signed off).
 Each release builds from its own commit with `make signoff`, which builds
 everything from a clean checkout first. On release 1.2 (`6256ef3`) that is
 route-E1 and then ECO 1 on it, and the two sign-off runs go side by side
-(about two hours). On main it builds route-F1 and the metal-only ECO on it, and
-adds the spare list and its self-test to the project's checks. On release 1.1 (`c32c2cb`) and release 1.0 (`cb2eaad`) it
+(about two hours). On release 1.3 (`63a81c3`, tag `v1.3`) and main it builds
+route-F1 and the metal-only ECO eco2-K2 on it, and adds the spare list and
+its self-test to the project's checks. On release 1.1 (`c32c2cb`) and release 1.0 (`cb2eaad`) it
 builds and signs off route-E1 and route-D1. `make gds` stops at the base
 layout's GDS (route-F1 on main), and `make eco-gds` at the ECO's. On main
-the whole `make signoff` took 46 minutes on this machine (15 cores). The
+the whole `make signoff` took 49 minutes on this machine (15 cores). The
 metal-only ECO stage runs its eight assignment starts, and then eight
 one-thread probes of them, at once, about 1.5 minutes in all.
 
