@@ -67,6 +67,7 @@ PLACED_NETLIST := $(FLOW_DIR)/4_place.v
 -include flow/backend.mk
 -include flow/integration.mk
 -include eco/eco.mk
+-include eco/eco2/eco2.mk
 
 # Layout reads the functional SDC with the test pins free, as synthesis does, so that the shift paths
 # get hold repair too.

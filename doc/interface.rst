@@ -387,18 +387,59 @@ error answer. Its data is taken as poisoned old data, whatever its poison
 bit, so the entry's poison flag follows the poison table's rows for poisoned
 old data, and the line reaches the new target poisoned unless a full-line
 write covers it. A copy write answered on ``rp_ndr`` with any opcode other
-than Cmp is an error answer too. It completes the write as a Cmp does, so
-the line is marked done although the new target may not hold it, and it is
-undefined in the new set. Only the ``rp_drs`` answer of a copy read (tag bits
-15 and 14 at 1 and 0) and the ``rp_ndr`` answer of a copy write (1 and 1)
-are error answers. An answer on the wrong channel is dropped as before and
-is not counted, so its entry still waits.
+than Cmp is an error answer too. Only the ``rp_drs`` answer of a copy read
+(tag bits 15 and 14 at 1 and 0) and the ``rp_ndr`` answer of a copy write (1
+and 1) are error answers. An answer on the wrong channel is dropped as before
+and is not counted, so its entry still waits.
 
 Each error answer whose migration number equals ``MIG_ID`` is counted in
 COPY_ERRORS, whether or not its entry is still waiting for it, so a duplicate
 answer counts too. A CfgRd taken by the register file two cycles after the
 port took the answer, or later, sees the count. Releases 1.0 and 1.1 check no
 copy response opcode and have no COPY_ERRORS.
+
+Copy writes answered with an error
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision 3 of the function (release 1.4) a copy write whose error answer
+finds its entry waiting (the migration number equals ``MIG_ID`` and the entry
+is WRITING) is written again, as a redo is. The entry returns to FILLED with
+its data, merged bytes and poison flag, the line stays issued and not done,
+held requests to it keep waiting and merge as the table under *Merges into a
+copy-buffer entry* gives for FILLED, and the entry is written to the new
+target again. The line is marked done only when a copy write of it is
+answered with Cmp. A transient error therefore leaves the line correct in
+the new set, with the data and poison that a Cmp on the first write would
+have left.
+
+A target that keeps answering with errors is bounded by a budget of 32 error
+answers a migration. Each error answer that is written again counts against
+the budget while any is left. Once 32 have been written again, an error
+answer to a waiting write completes it as a Cmp does, as in revision 2. The
+line is then marked done, its entry is freed, and it is undefined in the new
+set. Such a completion is counted in COPY_ERRORS[63:48] (undefined lines).
+An error answer past the budget to a write whose entry also has a redo
+(a merge during WRITING, or in the cycle of the answer) is written again by
+the redo and is neither counted against the budget nor left undefined.
+
+Error answers to entries that are not waiting are dropped as before. A
+duplicate or late error answer to a write that has already been written
+again finds its entry FILLED, or WRITING for the next write of the same line,
+whose tag is the same. In the first case it is dropped. In the second it is
+taken as the answer to the next write, which is then written once more.
+
+The budget keeps a failing target from holding the migration and live
+traffic without end. A line that is being written again holds ``wm``, and the
+copy goes on issuing lines until entry ``ip[6:0]`` is the entry of that
+line, which is at most 127 lines above it. That is far inside the window of
+16,384 lines, so the copy never waits on the window. Requests to the line,
+and to other lines between ``wm`` and ``ip`` that are not done, are held.
+When the held queue is full, S stalls and live traffic waits, but the copy
+write does not depend on live traffic, because copy requests win both east
+channels while a held request waits. Each error answer costs one round trip
+of the new target, so a migration spends at most 32 extra round trips on
+error answers, after which every line completes on its next answer. The
+rest of live traffic then resumes as the held requests replay.
 
 Tags
 ----
@@ -476,8 +517,9 @@ request are ignored.
      - 0
      - ID
      - RO
-     - ``0x0000_0002_4952_4500``
-     - constant, ``0x0000_0001_4952_4500`` in releases 1.0 and 1.1
+     - ``0x0000_0003_4952_4500``
+     - constant, with the revision of the function in [39:32]: 1 in
+       releases 1.0 and 1.1, 2 in releases 1.2 and 1.3, 3 from release 1.4
    * - 0x08
      - 1
      - CTRL
@@ -563,16 +605,18 @@ request are ignored.
      - RO
      - 0
      - [15:0] error answers to copy reads, [31:16] error answers to copy
-       writes
+       writes, [63:48] undefined lines (revision 3)
 
 The reset value of OLD_SET and NEW_SET is 1 way, ``g`` of 8 and SET_ID 0.
 Reserved bits read 0 and are ignored on write. STATUS[1:0] reads 0 for IDLE,
 1 for SWEEP, 2 for RUN and 3 for DONE. The outstanding-write field shows the
 count saturated at 255. LINES_COPIED counts completions of copy writes
-without redo, error answers included, so a line written twice counts once.
-It is cleared by START.
+without redo, so a line written twice counts once. An error answer that is
+written again is not a completion, and one past the budget that completes
+its line is. It is cleared by START.
 
-Both COPY_ERRORS counts stop at ``0xFFFF``. START clears them. An error
+The three COPY_ERRORS counts stop at ``0xFFFF``. START clears them, and
+the budget of *Copy writes answered with an error* with them. An error
 answer taken at the port no later than the cycle in which the register file
 takes the START CfgWr is not counted in the new migration, and a CfgRd sent
 after the START's Cmp has arrived reads only the counts of the new
@@ -580,17 +624,28 @@ migration. When a clear and a count fall on the same edge, the count is
 lost. With the pipeline empty the register file takes a configuration
 request in the cycle after it crosses the west edge, so a CfgRd that
 crosses in the cycle after the START CfgWr is taken while the counts are
-being cleared, and it reads 0.
+being cleared, and it reads 0. The undefined-line count steps two cycles
+after the completion that leaves the line undefined, and ``wm`` passes the
+line later than that, so a CfgRd that follows a read of DONE sees every
+undefined line of the migration.
 
 Firmware reads COPY_ERRORS once the state is DONE and before it writes
-COMMIT. A count of 0 proves that no copy answer of the migration was an
-error answer. A non-zero count means that up to that many lines of the
-range may be poisoned (read errors) or undefined (write errors) in the new
-set. The engine does not say which lines, and live traffic has used the new
-set for each line since ``wm`` passed it. Firmware must report the count
-and the range to the host's error handling before it writes COMMIT, which
-is the only way out of DONE, and must not report the migration as clean.
-Reads of a poisoned line then return poison to their requester.
+COMMIT. A count of 0 in [31:16] and [15:0] proves that no copy answer of the
+migration was an error answer. In revision 3, [63:48] counts exactly the
+lines that a copy write error left undefined in the new set, so a value of 0
+there means that every copy write that was answered with an error was
+written again and then answered with Cmp, and the line is correct. A
+non-zero count in [15:0] still means that up to that many lines of the range
+may be poisoned. Firmware of revision 2 reads only [31:0], which keep their
+meaning: a non-zero [31:16] is still an upper bound on the lines that write
+errors damaged, and in revision 3 it bounds them more loosely, since most
+error answers are written again. Firmware tells the revisions apart by
+ID[39:32]. The engine does not say which lines are damaged, and live
+traffic has used the new set for each line since ``wm`` passed it. Where a
+line may be damaged, firmware must report the counts and the range to the
+host's error handling before it writes COMMIT, which is the only way out of
+DONE, and must not report the migration as clean. Reads of a poisoned line
+then return poison to their requester.
 
 A CfgWr is refused with Err, and the register keeps its value, in these
 cases:
@@ -1026,7 +1081,10 @@ copy tag is dropped, because its migration number differs from the new
 number different from the one in use at the reset and must keep that number
 itself. A live response is forwarded to the home agent unchanged, and the
 count of outstanding writes never steps below zero. The reset clears
-COPY_ERRORS, so the errors of lines already copied are lost with it.
+COPY_ERRORS and the budget, so the errors of lines already copied are lost
+with it. A line that was being written again when the reset came is
+undefined in the new set, like every line of the band above the last
+WATERMARK read, and the restart copies it again.
 Firmware therefore reads COPY_ERRORS each time it reads WATERMARK. Because a
 line passes ``wm`` only after its copy answers, a count read after WATERMARK
 covers every line below the watermark read before it. A left-over error
@@ -1041,7 +1099,8 @@ are kept and spent, then a paced migration waits, and an unpaced one goes
 on. The reset can add one tick as it begins. Ticks resume within four
 ``ref_clk`` cycles after ``ref_rst_n`` rises. No port belongs to the
 ``ref_clk`` domain, so traffic and configuration are not affected, and
-COPY_ERRORS keeps its counts.
+COPY_ERRORS keeps its counts. A line being written again is written again
+as before, since the copy write needs no pacing credit.
 
 Performance
 -----------
