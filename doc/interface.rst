@@ -417,7 +417,7 @@ answers a migration. Each error answer that is written again counts against
 the budget while any is left. Once 32 have been written again, an error
 answer to a waiting write completes it as a Cmp does, as in revision 2. The
 line is then marked done, its entry is freed, and it is undefined in the new
-set. Such a completion is counted in COPY_ERRORS[63:48] (undefined lines).
+set. Such a completion is counted in COPY_ERRORS[55:48] (undefined lines).
 An error answer past the budget to a write whose entry also has a redo
 (a merge during WRITING, or in the cycle of the answer) is written again by
 the redo and is neither counted against the budget nor left undefined.
@@ -605,7 +605,7 @@ request are ignored.
      - RO
      - 0
      - [15:0] error answers to copy reads, [31:16] error answers to copy
-       writes, [63:48] undefined lines (revision 3)
+       writes, [55:48] undefined lines (revision 3)
 
 The reset value of OLD_SET and NEW_SET is 1 way, ``g`` of 8 and SET_ID 0.
 Reserved bits read 0 and are ignored on write. STATUS[1:0] reads 0 for IDLE,
@@ -615,8 +615,9 @@ without redo, so a line written twice counts once. An error answer that is
 written again is not a completion, and one past the budget that completes
 its line is. It is cleared by START.
 
-The three COPY_ERRORS counts stop at ``0xFFFF``. START clears them, and
-the budget of *Copy writes answered with an error* with them. An error
+The two error counts of COPY_ERRORS stop at ``0xFFFF`` and the undefined-line
+count at ``0xFF``, which means 255 lines or more. START clears them, and the
+budget of *Copy writes answered with an error* with them. An error
 answer taken at the port no later than the cycle in which the register file
 takes the START CfgWr is not counted in the new migration, and a CfgRd sent
 after the START's Cmp has arrived reads only the counts of the new
@@ -631,7 +632,7 @@ undefined line of the migration.
 
 Firmware reads COPY_ERRORS once the state is DONE and before it writes
 COMMIT. A count of 0 in [31:16] and [15:0] proves that no copy answer of the
-migration was an error answer. In revision 3, [63:48] counts exactly the
+migration was an error answer. In revision 3, [55:48] counts exactly the
 lines that a copy write error left undefined in the new set, so a value of 0
 there means that every copy write that was answered with an error was
 written again and then answered with Cmp, and the line is correct. A

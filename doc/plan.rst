@@ -2099,3 +2099,71 @@ shows. The answer registers' SE is a functional pin after ECO 1, so a scan
 test's capture cycle runs their change too. Hold repair draws on 108 hold buffers and 27 BUFx2
 and 27 BUFx4 cells spread over the die, so a cluster of hold misses in one
 area can use up the nearby ones.
+
+ECO 2: copy writes written again
+--------------------------------
+
+In revision 2 a copy write that the new target answers with an error
+completes like a Cmp, so the line is marked done and is undefined in the new
+set (review finding E1). Revision 3 writes the line again from its
+copy-buffer entry, as the redo path already does for a merge during
+WRITING, under a budget of 32 such answers a migration, and counts the lines
+that the budget leaves undefined in COPY_ERRORS[55:48]. The interface gives
+the behaviour in full (*Copy writes answered with an error*). Release 1.4 is
+eco2-K2, ECO 1's layout, with this change made on metal only from the spares
+that ECO 1 left.
+
+Logic
+~~~~~
+
+The change reuses the redo path. An error answer whose entry waits is taken
+as a completion with redo: the entry returns to FILLED, the sequencer's
+rewrite register takes it, and the copy writes it again ahead of the next
+line in order. Nothing else in the copy buffer, the sequencer or the done
+map changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Change
+   * - ``ire_response``
+     - ``copy_write_response_error``, the ``rp_ndr`` input buffer's opcode
+       compared with Cmp, goes to the copy buffer.
+   * - ``ire_copy_buffer``
+     - The redo term of a completion also holds for an error answer while
+       the budget lasts. Two outputs, ``error_rewrite`` (a rewrite with an
+       error opcode) and ``error_complete`` (a completion with one), go to
+       the register file.
+   * - ``ire_config``
+     - Two flags that register those outputs, a 6-bit count of error
+       answers written again that stops at 32 (its top bit is the spent
+       budget), an 8-bit count of undefined lines that stops at ``0xFF``,
+       both cleared by reset and the start pulse, the new field in the read
+       of index 14, and ``ID_VALUE`` ``0x0000_0003_4952_4500``.
+   * - ``dhole_ire``
+     - The new wires between the three modules.
+
+Each count steps one cycle after its flag, so the budget that a completion
+sees is the one of two cycles earlier. A rewrite sets the sequencer's
+rewrite register, which holds the copy buffer's rewrite room low for at
+least one cycle, so two error answers are written again at least two
+cycles apart and the budget is always current. The budget is per migration
+and needs no state per entry. Its size bounds the time that a failing
+target can hold the migration: each answer written again costs one round
+trip of the new target, while the held queue can fill and stall S, and 32
+round trips of a few hundred cycles each stay within some 10 µs. Past the
+budget every line completes on its next answer.
+
+The alternative of a budget per line needs a count in each of the 128
+entries, and a line that errs once per write would still be written without
+end. A budget per migration also needs no new state in the copy buffer,
+which keeps the change on metal.
+
+Firmware sees three things in COPY_ERRORS. Bits 31:16 keep revision 2's
+meaning (every error answer of the migration), so firmware written for
+revision 2 stays safe. Bits 55:48 count the lines that an error answer left
+undefined after the budget, so 0 there means that every line whose write
+was answered with an error was written again until a Cmp. ID[39:32] gives
+the revision.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-written mutations of the ECO 1 logic, each run against the copy error runs of the bench."""
+"""Hand-written mutations of an ECO's logic, each run against that ECO's directed runs of the bench."""
 
 import argparse
 import json
@@ -127,9 +127,9 @@ def write_copy(folder, rtl_files, mutation, bench_files, bench_inc, models):
     (folder / "files.f").write_text("\n".join(lines) + "\n")
 
 
-def check_anchors(rtl_files):
+def check_anchors(rtl_files, mutations):
     by_name = {Path(path).name: Path(path) for path in rtl_files}
-    for name, file_name, old, _, _ in MUTATIONS:
+    for name, file_name, old, _, _ in mutations:
         if file_name not in by_name:
             raise InputError(f"mutation {name}: {file_name} is not a source of the design")
         count = by_name[file_name].read_text().count(old)
@@ -179,7 +179,8 @@ def main():
                         help="command that builds a copy, with {files}, {top} and {work}")
     parser.add_argument("--run", default=os.environ.get("MUTANT_RUN"),
                         help="command that runs a copy, with {files}, {top}, {work} and {plusargs}")
-    parser.add_argument("--runs", nargs="+", default=RUNS, help="plusargs of each run")
+    parser.add_argument("--list", help="Python file with the MUTATIONS and RUNS of another ECO (default: ECO 1's)")
+    parser.add_argument("--runs", nargs="+", help="plusargs of each run (default: the list's RUNS)")
     parser.add_argument("--models", nargs="*", help="model files of the macros (default: SOURCE/tb/models/*.sv)")
     parser.add_argument("--only", nargs="+", help="names of the mutations to try")
     parser.add_argument("--jobs", type=int, default=4)
@@ -191,13 +192,20 @@ def main():
     source = Path(args.source)
     work = Path(args.work)
     try:
+        table = {"MUTATIONS": MUTATIONS, "RUNS": RUNS}
+        if args.list:
+            table = {}
+            exec(Path(args.list).read_text(), table)
+        all_mutations = table["MUTATIONS"]
+        if args.runs is None:
+            args.runs = table["RUNS"]
         rtl_files, bench_files, bench_inc, top = load_design(source)
         models = args.models
         if models is None:
             models = sorted(str(path) for path in (source / "tb/models").glob("*.sv"))
-        check_anchors(rtl_files)
-        mutations = [mutation for mutation in MUTATIONS if not args.only or mutation[0] in args.only]
-        unknown = set(args.only or []) - {mutation[0] for mutation in MUTATIONS}
+        check_anchors(rtl_files, all_mutations)
+        mutations = [mutation for mutation in all_mutations if not args.only or mutation[0] in args.only]
+        unknown = set(args.only or []) - {mutation[0] for mutation in all_mutations}
         if unknown:
             raise InputError(f"no mutation named {', '.join(sorted(unknown))}")
     except (InputError, OSError, KeyError, ValueError) as problem:

@@ -1,6 +1,6 @@
 --- a/model/ire_ref.py
 +++ b/model/ire_ref.py
-@@ -20,11 +20,15 @@
+@@ -20,11 +20,17 @@
  
  # Faults that the self-test plants in the model to prove that it can fail
  PLANTED_FAULTS = ("group-shift", "residue-carry", "low-bits", "partial-poison", "queue-no-force",
@@ -12,12 +12,14 @@
  QUEUE_DEPTH = 4
  FORCE_AFTER = 2
  COUNT_LIMIT = 0xFFFF
++UNDEFINED_LIMIT = 0xFF
++LIMITS = (COUNT_LIMIT, COUNT_LIMIT, UNDEFINED_LIMIT)
 +REWRITE_BUDGET = 32
 +ID_VALUE = 0x0000_0003_4952_4500
  MEM_DATA = 0
  CMP = 0
  WEST_ORDER = {"ndr": ("live", "config", "replay"), "drs": ("live", "config")}
-@@ -237,6 +241,7 @@
+@@ -237,6 +243,7 @@
          self.poison = False
          self.redo = False
          self.held_mask = 0
@@ -25,7 +27,7 @@
          self.writes_sent = []
  
      def issue_read(self, line):
-@@ -247,6 +252,7 @@
+@@ -247,6 +254,7 @@
          self.poison = False
          self.redo = False
          self.held_mask = 0
@@ -33,7 +35,7 @@
  
      def merge(self, byte_enable, data, write_poison):
          assert self.state in (READING, FILLED, WRITING)
-@@ -282,14 +288,22 @@
+@@ -282,14 +290,22 @@
          self.redo = False
          self.writes_sent.append((bytes(self.data), self.poison))
  
@@ -60,13 +62,13 @@
              self.state = FILLED
              self.redo = False
              return False
-@@ -298,11 +312,13 @@
+@@ -298,11 +314,13 @@
  
  
  class CopyErrorCounts:
 -    """COPY_ERRORS cycle by cycle, the read count in bits 15:0 and the write count in bits 31:16.
 +    """COPY_ERRORS cycle by cycle: read errors in bits 15:0, write errors in bits 31:16 and undefined
-+    lines in bits 63:48, with the migration's rewrite budget and LINES_COPIED.
++    lines in bits 55:48, with the migration's rewrite budget and LINES_COPIED.
  
 -    An error answer taken from its port in one cycle raises a flag in the next, at whose end the count
 -    moves. A START taken in one cycle raises the start pulse in the next, which clears both counts at
@@ -78,7 +80,7 @@
      """
  
      def __init__(self, fault=None):
-@@ -310,10 +326,12 @@
+@@ -310,10 +328,12 @@
          self.reset()
  
      def reset(self):
@@ -93,7 +95,7 @@
  
      def error_kind(self, channel, tag, opcode):
          """0 for a read error, 1 for a write error, None for an answer that is not counted."""
-@@ -326,18 +344,45 @@
+@@ -326,18 +346,45 @@
              return None
          return write
  
@@ -132,9 +134,11 @@
 +        for kind in (0, 1, 2):
              if self.start_pulse:
                  self.counts[kind] = 0
-             elif self.flags[kind] and (self.counts[kind] < COUNT_LIMIT or self.fault == "count-wraps"):
-                 self.counts[kind] = (self.counts[kind] + 1) & COUNT_LIMIT
+-            elif self.flags[kind] and (self.counts[kind] < COUNT_LIMIT or self.fault == "count-wraps"):
+-                self.counts[kind] = (self.counts[kind] + 1) & COUNT_LIMIT
 -        self.flags = [False, False]
++            elif self.flags[kind] and (self.counts[kind] < LIMITS[kind] or self.fault == "count-wraps"):
++                self.counts[kind] = (self.counts[kind] + 1) & LIMITS[kind]
 +        if self.start_pulse:
 +            self.lines_copied = 0
 +            if self.fault != "budget-kept":
@@ -145,7 +149,7 @@
          for answer in answers:
              kind = self.error_kind(*answer)
              if kind is not None:
-@@ -470,9 +515,59 @@
+@@ -470,9 +517,59 @@
      return failures
  
  
@@ -207,13 +211,13 @@
      if read_cycle - 1 in events["starts"]:
          return 0
      boundary = max((cycle for cycle in events["starts"] if cycle <= read_cycle - 2), default=-1)
-@@ -483,16 +578,17 @@
+@@ -483,16 +580,17 @@
          write = (tag >> 14) & 1
          if write == (channel == "ndr") and opcode != 0 and (tag >> 7) & 0x7F == mig_ids[cycle]:
              counts[write] += 1
 -    return min(counts[0], COUNT_LIMIT) | min(counts[1], COUNT_LIMIT) << 16
 +    undefined = sum(boundary < cycle <= read_cycle - 2 for cycle in events["undefined"])
-+    return min(counts[0], COUNT_LIMIT) | min(counts[1], COUNT_LIMIT) << 16 | min(undefined, COUNT_LIMIT) << 48
++    return min(counts[0], COUNT_LIMIT) | min(counts[1], COUNT_LIMIT) << 16 | min(undefined, UNDEFINED_LIMIT) << 48
  
  
  def check_copy_error_counts(fault, generator, report):
@@ -228,7 +232,7 @@
          mig_ids = {}
          for cycle in range(400):
              if generator.random() < 0.01:
-@@ -511,18 +607,21 @@
+@@ -511,18 +609,21 @@
              if start:
                  events["starts"].add(cycle)
              read = generator.random() < 0.2
@@ -254,7 +258,7 @@
  
      read_error = ("drs", 0x8000 | 5 << 7 | 3, 7)
      write_error = ("ndr", 0xC000 | 5 << 7 | 3, 1)
-@@ -531,17 +630,21 @@
+@@ -531,17 +632,21 @@
      counter.cycle([read_error])
      hand_case("read in the cycle after the answer", counter.cycle(read=True), 0)
      hand_case("read two cycles after the answer", counter.cycle(read=True), 1)
@@ -275,11 +279,11 @@
 +        counter.cycle([read_error, write_error], completed=True, undefined=True)
      counter.cycle()
 -    hand_case("both counts saturated", counter.cycle(read=True), 0xFFFFFFFF)
-+    hand_case("all three counts saturated", counter.cycle(read=True), 0xFFFF_0000_FFFF_FFFF)
++    hand_case("all three counts saturated", counter.cycle(read=True), 0x00FF_0000_FFFF_FFFF)
  
      counter.cycle([read_error], start=True)
      hand_case("read in the cycle of the start pulse", counter.cycle([read_error], read=True), 0)
-@@ -549,6 +652,9 @@
+@@ -549,6 +654,9 @@
      hand_case("answer taken in the pulse's cycle", counter.cycle(read=True), 1)
      counter.cycle()
      hand_case("both answers after START", counter.cycle(read=True), 2)
@@ -289,7 +293,7 @@
      counter.reset()
      counter.cycle([("drs", 0x8000 | 3, 2)])
      counter.cycle()
-@@ -556,6 +662,215 @@
+@@ -556,6 +664,215 @@
      return failures
  
  
@@ -370,7 +374,7 @@
 +
 +            counts.cycle()
 +            value = counts.cycle(read=True)
-+            expected_value = min(write_errors, COUNT_LIMIT) << 16 | min(undefined_lines, COUNT_LIMIT) << 48
++            expected_value = min(write_errors, COUNT_LIMIT) << 16 | min(undefined_lines, UNDEFINED_LIMIT) << 48
 +            if value != expected_value or counts.lines_copied != lines:
 +                failures += 1
 +                if failures <= 3:
@@ -505,7 +509,7 @@
  def check_steering(report):
      """Hand-worked cases for rules 1 to 4 and the window."""
      base, limit = 0x1000, 0x1000 + 70000
-@@ -677,6 +992,9 @@
+@@ -677,6 +994,9 @@
      failures += check_bitmap_queue(fault, report)
      failures += check_copy_error_data(fault, generator, report)
      failures += check_copy_error_counts(fault, generator, report)

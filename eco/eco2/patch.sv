@@ -22,13 +22,13 @@ module eco2_patch (
   // The released input of the redo gate that is patched
   input  logic        redo_term_n,
 
-  // Configuration answer registers 48 to 63: the count select that ECO 1 gives bits 0 to 31, the scan
-  // enable as their SE pins get it, and their scan inputs as routed
+  // Configuration answer registers 48 to 55: the scan enable as their SE pins get it, and their scan
+  // inputs as routed
   input  logic        answer_scan_en,
-  input  logic [15:0] cfg_drs_data_chain,
+  input  logic [7:0]  cfg_drs_data_chain,
 
   output logic        redo_term_patched_n,
-  output logic [15:0] cfg_drs_data_si,
+  output logic [7:0]  cfg_drs_data_si,
   output logic        answer_scan_en_n
 );
 
@@ -37,7 +37,7 @@ module eco2_patch (
   logic       rewrite_counted;
   logic       undefined_counted;
   logic [5:0] rewrites;
-  logic [15:0] undefined_lines;
+  logic [7:0]  undefined_lines;
   logic       flags_enable;
   logic       rewrites_enable;
   logic       undefined_enable;
@@ -64,10 +64,13 @@ module eco2_patch (
 
   // Clock gates
   // The flags' gate opens while the buffered answer is an error, while a flag is set and in reset. The
-  // counts' gates open on their flag (while the count can still step) and on the clear.
+  // counts' gates open on their flag and on the clear, and a full count loads its own value: the
+  // saturation test then sits on the count's data paths, which have the whole cycle, and not on the
+  // enable, which fans out to the count's gates across the die (trial rewrite-A: -63 ps at a gate's
+  // enable through the AND of a 16-bit count).
   assign flags_enable = copy_write_error | rewrite_counted | undefined_counted | core_reset;
-  assign rewrites_enable = counts_clear | (rewrite_counted & ~rewrites[5]);
-  assign undefined_enable = counts_clear | (undefined_counted & ~&undefined_lines);
+  assign rewrites_enable = counts_clear | rewrite_counted;
+  assign undefined_enable = counts_clear | undefined_counted;
 
   ICGx1_ASAP7_75t_R u_flags_gate (
     .CLK(clk),
@@ -100,37 +103,33 @@ module eco2_patch (
   always_ff @(posedge rewrites_clk) begin
     if (counts_clear) begin
       rewrites <= 6'd0;
-    end else begin
+    end else if (~rewrites[5]) begin
       rewrites <= rewrites + 6'd1;
     end
   end
 
   always_ff @(posedge undefined_clk) begin
     if (counts_clear) begin
-      undefined_lines <= 16'd0;
-    end else begin
-      undefined_lines <= undefined_lines + 16'd1;
+      undefined_lines <= 8'd0;
+    end else if (~&undefined_lines) begin
+      undefined_lines <= undefined_lines + 8'd1;
     end
   end
 
-  // Answer registers 48 to 63
+  // Answer registers 48 to 55
   // As ECO 1 does for bits 0 to 31: SE carries scan_en or a shown read of COPY_ERRORS, from ECO 1's
-  // count selects, and SI the chain's link in shift and the count otherwise, one AO22x1 each. Two INVx3
-  // give the inverted scan enable to eight pins each.
-  logic [1:0] scan_en_n;
-  for (genvar half = 0; half < 2; half++) begin : g_half
-    INVx3_ASAP7_75t_R u_scan_en_n (
-      .A(answer_scan_en),
-      .Y(scan_en_n[half])
-    );
-  end
-  assign answer_scan_en_n = scan_en_n[1];
+  // count selects, and SI the chain's link in shift and the count otherwise, one AO22x1 each. One INVx3
+  // gives the inverted scan enable to the eight and to ID bit 32's AO22x1.
+  INVx3_ASAP7_75t_R u_scan_en_n (
+    .A(answer_scan_en),
+    .Y(answer_scan_en_n)
+  );
 
-  for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_count_bit
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_count_bit
     AO22x1_ASAP7_75t_R u_scan_mux (
       .A1(answer_scan_en),
       .A2(cfg_drs_data_chain[bit_index]),
-      .B1(scan_en_n[bit_index / 8]),
+      .B1(answer_scan_en_n),
       .B2(undefined_lines[bit_index]),
       .Y(cfg_drs_data_si[bit_index])
     );

@@ -68,7 +68,7 @@
 +  logic        rewrite_counted;
 +  logic        undefined_counted;
 +  logic [5:0]  rewrites;
-+  logic [15:0] undefined_lines;
++  logic [7:0]  undefined_lines;
  
    assign idle = state == STATE_IDLE;
    assign write_taken = cfg_valid & cfg_ready & cfg_is_write;
@@ -93,13 +93,13 @@
 +  always_ff @(posedge clk) begin
 +    if (reset | start) begin
 +      rewrites <= 6'd0;
-+      undefined_lines <= 16'd0;
++      undefined_lines <= 8'd0;
 +    end else begin
 +      if (rewrite_counted & ~rewrites[5]) begin
 +        rewrites <= rewrites + 6'd1;
 +      end
 +      if (undefined_counted & ~&undefined_lines) begin
-+        undefined_lines <= undefined_lines + 16'd1;
++        undefined_lines <= undefined_lines + 8'd1;
 +      end
 +    end
 +  end
@@ -114,7 +114,7 @@
        INDEX_NEW_PORTS: read_value = new_ports;
        INDEX_LINES_COPIED: read_value = {18'd0, lines_copied};
 -      INDEX_COPY_ERRORS: read_value = start ? 64'd0 : {32'd0, copy_write_errors, copy_read_errors};
-+      INDEX_COPY_ERRORS: read_value = start ? 64'd0 : {undefined_lines, 16'd0, copy_write_errors, copy_read_errors};
++      INDEX_COPY_ERRORS: read_value = start ? 64'd0 : {8'd0, undefined_lines, 16'd0, copy_write_errors, copy_read_errors};
        default: begin
          read_value = 64'd0;
          read_known = 1'b0;
