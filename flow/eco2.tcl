@@ -373,10 +373,11 @@ global_route -start_incremental
 
 # Nets that the patch reads
 # The released copy buffer's nets are found by their function in eco2-K2's netlist (eco/find_nets.py).
-# Of the nets that compute one function, the one with the strongest driver is taken, then the one whose
-# driver has most setup slack: the patch's loads lie far from any of them (trial rewrite-A took ECO 1's
-# clear from a NAND2x1, 240 ps of slew, and the reset from an INVx1, which the slew round then
-# replaced).
+# Of the nets that compute one function, the one whose driver has most setup slack is taken, among the
+# drivers of x2 or more where there are such: the patch's loads lie far from any of them. Trial
+# rewrite-A took ECO 1's clear from a NAND2x1 (240 ps of slew) and the reset from an INVx1, which the
+# slew round then replaced, and rewrite-B, taking the strongest driver, the clear from the last BUFx4
+# of ECO 1's clear tree, 220 ps later than its root.
 source $::env(ECO2_NETS)
 # Delay per fF of load at SS, by the drive strength in the master's name (x1 about 8 ps)
 proc drive_factor {master_name} {
@@ -398,10 +399,10 @@ proc found_net {target inverted} {
     if {$net eq "NULL" || $driver eq "NULL"} {
       continue
     }
-    set strength [expr {1.0 / [drive_factor [[[$driver getInst] getMaster] getName]]}]
+    set strong [expr {[drive_factor [[[$driver getInst] getMaster] getName]] <= 4.0}]
     set slack [get_property [sta_pin $driver] slack_max]
-    if {$best eq "" || $strength > [lindex $best 1] || ($strength == [lindex $best 1] && $slack > [lindex $best 2])} {
-      set best [list $net $strength $slack]
+    if {$best eq "" || $strong > [lindex $best 1] || ($strong == [lindex $best 1] && $slack > [lindex $best 2])} {
+      set best [list $net $strong $slack]
     }
   }
   if {$best eq ""} {
@@ -689,7 +690,11 @@ dict for {net_name timing} $boundary {
 dict for {net_name place} $anchor_places {
   lassign $place x y
   puts $problem "anchor $net_name [um $x] [um $y]"
-  if {[string match *_patched* $net_name] || $net_name eq "redo_term_n"} {
+  # The redo term's two nets weigh most: the patched term costs the redo gate's paths the patch's two
+  # gates and their wire (trial rewrite-C: its NAND2 and inverter 17 um from the gate, +17 ps left).
+  if {$net_name in {redo_term_n redo_term_patched_n}} {
+    puts $problem "weight $net_name 16"
+  } elseif {[string match *_patched* $net_name]} {
     puts $problem "weight $net_name 4"
   }
 }
