@@ -111,7 +111,7 @@ $(ECO_FLOW_DIR)/final.gds: $(ECO_FINAL) flow/gds.py
 
 $(ECO_FLOW_DIR)/final.png: $(ECO_FINAL) scripts/layout_picture.py
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -python scripts/layout_picture.py \
-	  $(ECO_FINAL) $@ 330 --spares > $(ECO_FLOW_DIR)/final_picture.log 2>&1 || \
+	  $(ECO_FINAL) $@ 330 --spares --used-list $(ECO_FLOW_DIR)/spares_used.txt > $(ECO_FLOW_DIR)/final_picture.log 2>&1 || \
 	  { tail -20 $(ECO_FLOW_DIR)/final_picture.log; exit 1; }
 
 # The project's own checks of the ECO layout, as make signoff runs them for route-E1

@@ -16,6 +16,7 @@ MARGIN = 0.03
 SMALLEST_MARK = 3
 UNUSED_COLOUR = (255, 255, 255)
 USED_COLOUR = (255, 0, 255)
+LATER_COLOUR = (255, 140, 0)
 OUTLINE_COLOUR = (0, 0, 0)
 PNG_SIGNATURE = b"\x89PNG\r\n\x1a\n"
 
@@ -70,12 +71,16 @@ def is_used(instance):
     return False
 
 
-def spare_cells(block):
+def spare_cells(block, earlier=None):
+    # A spare's mark: 0 unused, 1 used (or used in the earlier layout), 2 used here and not there
     spares = []
     for instance in block.getInsts():
-        if SPARE_NAME.fullmatch(instance.getName()):
+        name = instance.getName()
+        if SPARE_NAME.fullmatch(name):
             box = instance.getBBox()
-            spares.append(((box.xMin(), box.yMin(), box.xMax(), box.yMax()), is_used(instance)))
+            used = is_used(instance)
+            mark = 2 if used and earlier is not None and name not in earlier else int(used)
+            spares.append(((box.xMin(), box.yMin(), box.xMax(), box.yMax()), mark, name))
     return spares
 
 
@@ -178,18 +183,17 @@ def mark_spares(pixels, spares, area, scale):
     height, width, channels = pixels.shape
     left, _, _, top = area
     boxes = []
-    for (x_min, y_min, x_max, y_max), used in spares:
+    for (x_min, y_min, x_max, y_max), used, _ in spares:
         columns = mark_spans((x_min - left) * scale, (x_max - left) * scale, width)
         rows = mark_spans((top - y_max) * scale, (top - y_min) * scale, height)
         if columns[0] < columns[1] and rows[0] < rows[1]:
             boxes.append((rows, columns, used))
 
-    # Outlines first, then unused fills, then used fills
+    # Outlines first, then unused fills, then used fills, the later ECO's last
     # Spares of one group overlap at this scale, so a later outline would cut into its neighbours' fills.
     for (top_row, bottom_row), (left_column, right_column), _ in boxes:
         pixels[max(top_row - 1, 0):bottom_row + 1, max(left_column - 1, 0):right_column + 1, :3] = OUTLINE_COLOUR
-    for layer in (False, True):
-        colour = USED_COLOUR if layer else UNUSED_COLOUR
+    for layer, colour in ((0, UNUSED_COLOUR), (1, USED_COLOUR), (2, LATER_COLOUR)):
         for (top_row, bottom_row), (left_column, right_column), used in boxes:
             if used == layer:
                 pixels[top_row:bottom_row, left_column:right_column, :3] = colour
@@ -200,12 +204,15 @@ def mark_spares(pixels, spares, area, scale):
 
 def main():
     parser = argparse.ArgumentParser(
-        usage="openroad -python layout_picture.py LAYOUT.def PICTURE.png [WIDTH] [--spares]")
+        usage="openroad -python layout_picture.py LAYOUT.def PICTURE.png [WIDTH] [--spares] [--earlier FILE]")
     parser.add_argument("layout")
     parser.add_argument("picture")
     parser.add_argument("width", nargs="?", type=int, default=900)
     parser.add_argument("--spares", action="store_true",
                         help="mark unused spare cells white and used ones magenta")
+    parser.add_argument("--earlier", help="names of the spares that an earlier layout used: spares used here "
+                        "and not there are marked orange")
+    parser.add_argument("--used-list", help="write the names of the used spares to this file")
     args = parser.parse_args()
 
     tech = Tech()
@@ -236,9 +243,18 @@ def main():
         return
 
     # Spare marks
-    spares = spare_cells(block)
-    used = sum(1 for _, in_use in spares if in_use)
-    print(f"layout_picture: {len(spares)} spare cells, {used} used, {len(spares) - used} unused")
+    earlier = None
+    if args.earlier:
+        with open(args.earlier) as names:
+            earlier = set(names.read().split())
+    spares = spare_cells(block, earlier)
+    used = sum(1 for _, mark, _ in spares if mark)
+    later = sum(1 for _, mark, _ in spares if mark == 2)
+    print(f"layout_picture: {len(spares)} spare cells, {used} used ({later} of them not in the earlier layout),"
+          f" {len(spares) - used} unused")
+    if args.used_list:
+        with open(args.used_list, "w") as out:
+            out.write("".join(f"{name}\n" for _, mark, name in spares if mark))
     try:
         pixels = read_png(args.picture)
         scale = pixels.shape[1] / (area[2] - area[0])

@@ -112,9 +112,10 @@ $(ECO2_FLOW_DIR)/final.gds: $(ECO2_FINAL) flow/gds.py
 	  --lyt "$$PLATFORM_DIR/KLayout/$$PLATFORM.lyt" -o $@ > $(ECO2_FLOW_DIR)/gds.log 2>&1 || \
 	  { tail -20 $(ECO2_FLOW_DIR)/gds.log; exit 1; }
 
-$(ECO2_FLOW_DIR)/final.png: $(ECO2_FINAL) scripts/layout_picture.py
+# ECO 2's spares are marked apart from ECO 1's, whose list comes from ECO 1's picture.
+$(ECO2_FLOW_DIR)/final.png: $(ECO2_FINAL) $(ECO_FLOW_DIR)/final.png scripts/layout_picture.py
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -python scripts/layout_picture.py \
-	  $(ECO2_FINAL) $@ 330 --spares > $(ECO2_FLOW_DIR)/final_picture.log 2>&1 || \
+	  $(ECO2_FINAL) $@ 330 --spares --earlier $(ECO_FLOW_DIR)/spares_used.txt > $(ECO2_FLOW_DIR)/final_picture.log 2>&1 || \
 	  { tail -20 $(ECO2_FLOW_DIR)/final_picture.log; exit 1; }
 
 # The project's own checks of ECO 2's layout, as for ECO 1's
