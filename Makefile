@@ -112,25 +112,30 @@ early: $(PLACED_DEF)
 ci:
 	.ci/run
 
-# The whole run reads the files of [files] in each configuration, which the layout stages and the ECO
-# write: route-F1 and ECO 1 on it on metal only (release 1.3). The two sign-off runs go side by side,
-# and the project's own checks of each final layout follow: every one runs, and the target fails if
-# any failed. SIGNOFF_FLAGS passes options to the command, such as --record once the figures settle.
+# The whole run reads the files of [files] in each configuration, which the layout stages and the ECOs
+# write: route-F1, ECO 1 on it on metal only (release 1.3) and ECO 2 on ECO 1 on metal only (release
+# 1.4). The three sign-off runs go side by side, and the project's own checks of each final layout
+# follow: every one runs, and the target fails if any failed. SIGNOFF_FLAGS passes options to the
+# command, such as --record once the figures settle.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := build/signoff-logs
-# Each run gets half the cores, so that the two fit the machine's memory side by side.
-SIGNOFF_CORES ?= 7
+# Each run gets a third of the cores, so that the three fit the machine's memory side by side.
+SIGNOFF_CORES ?= 5
 
 signoff: $(NETLIST) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v \
-  $(ECO_DESIGN) $(ECO_NETLIST) $(ECO_FINAL) $(ECO_FLOW_DIR)/final.gds
+  $(ECO_DESIGN) $(ECO_NETLIST) $(ECO_FINAL) $(ECO_FLOW_DIR)/final.gds \
+  $(ECO2_DESIGN) $(ECO2_NETLIST) $(ECO2_FINAL) $(ECO2_FLOW_DIR)/final.gds
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(TOP).log 2>&1 & released=$$!; \
 	sleep 60; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(TOP)_eco1.log 2>&1 & eco=$$!; \
+	sleep 60; \
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(TOP)_eco2.log 2>&1 & eco2=$$!; \
 	wait $$released || status=1; \
 	wait $$eco || status=1; \
-	cat $(SIGNOFF_LOGS)/$(TOP).log $(SIGNOFF_LOGS)/$(TOP)_eco1.log; \
+	wait $$eco2 || status=1; \
+	cat $(SIGNOFF_LOGS)/$(TOP).log $(SIGNOFF_LOGS)/$(TOP)_eco1.log $(SIGNOFF_LOGS)/$(TOP)_eco2.log; \
 	echo "signoff: route-F1"; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(FLOW_DIR)/final.v || status=1; \
@@ -140,6 +145,10 @@ signoff: $(NETLIST) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/fina
 	$(MAKE) --no-print-directory spare-list-selftest || status=1; \
 	echo "signoff: ECO 1"; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-hold-cells || status=1; \
+	echo "signoff: ECO 2"; \
+	$(MAKE) --no-print-directory eco2-checks || status=1; \
+	$(MAKE) --no-print-directory eco2-hold-cells || status=1; \
 	exit $$status
 
 # Release 1.1's targets against release 1.0, from the whole run above and its final DEF
