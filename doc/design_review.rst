@@ -375,10 +375,13 @@ not listed below worked as written. The table keeps the faults found.
        is marked done, and a read of it returns whatever the new target
        held, with poison clear.
      - serious
-     - None in the logic: the change request makes such a write complete
-       as before and be counted. The interface now says that the line is
-       undefined in the new set and that the count is the only sign of it.
-     - ECO bench run ``test=copy_errors`` (error answer at a redo)
+     - Release 1.2 and 1.3: none in the logic, the line is undefined in the
+       new set and the count is the only sign of it. Revision 3 (release
+       1.4, ECO 2) writes the line again from its entry under a budget of
+       32 error answers a migration, and counts the lines that an error
+       completes past the budget in COPY_ERRORS[55:48].
+     - ECO 1: ``test=copy_errors``. ECO 2: ``test=copy_rewrite``,
+       ``test=copy_rewrite_budget``
    * - E2
      - The firmware advice to rebuild the range with a further migration
        either copies the new set onto itself or overwrites live writes,
@@ -394,16 +397,23 @@ not listed below worked as written. The table keeps the faults found.
        damage.
      - moderate
      - The interface says that a count of 0 proves no error answer and a
-       non-zero count means up to that many lines may be damaged.
-     - ``test=copy_errors`` (all bytes merged, duplicate answer)
+       non-zero count means up to that many lines may be damaged. In
+       revision 3 the write count stays such a bound, and the undefined-line
+       count in [55:48] names the lines that the budget left undefined.
+     - ``test=copy_errors`` (all bytes merged, duplicate answer),
+       ``test=copy_rewrite_budget``
    * - E4
      - A core reset clears the count, so errors on lines already below the
        watermark are lost and a restarted migration can read 0 at DONE.
      - moderate
      - Firmware reads COPY_ERRORS each time it reads WATERMARK. The count
-       read after a watermark covers every line below it.
+       read after a watermark covers every line below it. In revision 3 the
+       reset clears the budget and the undefined-line count too, and a line
+       being written again at the reset is undefined like the rest of the
+       band above the watermark.
      - interface, section *Core reset alone*; ``test=copy_error_counts``
-       (core reset in mid-traffic)
+       (core reset in mid-traffic), ``test=copy_rewrite`` (core reset while
+       a line is written again)
    * - E5
      - A copy answer on the wrong channel is dropped, its entry waits for
        ever, and the count stays 0.
@@ -603,3 +613,71 @@ F1-A). The shared tie cell, hold repair, the padding and the M7 tracks held.
      - The stage reads the clock arrivals on the base's extraction and holds
        such a pair to groups clocked 0 to 45 ps after the mean (eco2-K).
      - sign-off clocks on eco2-K, run record *ECO 1 on metal only*
+
+ECO 2 of release 1.4
+--------------------
+
+The interface of revision 3, the plan's section on ECO 2, the patches of the
+RTL and of the reference model, the patch netlist and the layout stage, and
+the requirements were given to a reviewer who had no part in them, while the
+first trial layouts ran and before the release's whole run. Trial rewrite-C
+was there to read. The review worked a transient error and then Cmp with a held partial
+write merged between them, a line whose writes keep erring while the held
+queue fills, the budget reached on one line while others are written again,
+duplicate and late error answers, a core reset and a ``ref_clk`` reset while
+a line is written again, COPY_ERRORS read by firmware of revision 2 and 3 at
+saturation and across START, and the patch's cells against the free spares,
+with simulations of its own on the RTL with both patches, the model's
+self-test and a comparison of the patch netlist's logic with the RTL's over
+200,000 random cycles. LINES_COPIED, the watermark, DONE, the sequencer's
+rewrite register, the entry states and saturation held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A live write in S to any line of the same entry makes a completion a
+       redo, so with the budget spent a line whose write errs is written
+       again and not counted, and a stream of writes to lines 8 KB apart
+       held one failing line for 60 writes, 50 of them past the budget.
+       Neither the interface nor the plan stated the term, and the bound of
+       32 round trips was stated without it.
+     - moderate
+     - The interface's merge table states the term, and the budget's bound
+       is qualified: it does not bound redos, in revision 2 as in 3. The
+       term is released logic; restricting it to the line's own address
+       needs a 7-bit compare on the redo gate's path, which the spares near
+       it cannot carry within its slack.
+     - interface, sections *Merges into a copy-buffer entry* and *Copy
+       writes answered with an error*; the reviewer's simulation (not a
+       bench run)
+   * - W2
+     - Past the budget, a duplicate error answer to a write that was written
+       again completes the line and counts it as undefined while that write
+       may still reach the target.
+     - minor
+     - The interface says so and calls [55:48] an upper bound in that case.
+     - interface, section *Copy writes answered with an error*
+   * - W3
+     - The ECO's testbench patch was not written when the review ran, so the
+       design file's two new runs were unknown and the locked runs expected
+       revision 2.
+     - moderate
+     - ``eco/eco2/tb.patch``, written from the interface by a writer other
+       than the RTL's, adds the two runs and brings ECO 1's runs and the
+       locked runs' expectations to revision 3.
+     - ECO 2 sign-off bench check, ``make eco2-mutants``
+   * - W4
+     - STATUS[13:8] reads 17 with HELD_DEPTH 16 when a woken write waits in
+       the replay register, and the interface said 16.
+     - minor
+     - The interface counts the replay register in. The logic is released
+       and unchanged.
+     - interface, section *Performance*; the reviewer's simulation
+

@@ -426,7 +426,11 @@ Error answers to entries that are not waiting are dropped as before. A
 duplicate or late error answer to a write that has already been written
 again finds its entry FILLED, or WRITING for the next write of the same line,
 whose tag is the same. In the first case it is dropped. In the second it is
-taken as the answer to the next write, which is then written once more.
+taken as the answer to the next write, which is then written once more while
+the budget lasts. Past the budget it completes the line and counts it as
+undefined, although the next write may still reach the new target, so
+COPY_ERRORS[55:48] is then an upper bound. The answer of that next write is
+dropped when it arrives.
 
 The budget keeps a failing target from holding the migration and live
 traffic without end. A line that is being written again holds ``wm``, and the
@@ -438,8 +442,12 @@ When the held queue is full, S stalls and live traffic waits, but the copy
 write does not depend on live traffic, because copy requests win both east
 channels while a held request waits. Each error answer costs one round trip
 of the new target, so a migration spends at most 32 extra round trips on
-error answers, after which every line completes on its next answer. The
-rest of live traffic then resumes as the held requests replay.
+error answers, after which every line completes on its next answer unless a
+redo of the merge table writes it again. The rest of live traffic then
+resumes as the held requests replay. The budget does not bound redos. A
+stream of live writes to lines that share the entry of a line being written
+keeps that line in redo for as long as the stream lasts, in revision 2 as in
+revision 3, because each such write in S makes the completion a redo.
 
 Tags
 ----
@@ -632,10 +640,12 @@ undefined line of the migration.
 
 Firmware reads COPY_ERRORS once the state is DONE and before it writes
 COMMIT. A count of 0 in [31:16] and [15:0] proves that no copy answer of the
-migration was an error answer. In revision 3, [55:48] counts exactly the
-lines that a copy write error left undefined in the new set, so a value of 0
-there means that every copy write that was answered with an error was
-written again and then answered with Cmp, and the line is correct. A
+migration was an error answer. In revision 3, [55:48] counts the lines that
+a copy write error completed after the budget, which are undefined in the
+new set (a duplicate error answer past the budget can count a line whose
+write did reach the target), so a value of 0 there means that every copy
+write that was answered with an error was written again and then answered
+with Cmp, and the line is correct. A
 non-zero count in [15:0] still means that up to that many lines of the range
 may be poisoned. Firmware of revision 2 reads only [31:0], which keep their
 meaning: a non-zero [31:16] is still an upper bound on the lines that write
@@ -877,6 +887,11 @@ and old data from the old target waits for it.
    * - WRITING, completion in the cycle of the merge
      - The completion counts the merge as redo, so the line is written
        again. Without this, the write's bytes would never reach the new set.
+   * - WRITING, a live write in S to a line of the same entry
+     - A completion in a cycle in which S holds a live write to any line
+       ``L'`` with ``L'[6:0] = e`` counts as redo as well, because the write
+       may be held and merged in the next cycle. A write to another line
+       (``L + 128``, say) costs one more copy write.
 
 A read held on entry ``e`` carries its own line address. When ``L``
 completes, the entry can be reused for ``L + 128`` before the read replays,
@@ -1146,6 +1161,9 @@ requests are absorbed, not the throughput. With 16 requests held
 wait in its channel's skid buffer, so a stream of reads of held lines on
 ``ha_req`` has its 20th read refused until a held line completes. While
 fewer than 16 requests are held, the queue never holds a request back.
+STATUS[13:8] counts a woken request that waits in the replay register too,
+because its entry is free from the cycle it is woken, so while ``ha_ndr`` is
+held off it can read up to 17 (HELD_DEPTH + 1), and S then stalls at 17.
 
 The copy rate holds while an entry's life, from old read to new completion,
 stays under 256 cycles, since 128 entries are in flight at one line every

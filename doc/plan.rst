@@ -2154,7 +2154,13 @@ and needs no state per entry. Its size bounds the time that a failing
 target can hold the migration: each answer written again costs one round
 trip of the new target, while the held queue can fill and stall S, and 32
 round trips of a few hundred cycles each stay within some 10 µs. Past the
-budget every line completes on its next answer.
+budget every line completes on its next answer, unless a redo writes it
+again. The budget does not bound redos: a live write in S to any line of the
+same entry makes a completion a redo (the merge table of the interface), so a
+stream of such writes holds the line as long as it lasts, as in revision 2.
+Restricting that term to the line's own address would change the released
+redo logic, which no spare near it can carry within the redo gate's slack,
+so it stays, and the interface states it.
 
 The alternative of a budget per line needs a count in each of the 128
 entries, and a line that errs once per write would still be written without

@@ -151,6 +151,7 @@ eco-rule-check: $(ECO_FINAL) $(FLOW_DIR)/rules.tcl
 eco-hold-cells: $(ECO_FLOW_DIR)/9_final.odb scripts/hold_cells.tcl
 	mkdir -p $(ECO_FLOW_DIR)/hold
 	$(FLOW_ENV) HOLD_DB=$(abspath $(ECO_FLOW_DIR))/9_final.odb HOLD_REPORT=$(abspath $(ECO_FLOW_DIR))/hold/hold_cells.txt \
+	  HOLD_SPARE_REPORT=$(abspath $(ECO_FLOW_DIR))/reports/eco1.txt \
 	  $(PNR) $(abspath scripts/hold_cells.tcl) > $(ECO_FLOW_DIR)/hold/hold_cells.log 2>&1 || \
 	  { tail -20 $(ECO_FLOW_DIR)/hold/hold_cells.log; exit 1; }
 	cat $(ECO_FLOW_DIR)/hold/hold_cells.txt

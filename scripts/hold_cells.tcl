@@ -31,7 +31,25 @@ foreach inst [$block getInsts] {
     lappend hold_cells $inst
   }
 }
-puts "hold_cells: [llength $hold_cells] hold cells"
+# Spare hold buffers of the metal-only ECOs
+# HOLD_SPARE_REPORT names the ECO stages' reports, each of which gives each spare that its hold repair put in series with one pin as
+# "  SPARE MASTER before INST/PIN", and the other repairs' lines end in "and N more".
+set spare_holds 0
+foreach report [expr {[info exists ::env(HOLD_SPARE_REPORT)] ? $::env(HOLD_SPARE_REPORT) : {}}] {
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^  (spare_\S+) (\S+) before (\S+)$} $line -> name master pin]} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![is_buffer $inst]} {
+        error "hold_cells: spare hold buffer $name of the ECO report is missing or not a buffer"
+      }
+      lappend hold_cells $inst
+      incr spare_holds
+    }
+  }
+  close $handle
+}
+puts "hold_cells: [llength $hold_cells] hold cells, $spare_holds of them spares"
 if {[llength $hold_cells] == 0} {
   error "hold_cells: no hold cell found"
 }

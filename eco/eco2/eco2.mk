@@ -118,8 +118,10 @@ $(ECO2_FLOW_DIR)/final.png: $(ECO2_FINAL) $(ECO_FLOW_DIR)/final.png scripts/layo
 	  $(ECO2_FINAL) $@ 330 --spares --earlier $(ECO_FLOW_DIR)/spares_used.txt > $(ECO2_FLOW_DIR)/final_picture.log 2>&1 || \
 	  { tail -20 $(ECO2_FLOW_DIR)/final_picture.log; exit 1; }
 
-# The project's own checks of ECO 2's layout, as for ECO 1's
+# The project's own checks of ECO 2's layout, as for ECO 1's. After ECO 2 a half of all spares and a
+# quarter of each master must be left unused.
 ECO2_DFT_DIR := $(ECO2_DIR)/dft
+ECO2_SPARE_FLAGS := --min-unused 0.5 --min-unused-master 0.25
 .PHONY: eco2-checks eco2-rule-check eco2-hold-cells eco2-mutants eco2-layers
 
 eco2-checks: $(ECO2_FINAL) $(ECO2_DESIGN)
@@ -130,7 +132,7 @@ eco2-checks: $(ECO2_FINAL) $(ECO2_DESIGN)
 	  XCHECK_DESIGN=$(ECO2_DESIGN) DFT_DIR=$(ECO2_DFT_DIR) || status=1; \
 	$(MAKE) --no-print-directory eco2-rule-check || status=1; \
 	python3 scripts/vt_share.py $(ECO2_FINAL) || status=1; \
-	$(MAKE) --no-print-directory spare-list SPARE_DEF=$(ECO2_FINAL) \
+	$(MAKE) --no-print-directory spare-list SPARE_DEF=$(ECO2_FINAL) SPARE_LIST_FLAGS="$(ECO2_SPARE_FLAGS)" \
 	  SPARE_REPORT=$(ECO2_FLOW_DIR)/reports/spare_list.txt || status=1; \
 	$(MAKE) --no-print-directory eco2-mutants || status=1; \
 	exit $$status
@@ -152,6 +154,7 @@ eco2-rule-check: $(ECO2_FINAL) $(FLOW_DIR)/rules.tcl
 eco2-hold-cells: $(ECO2_FLOW_DIR)/9_final.odb scripts/hold_cells.tcl
 	mkdir -p $(ECO2_FLOW_DIR)/hold
 	$(FLOW_ENV) HOLD_DB=$(abspath $(ECO2_FLOW_DIR))/9_final.odb HOLD_REPORT=$(abspath $(ECO2_FLOW_DIR))/hold/hold_cells.txt \
+	  HOLD_SPARE_REPORT="$(abspath $(ECO_FLOW_DIR))/reports/eco1.txt $(abspath $(ECO2_FLOW_DIR))/reports/eco2.txt" \
 	  $(PNR) $(abspath scripts/hold_cells.tcl) > $(ECO2_FLOW_DIR)/hold/hold_cells.log 2>&1 || \
 	  { tail -20 $(ECO2_FLOW_DIR)/hold/hold_cells.log; exit 1; }
 	cat $(ECO2_FLOW_DIR)/hold/hold_cells.txt
@@ -163,3 +166,11 @@ eco2-mutants: $(ECO2_DESIGN) eco/mutants.py eco/eco2/mutants.py
 
 eco2-layers: $(ECO2_FINAL) $(ECO_FINAL) scripts/layer_changes.py
 	python3 scripts/layer_changes.py $(ECO_FINAL) $(ECO2_FINAL) -o $(ECO2_FLOW_DIR)/reports/layer_changes.txt
+
+# Spares left by master and region on route-F1, after ECO 1 and after ECO 2, for the integration
+# notes, from the spare lists that the whole run writes
+.PHONY: spare-table
+spare-table: scripts/spare_table.py
+	python3 scripts/spare_table.py $(FLOW_DIR)/reports/spare_list.txt $(ECO_FLOW_DIR)/reports/spare_list.txt \
+	  $(ECO2_FLOW_DIR)/reports/spare_list.txt --labels route-F1 "after ECO 1" "after ECO 2" \
+	  --run "$(SPARE_TABLE_RUN)" -o doc/spares.inc
