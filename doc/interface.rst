@@ -414,8 +414,9 @@ have left.
 
 A target that keeps answering with errors is bounded by a budget of 32 error
 answers a migration. Each error answer that is written again counts against
-the budget while any is left. Once 32 have been written again, an error
-answer to a waiting write completes it as a Cmp does, as in revision 2. The
+the budget while any is left, also one whose entry has a redo of its own.
+Once 32 have been written again, an error answer to a waiting write
+completes it as a Cmp does, as in revision 2. The
 line is then marked done, its entry is freed, and it is undefined in the new
 set. Such a completion is counted in COPY_ERRORS[55:48] (undefined lines).
 An error answer past the budget to a write whose entry also has a redo
@@ -443,7 +444,9 @@ write does not depend on live traffic, because copy requests win both east
 channels while a held request waits. Each error answer costs one round trip
 of the new target, so a migration spends at most 32 extra round trips on
 error answers, after which every line completes on its next answer unless a
-redo of the merge table writes it again. The rest of live traffic then
+redo of the merge table writes it again. The copy buffer takes an answer
+(the completion) in the cycle after its transfer on ``rp_ndr``, or later
+while it has no room for the line's mark or rewrite. The rest of live traffic then
 resumes as the held requests replay. The budget does not bound redos. A
 stream of live writes to lines that share the entry of a line being written
 keeps that line in redo for as long as the stream lasts, in revision 2 as in
@@ -891,7 +894,11 @@ and old data from the old target waits for it.
      - A completion in a cycle in which S holds a live write to any line
        ``L'`` with ``L'[6:0] = e`` counts as redo as well, because the write
        may be held and merged in the next cycle. A write to another line
-       (``L + 128``, say) costs one more copy write.
+       (``L + 128``, say) costs one more copy write. Seen from the ports,
+       such a write that crosses the west edge before the completion's
+       answer crosses the east edge, and that has not crossed the east
+       edge or been answered before that answer, may meet the completion,
+       and whether it does is free.
 
 A read held on entry ``e`` carries its own line address. When ``L``
 completes, the entry can be reused for ``L + 128`` before the read replays,
@@ -1115,8 +1122,9 @@ are kept and spent, then a paced migration waits, and an unpaced one goes
 on. The reset can add one tick as it begins. Ticks resume within four
 ``ref_clk`` cycles after ``ref_rst_n`` rises. No port belongs to the
 ``ref_clk`` domain, so traffic and configuration are not affected, and
-COPY_ERRORS keeps its counts. A line being written again is written again
-as before, since the copy write needs no pacing credit.
+COPY_ERRORS keeps its counts and the budget its state. A line being written
+again is written again as before, since the copy write needs no pacing
+credit.
 
 Performance
 -----------
