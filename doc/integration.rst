@@ -105,10 +105,14 @@ Copy errors
 -----------
 
 Release 1.2 adds ECO 1. A copy read that the old target answers on
-``rp_drs`` with any opcode other than MemData now fills its line as poisoned
-data, and a copy write that the new target answers on ``rp_ndr`` with any
-opcode other than Cmp completes as before. Both kinds of error answer are
-counted in a new read-only register, and ID tells the releases apart:
+``rp_drs`` with any opcode other than MemData fills its line as poisoned
+data, and both kinds of error answer are counted in a new read-only
+register, COPY_ERRORS. Release 1.4 adds ECO 2 (revision 3 of the function):
+a copy write that the new target answers on ``rp_ndr`` with any opcode other
+than Cmp is written again from its copy-buffer entry, as long as the
+migration's budget of 32 such answers lasts, and a line that an error answer
+completes past the budget is counted in a new field. ID tells the revisions
+apart:
 
 .. list-table::
    :header-rows: 1
@@ -122,24 +126,39 @@ counted in a new read-only register, and ID tells the releases apart:
    * - 0x00
      - 0
      - ID
-     - ``0x0000_0002_4952_4500``
-     - ``0x0000_0001_4952_4500`` in releases 1.0 and 1.1
+     - ``0x0000_0003_4952_4500``
+     - [39:32] the revision: 1 in releases 1.0 and 1.1, 2 in releases 1.2
+       and 1.3, 3 from release 1.4
    * - 0x70
      - 14
      - COPY_ERRORS
      - 0
      - [15:0] error answers to copy reads, [31:16] error answers to copy
-       writes, each stopping at ``0xFFFF`` and cleared by START
+       writes, each stopping at ``0xFFFF``; [55:48] undefined lines
+       (revision 3), stopping at ``0xFF``; all cleared by START and by a
+       core reset
 
 A CfgWr to index 14 is refused with Err, and index 15 still reads Err.
 Firmware reads COPY_ERRORS before COMMIT (step 9 above) and each time it
-reads WATERMARK, because a core reset clears it. A count of 0 proves that
-no copy answer of the migration was an error. With a non-zero count, up to
-that many lines of the range are poisoned or undefined in the new set, the
-engine does not say which, and firmware must not report the migration as
-clean. The targets should answer a failed read with an error opcode or with
-poison, because a read answered MemData with bad data passes as good.
-Live responses pass from east to west unchanged, whatever their opcode.
+reads WATERMARK, because a core reset clears it. A count of 0 in [31:0]
+proves that no copy answer of the migration was an error. Firmware of
+revision 3 reads [55:48] as well: 0 there means that every write error was
+written again until Cmp and no line is undefined in the new set, and a
+non-zero value means that up to that many lines (255 or more at ``0xFF``)
+are. Read errors still poison their lines. Firmware of revision 2 that reads
+only [31:0] stays safe on revision 3, because [31:16] still counts every
+write error. Where any line may be damaged, the engine does not say which,
+and firmware must not report the migration as clean. The targets should
+answer a failed read with an error opcode or with poison, because a read
+answered MemData with bad data passes as good. Live responses pass from east
+to west unchanged, whatever their opcode.
+
+For the system, a target that keeps failing costs the migration at most 32
+extra write round trips, during which live traffic to the failing line, and
+once the held queue is full all live traffic, waits. A stream of live writes
+to lines 128 lines apart from a line being written again keeps it in redo as
+long as it lasts, in every release (*Dhole-IRE interface*, *Merges into a
+copy-buffer entry*).
 
 Physical integration
 --------------------
@@ -147,13 +166,13 @@ Physical integration
 The block is a rectangle with an aspect ratio of 1.5 to 1, its long side
 north-south. Its outline is frozen in ``flow/config.mk``, with a core of
 122.148 x 183.600 µm inside a margin of 1.08 µm, which makes the die
-124.308 x 185.760 µm. Release 1.2 is layout eco1-D, which is route-E1
-(release 1.1) with ECO 1 added in place, and the figures of this section
-come from it unless a figure names another layout. Main builds release
-1.3's layouts, which are not released yet: route-F1, a new base with spare
-cells, and eco2-K2, ECO 1 on route-F1 on metal only. The generated tables
-(pins, reserved tracks, clock insertion delay) come from eco2-K2, and
-*Spare cells* below says what the spares change for the top. The positions below are given from
+124.308 x 185.760 µm. Release 1.4 is ECO 2's layout (trial rewrite-D),
+which is eco2-K2 (release 1.3, ECO 1 on route-F1 on metal only) with ECO 2
+made on metal only, from the spares that ECO 1 left. Release 1.2 was layout
+eco1-D, route-E1 with ECO 1 added in place, and the figures of this section
+that name it come from that layout. The generated tables (pins, reserved
+tracks, clock insertion delay) come from ECO 2's layout, and *Spare cells*
+below says what the spares change for the top. The positions below are given from
 the die's lower left corner with the block placed in R0.
 
 Pins
@@ -188,8 +207,8 @@ reserved tracks are the only routing that the top has over the block.
 ``flow/rules.py`` derives the reserved tracks from the kit's M7 track grid
 and writes them to ``build/flow/rules.tcl``, from which the floorplan blocks
 them. The rule report of eco1-D finds none of the block's 38,357 M7 shapes
-on a reserved track (37,813 on route-E1), and that of eco2-K2 none of its
-M7 shapes. The table below is generated from the same rule file
+on a reserved track (37,813 on route-E1), and those of eco2-K2 and
+rewrite-D none of their M7 shapes. The table below is generated from the same rule file
 and the final DEF.
 
 .. include:: reserved_tracks.inc
@@ -207,31 +226,34 @@ Spare cells
 Route-F1 carries 1,383 spare cells in small groups on a regular grid over
 the core (*Dhole-IRE plan*, Spare cells): flops with their clock gates,
 inverters, buffers, hold buffers and small logic gates, with their inputs
-on tie cells and their outputs open. ECO 1 on metal only (eco2-K2) takes
-some of them into use and leaves the rest for later fixes; the run record
-*ECO 1 on metal only* counts them by master and region. For the top level:
+on tie cells and their outputs open. ECO 1 on metal only (eco2-K2) and
+ECO 2 on metal only (rewrite-D) take some of them into use and leave the
+rest for later fixes, at least half of all and a quarter of each master. The
+tables below count the unused ones on each layout. For the top level:
 
 - The abstract does not change with the spares or with a metal-only ECO.
   The pins, the outline and the obstructions stay as they are: the
   abstract covers M1 to M6, M8 and M9 whole and M7 between the reserved
   tracks, so an ECO that rewires the block on M2 to M6 needs no new
   abstract, and the top's routes over the block stay legal. ``make handoff``
-  writes the abstract of eco2-K2, and ``lef-check`` passes on it; it is
-  the same file, line for line, as the abstract of route-F1 that ``make
-  handoff HANDOFF_FLOW=build/flow`` writes.
+  writes the abstract of rewrite-D, and ``lef-check`` passes on it; it is
+  the same file, line for line, as the abstracts of eco2-K2 and of
+  route-F1.
 - The spares add no blockage of their own for the top. They sit inside the
   core rows like any cell, with one site of padding beside each spare flop
   and each spare of more than four signal pins, which the rule report
-  checks (0 violations on eco2-K2).
+  checks (0 violations on eco2-K2 and rewrite-D).
 - The reserved M7 tracks stay free: no spare wire or pin lies on M7, and
-  the metal-only ECO leaves M7, M8 and M9 as route-F1 has them (sign-off's
-  frozen check on eco2-K2). The rule report finds none of the M7 shapes on
-  a reserved track.
+  the metal-only ECOs leave M7, M8 and M9 as route-F1 has them (sign-off's
+  frozen checks on eco2-K2 and rewrite-D). The rule report finds none of
+  the M7 shapes on a reserved track.
 - Each ``core_clk`` scan chain ends with seven spare flops (*Scan*), which
   the test program must count. An unused spare flop shifts in test but is
   not clocked in functional mode.
 - The spare clock gates hang on ``core_clk`` leaves, so the insertion delay
   of the generated table is that of the spared tree.
+
+.. include:: spares.inc
 
 Power
 ~~~~~
@@ -317,9 +339,9 @@ the pacing toggle and its reset synchronizer, and of the ports only
 ``scan_ref_in`` and ``scan_ref_out`` are timed on it.
 
 The tables below are generated by ``make clock-latency`` from the final
-database and parasitics of eco2-K2 (main's layout of release 1.3), in
-sessions that load one corner each. The 78 unused spare flops of eco2-K2 get
-no clock in functional mode, since their gates' enables are on
+database and parasitics of rewrite-D (ECO 2's layout, release 1.4), in
+sessions that load one corner each. The 62 unused spare flops of rewrite-D
+get no clock in functional mode, since their gates' enables are on
 ``scan_en``, and the tables leave them out.
 A register's arrival is taken midway between its early and late arrival
 under the 5% derates of the SDC. The first table starts from an ideal edge
@@ -367,23 +389,19 @@ loads to clock leaves, rerouted nets or added hold cells (the west arcs of
 was timed against release 1.1's views should be timed again against
 release 1.2's.
 
-The table below is generated from main's layouts: it lists every arc whose
-value at the ports' operating point moved by 5 ps or more from route-F1 to
-eco2-K2, ECO 1 on metal only (115 arcs). The error decode of the metal-only
-ECO lies on spares across the die, so the setup arcs of the ``rp_drs`` and
-``rp_ndr`` tag, opcode, poison and valid inputs grew by 9 to 147 ps
-(``rp_drs_tag[8]``), while the layout still meets its own setup floor, and
-some of their hold arcs fell by up to 94 ps (``rp_drs_poison``, whose loads
-now sit behind the patch's OR). The clock-to-output arcs of
-``rp_drs_ready`` and ``rp_ndr_ready`` grew by 54 and 70 ps, since the input
-stages' ready registers that drive them now also drive the error flags'
-logic. The clock-to-output arcs of 41 ``ha_drs_data`` outputs and five
-``rp_rwd`` outputs moved by 5 to 20 ps, the setup and hold arcs of 23
-``ha_rwd_data`` inputs by -8 to +11 ps and the setup arc of ``core_rst_n``
-by +8 ps (likely the rerouted nets and the used spare gates on shared clock
-leaves; not traced), and the insertion delay of ``core_clk`` by -15.8 ps on
-its shortest path. These views are not
-released.
+The table below is generated from the views of release 1.3's and release
+1.4's layouts: it lists every arc whose value at the ports' operating point
+moved by 5 ps or more from eco2-K2 (ECO 1 on metal only) to rewrite-D (ECO
+2 on metal only), 31 arcs. The largest is the longest clock path of
+``core_clk``, +26.4 ps, because ECO 2's eight spare clock gates at the die's
+edges now pass the clock to flops that are compared in functional mode. The
+setup arcs of the ``rp_ndr`` tag and valid inputs grew by 5 to 12 ps, since
+ECO 2 reads the ``rp_ndr`` input buffer's opcode and the copy buffer's
+completions, and a few ``rp_drs`` tag, ``ha_rwd_data`` and output arcs moved
+by 5 to 16 ps where rerouted nets pass (not traced one by one). A top that
+was timed against release 1.3's views should be timed again against release
+1.4's. Against route-F1, eco2-K2 had moved 115 arcs (release 1.3's notes),
+above all the ``rp_drs`` and ``rp_ndr`` inputs' setup arcs by up to 147 ps.
 
 .. include:: port_arcs.inc
 
@@ -500,12 +518,12 @@ clock tree stands. The 16 ``core_clk`` chains each cover a vertical strip of
 the core, and the one ``ref_clk`` chain holds the three flops of that
 domain. The kit's scan flop has only an inverted output, so every flop
 inverts and a chain of odd length returns its input inverted. The lengths
-and polarities below are those of main's layout eco2-K2 (route-F1 with ECO 1
-on metal only), where ``make eco-checks`` traced every chain and shifted it
-correctly. Route-F1 ends each ``core_clk`` chain with seven spare flops, so
-the chains hold 900 or 901 flops, and ECO 1 takes 34 of those spare flops
-into use without changing any length; inside each chain's tail the used
-spare flops come before the unused ones. Release 1.2's chains (eco1-D) held
+and polarities below are those of rewrite-D (release 1.4), where ``make
+eco2-checks`` traced every chain and shifted it correctly. Route-F1 ends each
+``core_clk`` chain with seven spare flops, so the chains hold 900 or 901
+flops, and ECO 1 takes 34 and ECO 2 16 more of those spare flops into use
+without changing any length; inside each chain's tail the used spare flops
+come before the unused ones. Release 1.2's chains (eco1-D) held
 893 to 917 flops, since ECO 1 put 23 new flops into chain 5 and 11 into
 chain 6 there.
 
@@ -622,16 +640,16 @@ the reset pins to half a shift period in that mode. In functional operation
 Hand-off views
 --------------
 
-``make handoff`` writes the views below under ``build/eco/flow/views/``,
-from the final database of the ECO layout, and ``views.txt`` beside them
-lists what built each one. On main that layout is eco2-K2, release 1.3's
-metal-only ECO on route-F1, and on release 1.2's commit it is eco1-D.
-``make handoff HANDOFF_FLOW=build/flow`` writes the base layout's views
-(route-F1 on main, route-E1 on release 1.2) under ``build/flow/views/``.
-On eco2-K2 the read-back found no gap above 0.01 ps on its 18 arcs (eco2-G:
-2.12 ps, on the setup arc of ``rp_req_ready`` at TT), and the LEF check
-failed on the router's abstract and passed on the handed-over one, as it
-must. Each Liberty view is written in a session of its own, with
+``make handoff`` writes the views below under ``build/eco2/flow/views/``,
+from the final database of ECO 2's layout, and ``views.txt`` beside them
+lists what built each one. On main that layout is rewrite-D (release 1.4);
+on release 1.3's commit it is eco2-K2 under ``build/eco/flow/views/``, and
+on release 1.2's eco1-D. ``make handoff HANDOFF_FLOW=build/eco/flow`` writes
+eco2-K2's views on main, and ``HANDOFF_FLOW=build/flow`` route-F1's. On
+rewrite-D the read-back found no gap above 0.01 ps on its 18 arcs (eco2-G:
+2.12 ps, on the setup arc of ``rp_req_ready`` at TT), the LEF check failed
+on the router's abstract and passed on the handed-over one, as it must, and
+the abstract is the same file, line for line, as eco2-K2's. Each Liberty view is written in a session of its own, with
 only its corner's libraries loaded, and carries the clock insertion delay in
 its timing arcs. ``make handoff`` also reads each Liberty view back into the
 open timer and compares one port-to-register arc of each edge, setup and
@@ -681,7 +699,7 @@ timing instead.
    * - ``dhole_ire.v``
      - final netlist, without the fillers and the tap cells (the layout has
        no decap or antenna cells; its tie cells stay in: the block's one and,
-       on eco2-K2, the 53 that hold the spares' inputs)
+       on rewrite-D, the 53 that hold the spares' inputs)
      - all
    * - ``dhole_ire.lef``
      - abstract that leaves the reserved M7 tracks free

@@ -174,3 +174,10 @@ spare-table: scripts/spare_table.py
 	python3 scripts/spare_table.py $(FLOW_DIR)/reports/spare_list.txt $(ECO_FLOW_DIR)/reports/spare_list.txt \
 	  $(ECO2_FLOW_DIR)/reports/spare_list.txt --labels route-F1 "after ECO 1" "after ECO 2" \
 	  --run "$(SPARE_TABLE_RUN)" -o doc/spares.inc
+
+# Port arcs of ECO 2's SS Liberty that moved from ECO 1's (release 1.3), for the integration notes. ECO 1's
+# views come from make handoff HANDOFF_FLOW=build/eco/flow.
+.PHONY: eco2-port-arcs
+eco2-port-arcs: $(ECO2_FLOW_DIR)/views/$(TOP)_ss.lib $(ECO_FLOW_DIR)/views/$(TOP)_ss.lib scripts/liberty_compare.py
+	python3 scripts/liberty_compare.py $(ECO_FLOW_DIR)/views/$(TOP)_ss.lib $(ECO2_FLOW_DIR)/views/$(TOP)_ss.lib \
+	  --limit 5 --run "eco2-K2 to rewrite-D at SS, both on the ports' operating point (20 ps, 4 fF)" -o doc/port_arcs.inc
