@@ -2173,3 +2173,132 @@ revision 2 stays safe. Bits 55:48 count the lines that an error answer left
 undefined after the budget, so 0 there means that every line whose write
 was answered with an error was written again until a Cmp. ID[39:32] gives
 the revision.
+
+Patch netlist
+~~~~~~~~~~~~~
+
+``eco/eco2/patch.sv`` is ECO 2's logic in the form that goes onto the
+spares. Its inputs are nets of eco2-K2's routed database:
+
+* the redo gate's input, a net of the released copy buffer: the redo term
+  reaches the entries' next state as the output of one AND3x4 that ANDs
+  three inverted parts of it, and the patch ANDs the input of that gate
+  with most setup slack with the inverse of "error and budget left", in a
+  NAND2 and an INVx3 of its own, so the 128 entries' logic and the ready
+  follow unchanged,
+* the copy buffer's rewrite and mark completions, which the flags AND with
+  the error,
+* the ``rp_ndr`` input buffer's opcode registers (their QN),
+* the core reset and ECO 1's count clear (reset or start pulse), and
+* the answer registers 48 to 55's scan inputs and ``scan_en`` as their SE
+  pins get it.
+
+The released netlist keeps no net names inside the copy buffer, so
+``eco/find_nets.py`` finds these nets by their function. It simulates
+eco2-K2's netlist with each cell's Liberty function on 4,096 random states
+of its registers and ports, biased so that the tag compares hit, and keeps
+each net whose values equal a function of the registers, or its inverse,
+and whose fan-in reads no register or port that the function does not
+(``eco/eco2/nets.py`` gives the functions). For the mark completion, whose
+queue room the table does not model, it keeps the nets that are high only
+where the function is and in at least 80% of those samples. A match is a
+candidate: sign-off's equivalence of the finished netlist proves the patch.
+
+The flags and the two counts sit behind three spare clock gates. The counts'
+gates open on their flag or the clear, and a full count loads its own value,
+so that the saturation test lies on the counts' data paths and not on an
+enable that fans out across the die. The answer registers take the
+undefined-line count through their own scan mux as ECO 1's count bits do,
+with SE from ECO 1's count select, and ECO 1's AO22x1 that clears ID bit 32
+takes the inverted scan enable on B1, so that the bit reads 1. Synthesis maps
+the rest onto the spare masters without AO22x1 and BUFx4, of which ECO 1 left
+few, at 400 ps with the completions and the redo term 250 ps late and the
+clear 200 ps late (``eco/eco2/patch.sdc``).
+
+Layout
+~~~~~~
+
+``flow/eco2.tcl`` is ECO 1's metal-only stage on eco2-K2's routed database,
+with ECO 2's inputs and moved pins: the redo gate's input, answer bits 48 to
+55's SI and SE pins, and ID bit 32's B1. Of the nets that compute one
+function, the stage taps the earliest of the drivers of x2 or more. The
+redo term's two nets weigh 16 in the assignment. Each master keeps a quarter
+of its spares through every repair, the net splitter of the slew repair
+included. The run record *ECO 2 on metal only* gives the trials.
+
+Verification
+~~~~~~~~~~~~
+
+``eco/eco2/tb.patch`` adds two directed runs, written from the interface,
+and brings ECO 1's runs and the locked runs' expectations (ID) to
+revision 3. ``test=copy_rewrite`` covers one error answer and then Cmp on
+clean and poisoned lines, an error at a redo, after partial and full-line
+merges and across a sweep of the merge's cycle, duplicate answers, a
+``ref_clk`` reset and the migration's last line, for which DONE waits.
+``test=copy_rewrite_budget`` covers a line that errs on every write while
+live traffic elsewhere flows, the budget reached and passed, the redo past
+the budget, the same-entry writes of the merge table, the next START, and a
+core reset while a line is written again. The design file runs the ten
+locked tests and these two, and ECO 1's two runs and the locked tests'
+second seeds run as an extra bench.
+
+``eco/eco2/mutants.py`` lists 13 hand-written mutations of ECO 2's logic,
+which ``make eco2-mutants`` plants one at a time, and each must fail one of
+the two runs: an error that completes its line, a budget that is ignored,
+never left, of 16, charged by every redo or never charged, START that keeps
+the budget, undefined lines not counted, counted for rewrites or for every
+completion, the field in the wrong bits, only the Err opcode taken as an
+error, and the old ID.
+
+``eco/eco2/model.patch`` brings the reference model to revision 3. The
+self-test adds 2,000 random line trials of up to eight error answers with
+merges, 40 random migrations with error rates of 10 to 90%, redos,
+duplicates, START and core reset against a closed-form rule for the budget,
+and hand-worked cases. Nine new planted faults must fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 54 24
+
+   * - Planted fault
+     - What it breaks
+     - Mismatches
+   * - ``error-completes``
+     - an error answer completes its line while budget is left
+     - 3,100
+   * - ``budget-off-by-one``
+     - the budget is 33
+     - 135
+   * - ``redo-uncharged``
+     - an error at a redo takes no budget
+     - 269
+   * - ``redo-undefined``
+     - a redo past the budget completes undefined
+     - 373
+   * - ``rewrite-poisoned``
+     - a line written again is poisoned
+     - 1,164
+   * - ``rewrite-copied``
+     - a rewrite counts in LINES_COPIED
+     - 1,299
+   * - ``undefined-uncounted``
+     - an undefined line is not counted
+     - 2,482
+   * - ``undefined-early``
+     - the undefined-line count steps a cycle early
+     - 477
+   * - ``budget-kept``
+     - START leaves the budget spent
+     - 673
+
+Sign-off
+~~~~~~~~
+
+``signoff/dhole_ire_eco2.toml`` includes the locked
+``signoff/dhole_ire_eco2.limits.toml``, which holds ECO 1's limits and floors
+(setup at SS at least +30 ps, hold at FF at least +2.3 ps) and the block's.
+Its ``[frozen]`` table starts from eco2-K2's final DEF and keeps the ports,
+pins, pin order, outline, base layers and clock tree, with M7, M8 and M9
+held, and its own goals add, remove, resize and move no cell. Its
+equivalence checks compare the final netlist with the resynthesized RTL of
+both patches and with that RTL.
