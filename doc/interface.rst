@@ -895,10 +895,11 @@ and old data from the old target waits for it.
        ``L'`` with ``L'[6:0] = e`` counts as redo as well, because the write
        may be held and merged in the next cycle. A write to another line
        (``L + 128``, say) costs one more copy write. Seen from the ports,
-       such a write that crosses the west edge before the completion's
-       answer crosses the east edge, and that has not crossed the east
-       edge or been answered before that answer, may meet the completion,
-       and whether it does is free.
+       such a write that crosses the west edge before the copy buffer takes
+       the completion's answer (the cycle after its ``rp_ndr`` transfer, or
+       later while the copy buffer has no room), and that has not crossed
+       the east edge or been answered by then, may meet the completion, and
+       whether it does is free.
 
 A read held on entry ``e`` carries its own line address. When ``L``
 completes, the entry can be reused for ``L + 128`` before the read replays,
