@@ -1,6 +1,75 @@
 Dhole-IRE releases
 ==================
 
+Release 1.4 (not named)
+-----------------------
+
+Release 1.4 adds ECO 2, revision 3 of the function: a copy write that the
+new target answers with an error is written again from its copy-buffer
+entry while a budget of 32 such answers a migration lasts, and a line that
+an error answer completes past the budget is counted in COPY_ERRORS[55:48]
+(*Dhole-IRE interface*, *Copy writes answered with an error*). ID reads
+revision 3. The change is made on metal only on eco2-K2, from the spares that
+ECO 1 left (layout rewrite-D, plan *ECO 2: copy writes written again*), and
+the RTL, testbench, cases, model and constraints stay frozen: ECO 2's RTL,
+testbench and model are patches in ``eco/eco2/`` on top of ECO 1's.
+
+The whole run on a clean clone of ``788d822`` beside the locked limits gave
+SIGNOFF PASS for ``dhole_ire``, ``dhole_ire_eco1`` and ``dhole_ire_eco2``,
+with the lock check passing in each, and every project check passed except
+ECO 2's mutation check, which caught 12 of 13 hand-written mutations (run
+record *Whole sign-off run of release 1.4*). The release is therefore not
+named, and no tag is set.
+
+Figures against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (eco2-K2)
+     - Release 1.4 candidate (rewrite-D)
+   * - Setup at SS, hold at FF
+     - +35.6 ps, +6.0 ps
+     - +34.6 ps, +6.1 ps
+   * - Power in the workload
+     - 56.503 mW
+     - 56.513 mW (target at most 56.523 mW)
+   * - Cells added, removed, resized, moved
+     - 0 each
+     - 0 each, 236 nets rerouted on M2 to M6
+   * - Spares unused
+     - 964 of 1,383 (69.7%)
+     - 823 (59.5%), every master at least a quarter
+   * - Port-register skew at SS
+     - 33.4 ps
+     - 34.0 ps
+   * - Hold cells by class
+     - 3,204 (route-F1's count and 3 spares, summed)
+     - 3,212, measured (8 spares)
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+The surviving mutation ``budget-counts-redo`` has no directed run with 32
+error-free redos ahead of an error answer. The bench's seed sweep beyond the
+seeds that sign-off runs found failures in ``copy_errors`` seeds 5, 27, 71 and
+109 and ``copy_error_counts`` seed 31, where a same-entry live write crosses
+the west edge on the answer's own edge while ``rp_ndr_ready`` is low; the
+interface's window now covers that case and the bench's window does not yet.
+No ATPG was run.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+Release 1.3's open items stay: the power targets of route-F1 and release 1.1,
+the hold-cell target, the answer registers' functional SE, and the stage's
+port-register window. ECO 2 adds the review findings W1 (a stream of
+same-entry live writes keeps a line in redo, which the budget does not
+bound) and W4 (STATUS[13:8] reads up to 17), both stated in the interface and
+left in the released logic.
+
 Release 1.3
 -----------
 

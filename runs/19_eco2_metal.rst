@@ -96,11 +96,14 @@ worst path a released one (``u_steer.rwd_turn`` to ``u_steer.s_new_way[1]``).
 Sign-off of rewrite-D
 ---------------------
 
-rewrite-D went through every check but the bench group and power (the
-testbench patch was not ready) with ``--only``: structure, equivalence with
+rewrite-D first went through every check but the bench group (the testbench
+patch was not ready) with ``--only``: structure, equivalence with
 the RTL of both patches (equiv and rtl), frozen (9 of 9 with M7 to M9 held),
 slack (setup +34.6 ps at SS, hold +6.1 ps at FF), electrical, placement,
-grid, routing, LVS, crossings, parasitics, corners and macros passed.
+grid, routing, LVS, DRC, IR, power (56.513 mW against at most 56.523 mW),
+clocks (port-register skew 34.0 ps), crossings, parasitics, corners, sdc and
+macros passed. The whole run of release 1.4 then gave SIGNOFF PASS for it
+with the same figures (run record *Whole sign-off run of release 1.4*).
 
 Spares
 ------

@@ -339,3 +339,47 @@ without fill.
      - 9,905 and 2,809 of macros, 56.7% (no cell added)
      - 69,244
      - 13_eco1_metal, 18_whole_signoff
+   * - rewrite-A
+     - ECO 2 on eco2-K2, 16-bit undefined count saturating in its gates' enable, taps from ECO 1's spares first
+     - ECO 2 stage
+     - -65.6
+     - not read
+     - +8.1
+     - not read
+     - 0
+     - 9,905 and 2,809 of macros, 56.7% (no cell added)
+     - 69,244
+     - 19_eco2_metal
+   * - rewrite-B
+     - 8-bit count saturating on its data paths, strongest taps
+     - ECO 2 stage
+     - -204.6
+     - not read
+     - +7.5
+     - not read
+     - 0
+     - 9,905 and 2,809 of macros, 56.7% (no cell added)
+     - 69,244
+     - 19_eco2_metal
+   * - rewrite-C
+     - counts' clear late in patch synthesis, earliest taps of x2 or more
+     - ECO 2 stage
+     - +17.3
+     - not read
+     - +8.3
+     - not read
+     - 0
+     - 9,905 and 2,809 of macros, 56.7% (no cell added)
+     - 69,244
+     - 19_eco2_metal
+   * - rewrite-D
+     - INVx3 in the patched redo term, its nets weigh 16
+     - ECO 2 stage, whole sign-off (SIGNOFF PASS)
+     - +22.3 (+34.6 at sign-off)
+     - 0
+     - +8.3 (+6.1 at sign-off)
+     - not read
+     - 0
+     - 9,905 and 2,809 of macros, 56.7% (no cell added)
+     - 69,244
+     - 19_eco2_metal, 20_whole_signoff
