@@ -2237,8 +2237,10 @@ merges and across a sweep of the merge's cycle, duplicate answers, a
 ``ref_clk`` reset and the migration's last line, for which DONE waits.
 ``test=copy_rewrite_budget`` covers a line that errs on every write while
 live traffic elsewhere flows, the budget reached and passed, the redo past
-the budget, the same-entry writes of the merge table, the next START, and a
-core reset while a line is written again. The design file runs the ten
+the budget, the same-entry writes of the merge table, a stream of them past
+the budget, a duplicate error past the budget, 34 error-free redos ahead of
+an error answer, the next START, and a core reset while a line is written
+again. The design file runs the ten
 locked tests and these two, and ECO 1's two runs and the locked tests'
 second seeds run as an extra bench.
 

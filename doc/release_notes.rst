@@ -52,8 +52,10 @@ Figures against release 1.3
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-The surviving mutation ``budget-counts-redo`` has no directed run with 32
-error-free redos ahead of an error answer. The bench's seed sweep beyond the
+The mutation ``budget-counts-redo`` survived the whole run, which had no
+directed run with 32 error-free redos ahead of an error answer. Commit
+``451b1b7`` adds one (34 redos, then an error answer), and ``make
+eco2-mutants`` on main then caught 13 of 13, outside a whole run. The bench's seed sweep beyond the
 seeds that sign-off runs found failures in ``copy_errors`` seeds 5, 27, 71 and
 109 and ``copy_error_counts`` seed 31, where a same-entry live write crosses
 the west edge on the answer's own edge while ``rp_ndr_ready`` is low; the

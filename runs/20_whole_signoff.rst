@@ -60,6 +60,8 @@ was 34.0 ps of 47.2 ps at SS (``spare_c5r3_34``, ECO 1's error flag).
 
 The run fails only on ECO 2's mutation check: ``budget-counts-redo``, in which
 every redo counts against the budget, survives, because no directed run has
-32 error-free redos ahead of an error answer. A case for it was being written
-when the session ended and is not in this run. Release 1.4 is therefore not
-named.
+32 error-free redos ahead of an error answer. Commit ``451b1b7`` adds such a
+case to ``copy_rewrite_budget`` (34 redos, then one error answer, which must
+be written again with [55:48] at 0); on main ``make eco2-mutants`` then
+caught 13 of 13 and the bench passed 16 of 16, but no whole run has been
+made on that commit. Release 1.4 is therefore not named.

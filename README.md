@@ -48,7 +48,7 @@ are in `doc/release_notes.rst`.
 | Spares left after ECO 2 | half of all, a quarter of each master | 823 of 1,383 (59.5%); lowest BUFx4 7 of 27 (25.9%) | spare list in the whole run |
 | Equivalence to the RTL with both patches (equiv, rtl) | proved | pass | whole run |
 | Bench, coverage, mutants, gate level | pass | pass (16 runs) | whole run |
-| ECO 2's hand-written mutations | every one caught | 12 of 13 (missed: budget-counts-redo) | whole run, `make eco2-mutants` |
+| ECO 2's hand-written mutations | every one caught | 12 of 13 in the whole run (missed: budget-counts-redo); 13 of 13 on `451b1b7` | whole run; `make eco2-mutants` on main |
 | Project checks | pass | scan flush (17 chains), reset check, rule report (0), SLVT 6.4%, spare list and self-test pass on all three layouts | whole run |
 | Hold cells by class | release 1.1: at most 1,200 | 3,212 on rewrite-D, 3,207 on eco2-K2 (missed) | `make eco2-hold-cells` in the whole run |
 | Live rate, idle copy rate, latency | 1,000, 500, at most 7 cycles | 1,000, 500, 4 | whole run, bench run workload |
@@ -68,9 +68,12 @@ The whole runs of releases 1.0 to 1.3 passed (`doc/release_notes.rst`).
 
 Open:
 
-- ECO 2's hand-written mutation `budget-counts-redo` survives: no directed
-  run has 32 error-free redos ahead of an error answer. Release 1.4 is named
-  only once a run catches it and a whole run passes every check.
+- ECO 2's hand-written mutation `budget-counts-redo` survived the whole run
+  of `788d822`. Commit `451b1b7` adds a case with 34 error-free redos ahead
+  of an error answer to `copy_rewrite_budget`, and `make eco2-mutants` on
+  main then caught 13 of 13 with the bench at 16 of 16, but no whole run has
+  been made on it yet. Release 1.4 is named only once one passes every
+  check.
 - The bench's window for a same-entry live write (review finding W1) is one
   cycle short of the interface's: seeds 5, 27, 71 and 109 of `copy_errors`
   and 31 of `copy_error_counts` fail outside the seeds that sign-off runs.
