@@ -112,6 +112,11 @@ runs go side by side (53 minutes on this machine, 15 cores). `signoff lock` pass
 time; it is expected to fail there, because the lock now holds
 `signoff/dhole_ire_eco2.limits.toml`, which those commits do not have.
 
+`make ci` (`.ci/run`) passed with an empty HOME on a fresh clone of
+`451b1b7` (6 min 40 s), and on the same commit ECO 2's coverage, sign-off mutants
+and gate-level checks passed (`signoff run signoff/dhole_ire_eco2.toml --only
+coverage,mutants,gatesim`, outside a whole run).
+
 | Command | What it does |
 |---|---|
 | `make ci` | the landing check: lock, design, bench, coverage and mutants; each ECO's patched copy with lock, design and bench, and its mutation check; synthesis; layout through placement; legality and supplies; equivalence; early sign-off; floorplan and scan targets |
