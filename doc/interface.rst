@@ -444,13 +444,17 @@ write does not depend on live traffic, because copy requests win both east
 channels while a held request waits. Each error answer costs one round trip
 of the new target, so a migration spends at most 32 extra round trips on
 error answers, after which every line completes on its next answer unless a
-redo of the merge table writes it again. The copy buffer takes an answer
-(the completion) in the cycle after its transfer on ``rp_ndr``, or later
-while it has no room for the line's mark or rewrite. The rest of live traffic then
+redo of the merge table writes it again. The rest of live traffic then
 resumes as the held requests replay. The budget does not bound redos. A
 stream of live writes to lines that share the entry of a line being written
 keeps that line in redo for as long as the stream lasts, in revision 2 as in
 revision 3, because each such write in S makes the completion a redo.
+
+The copy buffer takes a copy write's answer (the completion) in the cycle
+after its transfer on ``rp_ndr``, or later while a live completion ahead of
+it in the two-entry ``rp_ndr`` input buffer waits for ``ha_ndr`` or while the
+copy buffer has no room for the line's mark or rewrite, and always before
+``rp_ndr`` accepts the second answer after it.
 
 Tags
 ----
@@ -621,7 +625,9 @@ request are ignored.
 The reset value of OLD_SET and NEW_SET is 1 way, ``g`` of 8 and SET_ID 0.
 Reserved bits read 0 and are ignored on write. STATUS[1:0] reads 0 for IDLE,
 1 for SWEEP, 2 for RUN and 3 for DONE. The outstanding-write field shows the
-count saturated at 255. LINES_COPIED counts completions of copy writes
+count saturated at 255. It counts a live write sent to either set from no
+later than its east transfer until no later than the transfer of its
+completion on ``ha_ndr``. A held write is not counted. LINES_COPIED counts completions of copy writes
 without redo, so a line written twice counts once. An error answer that is
 written again is not a completion, and one past the budget that completes
 its line is. It is cleared by START.
@@ -709,8 +715,9 @@ while the table tracks only writes to the old set from SWEEP on, so a write
 sent before START (or to the new set before a COMMIT) holds SWEEP until its
 completion returns. RUN then starts with ``wm`` and ``ip`` both equal to
 MIG_BASE. WATERMARK and ISSUE_PTR show MIG_BASE from the first RUN cycle on,
-and their value during SWEEP is not specified. They keep their last values
-in DONE and in the IDLE state after COMMIT. With an empty range (MIG_LIMIT at
+and their value during SWEEP is not specified. In DONE both read MIG_LIMIT,
+or MIG_BASE for an empty range, and they keep these values in the IDLE state
+after COMMIT. With an empty range (MIG_LIMIT at
 or below MIG_BASE) RUN ends at once.
 
 COMMIT copies NEW_SET to OLD_SET and NEW_PORTS to OLD_PORTS, and the state
@@ -745,7 +752,8 @@ are correct. The copy never
 issues a line beyond the window, so every line beyond it takes rule 3.
 
 A held request waits until its line's copy completes without redo. It then
-replays ahead of new arrivals, oldest first, and passes the steering rules
+replays ahead of new arrivals, in the order in which their lines completed,
+and passes the steering rules
 again with its own address. A replayed read therefore goes to the new set.
 A replayed write is not sent again, because its data left with the copy.
 The engine answers it on ``ha_ndr`` with Cmp and the write's tag.
@@ -765,6 +773,8 @@ copy never writes the old set.
 
 Pacing comes from ``ref_clk``. Every 10 ns tick adds PACE[7:0] credits,
 saturating at PACE[15:8], and each line issue (copy read) takes one credit.
+Ticks add credits in every state, so a paced RUN can begin with up to the
+cap at once, and a PACE write that lowers the cap cuts the credits held to it.
 With PACE[7:0] at 0 the copy is unpaced. A PACE write takes effect at once,
 and the order between a PACE write and a tick in the same cycle is free.
 
@@ -896,8 +906,8 @@ and old data from the old target waits for it.
        may be held and merged in the next cycle. A write to another line
        (``L + 128``, say) costs one more copy write. Seen from the ports,
        such a write that crosses the west edge before the copy buffer takes
-       the completion's answer (the cycle after its ``rp_ndr`` transfer, or
-       later while the copy buffer has no room), and that has not crossed
+       the completion's answer (see *Copy writes answered with an error*),
+       and that has not crossed
        the east edge or been answered by then, may meet the completion, and
        whether it does is free.
 

@@ -337,7 +337,7 @@ sets how many blocked requests are absorbed, not the throughput. An entry keeps 
 opcode, tag, line address, copy-buffer entry index, byte enables and state.
 The line address is needed because an entry can be reused for ``L + 128``
 before a woken request replays. Woken entries replay into D ahead of new
-arrivals, oldest first, and are steered again with their own address. A
+arrivals, in the order in which their lines completed, and are steered again with their own address. A
 replayed write only returns its completion, because its data left with the
 copy. S stalls on a request that must be held while the queue is full.
 The interface (*Performance*) gives what the ports see while the queue is
