@@ -67,44 +67,12 @@ if {$step eq "global"} {
   puts "route: M5 kept off $pins macro pins"
 
   # Clock trunks
-  # A clock net whose every load is a buffer or an inverter belongs to the trunk, which must stay on
-  # the clock layers apart from the ways into pins. The global router keeps the trunk there, except a
-  # net that lies within one gcell, such as a clock gate and its first buffer, which it leaves on the
-  # pin layers. The hook that PRE_GLOBAL_ROUTE_TCL names holds the nets in clock_trunks to the clock
-  # layers with the router's own per-net setting.
-  set clock_trunks {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set loads 0
-    set trunk 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      incr loads
-      set inputs 0
-      set outputs 0
-      foreach mterm [[[$iterm getInst] getMaster] getMTerms] {
-        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
-          continue
-        }
-        if {[$mterm getIoType] eq "OUTPUT"} {
-          incr outputs
-        } else {
-          incr inputs
-        }
-      }
-      if {$inputs != 1 || $outputs != 1} {
-        set trunk 0
-        break
-      }
-    }
-    if {$trunk && $loads} {
-      lappend clock_trunks $net
-    }
-  }
+  # Every clock net with a buffer, an inverter or a clock gate among its loads belongs to the trunk,
+  # which must stay on the clock layers apart from the ways into pins. The global router leaves a net
+  # that lies within one gcell, such as a clock gate and its first buffer, on the pin layers, so the
+  # hook that PRE_GLOBAL_ROUTE_TCL names holds the nets in clock_trunks to the clock layers with the
+  # router's own per-net setting. The rule report reads the same list of tree cells.
+  set clock_trunks [rules_clock_trunks]
   puts "route: [llength $clock_trunks] clock trunk nets"
   if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
     source $::env(PRE_GLOBAL_ROUTE_TCL)

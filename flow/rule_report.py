@@ -26,8 +26,9 @@ def read_rules(path):
     missing = [name for name in needed if name not in values]
     clock = re.search(r"^set rules_clock_layers \{([^}]*)\}", text, re.M)
     padded = re.search(r"^set rules_padded_masters \{([^}]*)\}", text, re.M)
-    if missing or clock is None or padded is None:
-        sys.exit(f"rule_report: {path} lacks {' '.join(missing) or 'the clock layers or padded cells'}")
+    tree = re.search(r"^set rules_clock_tree_masters \{([^}]*)\}", text, re.M)
+    if missing or clock is None or padded is None or tree is None or not tree.group(1).split():
+        sys.exit(f"rule_report: {path} lacks {' '.join(missing) or 'the clock layers, clock tree cells or padded cells'}")
     return {
         "reserved_layer": values["rules_reserved_layer"].strip(),
         "reserved_offset": float(values["rules_reserved_offset"]),
@@ -36,6 +37,7 @@ def read_rules(path):
         "padding_sites": int(values["rules_padding_sites"]),
         "clock_layers": set(clock.group(1).split()),
         "padded": set(padded.group(1).split()),
+        "clock_tree_masters": set(tree.group(1).split()),
     }
 
 
@@ -59,7 +61,6 @@ def read_lefs(paths):
             body = match.group(2)
             size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+)", body, re.M)
             kind = re.search(r"^\s*CLASS ([\w ]+?)\s*;", body, re.M)
-            inputs = 0
             output_names = []
             for pin in re.finditer(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1\b", body, re.S | re.M):
                 use = re.search(r"^\s*USE (\w+)", pin.group(2), re.M)
@@ -68,12 +69,9 @@ def read_lefs(paths):
                 direction = re.search(r"^\s*DIRECTION (\w+)", pin.group(2), re.M)
                 if direction and direction.group(1) == "OUTPUT":
                     output_names.append(pin.group(1))
-                else:
-                    inputs += 1
             masters[match.group(1)] = {
                 "size": (float(size.group(1)), float(size.group(2))) if size else (0.0, 0.0),
                 "class": kind.group(1) if kind else "",
-                "repeater": inputs == 1 and len(output_names) == 1,
                 "outputs": tuple(output_names),
             }
     return layers, vias, masters, sites
@@ -502,14 +500,14 @@ def clock_layers(design, rules, margin, out):
         pins = [(instance, pin) for instance, pin in net["connections"] if instance != "PIN"]
         if not pins:
             continue
-        # A net belongs to the trunk when every load on it is a buffer or an inverter. Gates and flops
-        # end the trunk.
+        # A net is a leaf net unless a buffer, an inverter or a clock gate is among its loads. The
+        # router's layer hold reads the same list of tree cells.
         cells = [design.components.get(instance) for instance, _ in pins]
         if any(cell is None for cell in cells):
             sys.exit(f"rule_report: clock net {name} connects a cell that is not placed")
         loads = [cell for cell, (_, pin) in zip(cells, pins)
                  if pin not in masters.get(cell[0], {}).get("outputs", ())]
-        if not loads or not all(masters.get(cell[0], {}).get("repeater") for cell in loads):
+        if not any(cell[0] in rules["clock_tree_masters"] for cell in loads):
             continue
         trunks += 1
         areas = [(cell[1] - margin, cell[2] - margin, cell[3] + margin, cell[4] + margin) for cell in cells]
@@ -527,14 +525,14 @@ def clock_layers(design, rules, margin, out):
                 continue
             length[layer] += run
             outside.append((name, layer, x1 / scale, y1 / scale, x2 / scale, y2 / scale))
-    out.append(f"clock layers: {trunks} clock nets from the roots to the last buffers, wire by layer (um):"
+    out.append(f"clock layers: {trunks} clock nets that are not leaf nets, wire by layer (um):"
                f" {', '.join(f'{layer} {value:.1f}' for layer, value in sorted(length.items()))}")
     out.append(f"clock layers: {len(outside)} shapes off {'/'.join(sorted(allowed))} beyond"
                f" {margin / scale:.2f} um of a pin's cell")
     for name, layer, x1, y1, x2, y2 in outside[:20]:
         out.append(f"  VIOLATION {name} on {layer} at ({x1:.3f}, {y1:.3f}) ({x2:.3f}, {y2:.3f})")
     if trunks == 0:
-        out.append("  VIOLATION no clock net from a root to a buffer was found, so the DEF has no tree")
+        out.append("  VIOLATION no clock net that is not a leaf net was found, so the DEF has no tree")
         return 1
     return len(outside)
 
