@@ -1,5 +1,6 @@
 # ECO 1 on route-F1, on metal only: patched sources, the layout patch and its sign-off
-# Included by the top Makefile after the layout stages, whose FLOW_ENV, PNR and stamps it uses.
+# The top Makefile includes this file at commit 37f62dc and earlier, after the layout stages, whose
+# FLOW_ENV, PNR and stamps it uses. Since route-G1 it is not part of the build.
 
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src

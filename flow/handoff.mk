@@ -1,10 +1,8 @@
 # Hand-off views of the routed block
 # Included from flow/backend.mk, whose late_stage, FLOW_ENV and rule-report target it uses.
-# Release 1.4 hands off the layout of ECO 2 on metal only (eco/eco2/eco2.mk), whose stage writes the
-# same final files as the finish stage. HANDOFF_FLOW=build/eco/flow gives the views of ECO 1's layout
-# (release 1.3) and HANDOFF_FLOW=build/flow those of route-F1 itself.
+# HANDOFF_FLOW may point at another flow folder with the same final files.
 
-HANDOFF_FLOW ?= build/eco2/flow
+HANDOFF_FLOW ?= build/flow
 VIEW_DIR := $(HANDOFF_FLOW)/views
 HANDOFF_DIR := $(HANDOFF_FLOW)/handoff
 HANDOFF_ENV = FLOW_DIR=$(abspath $(HANDOFF_FLOW))

@@ -38,12 +38,12 @@ scan-flush-selftest: $(SCAN_NETLIST)
 
 # Four-state reset
 XCHECK_NETLIST ?= $(PLACED_NETLIST)
-XCHECK_DESIGN ?= design.json
+XCHECK_DESIGN ?= $(DESIGN)
 XCHECK_MUTANT := rtl/ire_skid.sv:out_valid
 
 reset-xcheck: reset-xcheck-rtl reset-xcheck-netlist
 
-reset-xcheck-rtl:
+reset-xcheck-rtl: $(XCHECK_DESIGN)
 	$(call require_simulator,sim_command)
 	python3 scripts/reset_xcheck.py --platform $(KIT_PLATFORM) --out $(DFT_DIR)/reset_rtl --design $(XCHECK_DESIGN)
 	$(call sim_command,$(DFT_DIR)/reset_rtl/files.f,reset_xcheck_tb) > $(DFT_DIR)/reset_rtl/sim.log 2>&1 \

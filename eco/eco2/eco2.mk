@@ -1,5 +1,6 @@
 # ECO 2 on eco2-K2, on metal only: patched sources, the layout patch and its sign-off
-# Included by the top Makefile after ECO 1's include, whose copy, stage and checks it builds on.
+# The top Makefile includes this file at commit 37f62dc, after ECO 1's include, whose copy, stage and
+# checks it builds on. Since route-G1 it is not part of the build.
 
 ECO2_DIR := build/eco2
 ECO2_SRC := $(ECO2_DIR)/src
