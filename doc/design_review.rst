@@ -649,14 +649,12 @@ rewrite register, the entry states and saturation held.
        Neither the interface nor the plan stated the term, and the bound of
        32 round trips was stated without it.
      - moderate
-     - The interface's merge table states the term, and the budget's bound
-       is qualified: it does not bound redos, in revision 2 as in 3. The
-       term is released logic; restricting it to the line's own address
-       needs a 7-bit compare on the redo gate's path, which the spares near
-       it cannot carry within its slack.
-     - interface, sections *Merges into a copy-buffer entry* and *Copy
-       writes answered with an error*; the reviewer's simulation (not a
-       bench run)
+     - Route-G1 takes the repaired term, in which only a write in S to the
+       entry's own line makes a redo, and the interface's merge table and
+       its section on copy writes answered with an error state that rule.
+       Eco2-K2 and rewrite-D keep the old term, which no spare near the redo
+       gate could carry within its slack.
+     - ``test=redo_stream``, ``make repair-mutants``
    * - W2
      - Past the budget, a duplicate error answer to a write that was written
        again completes the line and counts it as undefined while that write

@@ -444,11 +444,11 @@ write does not depend on live traffic, because copy requests win both east
 channels while a held request waits. Each error answer costs one round trip
 of the new target, so a migration spends at most 32 extra round trips on
 error answers, after which every line completes on its next answer unless a
-redo of the merge table writes it again. The rest of live traffic then
-resumes as the held requests replay. The budget does not bound redos. A
-stream of live writes to lines that share the entry of a line being written
-keeps that line in redo for as long as the stream lasts, in revision 2 as in
-revision 3, because each such write in S makes the completion a redo.
+redo of the merge table writes it again. Such a redo needs a live write to
+the line itself, which is held until the line completes, and the home agent
+keeps at most one request a line outstanding, so live writes add at most one
+redo to a line. The rest of live traffic then resumes as the held requests
+replay.
 
 The copy buffer takes a copy write's answer (the completion) in the cycle
 after its transfer on ``rp_ndr``, or later while a live completion ahead of
@@ -900,16 +900,14 @@ and old data from the old target waits for it.
    * - WRITING, completion in the cycle of the merge
      - The completion counts the merge as redo, so the line is written
        again. Without this, the write's bytes would never reach the new set.
-   * - WRITING, a live write in S to a line of the same entry
-     - A completion in a cycle in which S holds a live write to any line
-       ``L'`` with ``L'[6:0] = e`` counts as redo as well, because the write
-       may be held and merged in the next cycle. A write to another line
-       (``L + 128``, say) costs one more copy write. Seen from the ports,
-       such a write that crosses the west edge before the copy buffer takes
-       the completion's answer (see *Copy writes answered with an error*),
-       and that has not crossed
-       the east edge or been answered by then, may meet the completion, and
-       whether it does is free.
+   * - WRITING, a live write to ``L`` in S
+     - A completion in a cycle in which S holds a live write to ``L`` counts
+       as redo as well, because the write is held and merges in the next
+       cycle. A write in S to another line of the entry (``L + 128``, say)
+       does not change the completion. Seen from the ports, a write to ``L``
+       that crosses the west edge before the copy buffer takes the
+       completion's answer (see *Copy writes answered with an error*) may
+       meet the completion, and whether it does is free.
 
 A read held on entry ``e`` carries its own line address. When ``L``
 completes, the entry can be reused for ``L + 128`` before the read replays,

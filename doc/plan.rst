@@ -284,7 +284,11 @@ the window of 256 rows that starts at the row of ``wm``. A rule-2 write or a
 copy completion sets a bit. A row is cleared once ``wm`` has left it, and the far end of the
 window moves onto a row one cycle after that row's clear has been written.
 Without that order the sequencer could read 64 stale bits and skip lines
-that were never copied. SWEEP clears all rows in 128 cycles, one row of each
+that were never copied. The far end is a row number of 41 bits, one more
+than a row of the 46-bit line space, and S compares the line's row against
+it with a leading zero. A range in the last 256 rows of the line space has
+its far end past the top, which 40 bits would wrap to a small row, and
+every done line would then look outside the window. SWEEP clears all rows in 128 cycles, one row of each
 macro per cycle.
 
 S reads a row only when D holds a request. D reuses the row last read from a
@@ -319,9 +323,14 @@ the held writes to that entry that have not yet been woken. A merge from E
 writes with the write's own byte enables and takes the write port first,
 while old data waits in the east input skid buffer. A merge into a WRITING
 entry sets redo, and the completion then sends the entry back to FILLED
-instead of marking the line done. A completion also counts a merge that is
-in the E registers in the same cycle as redo, or the merged bytes would be
-lost.
+instead of marking the line done. A completion also counts as redo a merge
+that is in the E registers in the same cycle, and a live write to the
+entry's own line in S, which is held and merges in E next, or the merged
+bytes would be lost. S gives its line bits 13:0 and whether the line lies in
+the window, and the copy buffer compares those bits with the entry's line.
+The window holds one line for each value of bits 13:0, and a WRITING line
+lies in it, so a write to any other line (``L + 128`` or ``L + 16,384``, say)
+never makes a redo.
 
 The poison flag is set by old data that arrives poisoned and has bytes to
 fill, ORed with the poison of each partial merge, replaced by the poison of
@@ -896,11 +905,14 @@ the flops, with a skew bound of 30 ps so that the registers on port paths
 stay near the mean arrival that the port budgets count from. The tree
 builder clones clock gates. Without that, the large gates of the skid
 buffers and the pipeline registers sat three levels above their leaves, and
-their enable setup (85 ps at SS) failed. Every trunk net, from the root to
-the last buffer before the flops, gets the router's per-net layer range of
-M5 and M6, because the global router otherwise leaves a short net between a
-gate and its first buffer on the pin layers when both lie in one routing
-cell.
+their enable setup (85 ps at SS) failed. Every clock net that is not a leaf
+net, that is, every clock net with a buffer, an inverter or a clock gate
+among its loads, gets the router's per-net layer range of M5 and M6, because
+the global router otherwise leaves a short net between a gate and its first
+buffer on the pin layers when both lie in one routing cell. This includes
+the upper nets that carry the register files' clock gates and the leaf nets
+that carry a spare clock gate. The rule report reads the same list of tree
+cells, which ``flow/rules.py`` takes from the kit's Liberty.
 
 Once the balanced tree stands, some sinks are moved on it for hold. A hold
 cell costs area, leakage and a place in a crowded row, while an offset in the
@@ -1019,7 +1031,7 @@ sign-off's near hold (route-D1), and the release keeps at least release
 1.0's +2.3 ps at sign-off. With 5 ps a trial ended at +2.2 ps. Route-F1
 keeps 9 ps: at 7 ps sign-off read +1.1 ps on a scan input that the flow
 read at 6.5 ps, against release 1.3's +2.3 ps, and at 9 ps it read +5.9 ps
-for 304 more hold cells. Route-F1's last repair also repairs setup up to
+for 304 more hold cells. Route-G1 keeps the same margins. Route-F1's last repair also repairs setup up to
 30 ps on the extracted wires, since the flow read 22.1 ps where sign-off
 read +28.1 ps against release 1.3's +30 ps; sign-off then read +40.0 ps
 (run record *Spare cells on route-F1*, F1-H).
@@ -1034,7 +1046,7 @@ Routing layers and manufacturability rules
 ------------------------------------------
 
 Signals may use M1 to M7, less the reserved M7 tracks, and power uses M8 and
-M9. Route-F1 routes signals on M2 to M6 only (see *Spare cells*).
+M9. Route-F1 and route-G1 route signals on M2 to M6 only (see *Spare cells*).
 The product's rules only add restrictions:
 
 * One M7 track in three is reserved for the top level's routing. No block
@@ -1375,10 +1387,10 @@ target answers with an error opcode is written to the new target as clean
 data, which is silent corruption, and firmware cannot see that a copy
 failed. ECO 1 makes such data poisoned, counts the error answers of both
 copy channels in a new register, COPY_ERRORS, and raises the ID to revision
-2. The interface gives the behaviour in full. Release 1.2 is route-E1 with
-this change made as an ECO on its routed database, so the released design
-files stay as they are. Release 1.3 makes the same change on metal only, on
-route-F1's spare cells (*ECO 1 on metal only*).
+2. The interface gives the behaviour in full. Release 1.2 made the change as
+an ECO on route-E1's routed database, and release 1.3 on metal only on
+route-F1's spare cells (eco2-K2). Route-G1 takes it from synthesis of the
+patched copy (*Route-G1* below).
 
 Logic
 ~~~~~
@@ -1416,85 +1428,6 @@ reason. Counting at the port also counts an error answer whose entry no
 longer waits for it (a duplicate answer), which firmware should know of in
 any case.
 
-Patch
-~~~~~
-
-No tool computes a functional patch, and route-E1 has no spare cells, so a
-metal-only ECO is not possible on it (release 1.3 makes one on route-F1,
-below). The patch is a small netlist, written by hand in ``eco/patch.sv``
-(release 1.2's version) and synthesized on its own with the block's
-libraries, at 743 ps rather than 943 ps, because its flops end up on clock
-leaves up to 40 ps apart and its counts' carry chains need the room. Its inputs are nets that the routed database already has, each
-found by query from a register, a port or a pin:
-
-* the outputs of the registers that the new logic reads, among them
-  ``MIG_ID``, the start pulse, the configuration answer's valid, the ``req``
-  skid buffer's valid, opcode and address bits 9 to 3, the ``rwd`` skid
-  buffer's valid, the turn register of the west arbiter and the held
-  queue's output valid and write flag,
-* the buffered ports ``rp_drs_*`` and ``rp_ndr_*`` that the error
-  detection needs, and the buffer's registered ready of each channel,
-* the present data inputs of the configuration answer's registers
-  (``cfg_drs_data[33:0]`` and ``cfg_drs_opcode``), which the patch passes
-  on unless the read is of index 14 (or of ID, for bits 32 and 33),
-* the synchronized core reset, rebuilt from ``core_rst_n``, ``scan_mode``
-  and the synchronizer's second flop as the reset module builds it.
-
-A CfgRd is taken from the ``req`` skid buffer when no replay is ready, the
-``rwd`` buffer does not have its turn, the opcode is CfgRd and no answer
-waits. The patch recomputes that condition from the registers above,
-because the database has no net of that name. The new registers keep the
-names that synthesis of the patched RTL gives them, so that the
-equivalence checks match them by name.
-
-Layout
-~~~~~~
-
-Release 1.2's ECO stage (``flow/eco1.tcl`` at that release) reads route-E1's
-final database and sets
-the block's routing layers, clock layers, layer adjustments and cell padding
-as the routed stages do. It then works in two rounds:
-
-1. Patch. Every filler is taken out and its name and place are kept. The
-   patch cells are created and connected, and the moved loads go to the
-   patch outputs. Each new cell starts at the mean place of the cells that
-   it connects to, taken over eight passes so that cells between new cells
-   find a place too. Only the new cells are then legalized, with every
-   released cell locked.
-2. Clock and scan. Each new flop is clocked from the nearest leaf net of
-   ``core_clk`` whose path to the root has no clock gate. The flops are
-   taken in order of name, and each one joins the core_clk chain of its
-   nearest flop, between that flop and the flop whose scan input it drives.
-   Its scan enable comes from the same flop's net. The chains are walked
-   from their scan inputs before and after, and the ECO's chain list is
-   written from the second walk. All new flops sit near the configuration
-   registers, so a few chains take them all (the run record gives the
-   lengths). The shift takes that many more cycles.
-3. Patch nets with too high a fanout are buffered on placement estimates.
-   The wires of every net with a changed pin (clock leaves and scan enable
-   nets included) are taken out, and global and detailed routing run
-   incrementally.
-4. Repair. The routed database is extracted, setup and hold are repaired
-   with the routed stage's hold margin (7 ps), the new buffers are
-   legalized, and the touched nets are routed again. Released cells are
-   marked don't-touch through both rounds, so repair never sizes or moves
-   them. In release 1.2 a released cell on a path that still misses the
-   30 ps margin may change threshold flavour, which keeps its footprint,
-   pins and wires (none did in eco1-D). The metal-only stage of
-   *ECO 1 on metal only* never swaps a flavour, because the flavour is set
-   by an implant mask and a swap would change a base mask. Repair can buffer
-   any net, released ones included. The stage reports
-   setup and hold on extracted wires after each round.
-5. Fill. The released fillers go back under their own names wherever no
-   new cell took their sites, and the gaps left get new fillers.
-
-The new flops and the error registers are reset by the core reset, which
-the patch builds again from ``core_rst_n``, ``scan_mode`` and the
-synchronizer's flop. That is one more reset gate next to the released one.
-
-The ECO's DEF, GDS, netlist and constraints are the inputs of its sign-off,
-its rule report, its scan flush and its hand-off views.
-
 Verification
 ~~~~~~~~~~~~
 
@@ -1515,13 +1448,14 @@ error answers, a reset of each domain in mid-traffic, and answers left over
 from before a core reset. The bench models COPY_ERRORS cycle by cycle and
 checks every CfgRd of index 14 against it.
 
-A design's bench holds twelve runs, so the patched design file runs the ten
-locked tests and the two new runs, and gate-level simulation of the ECO
-netlist runs them all. The locked tests' second seeds run as an extra bench
-in the coverage and mutant checks, which need every run to pass.
+Both runs are part of the extra bench of route-G1's sign-off (*Route-G1*
+below).
 
-``eco/mutants.py`` (``make eco-mutants``) plants 16 hand-written faults in
-the new logic, one at a time, and each must fail one of the two new runs.
+``eco/mutants.py`` plants 16 hand-written faults in the new logic, one at a
+time, and each must fail one of the two new runs. ``make eco1-mutants`` runs
+them on the patched copy, where two of them (the COPY_ERRORS read in the
+start cycle and the ID value) take the text of revision 3
+(``eco/mutants_eco1_rev3.py``).
 They include counts that wrap, START or reset that does not clear, write
 errors in the read count, no migration number compare, the decode at index
 15, the old ID, error data taken as clean and counts repeated while an
@@ -1550,26 +1484,255 @@ hand-worked count cases. Three new planted faults must fail:
      - error answers of another migration are counted
      - 1,823
 
-Sign-off
-~~~~~~~~
+ECO 2: copy writes written again
+--------------------------------
 
-``signoff/dhole_ire_eco1.toml`` signs the ECO off with the block's limits
-and three of its own: at most 1,000 cells added, setup at SS of at least
-+30 ps and hold at FF of at least +2.3 ps. Route-E1 signed off at +45.0 ps
-and +4.6 ps, so the ECO may give away 15 ps of setup and 2.3 ps of hold. Its ``[frozen]`` table starts
-from route-E1's final DEF and keeps the ports, pins, pin order, outline,
-placement and clock tree, except for what the ECO must change, each listed
-with its reason.
+In revision 2 a copy write that the new target answers with an error
+completes like a Cmp, so the line is marked done and is undefined in the new
+set (review finding E1). Revision 3 writes the line again from its
+copy-buffer entry, as the redo path already does for a merge during
+WRITING, under a budget of 32 such answers a migration, and counts the lines
+that the budget leaves undefined in COPY_ERRORS[55:48]. The interface gives
+the behaviour in full (*Copy writes answered with an error*). The trial
+layout rewrite-D made the change on metal only on eco2-K2 from the spares that
+ECO 1 left, and was not released. Route-G1 takes it from synthesis.
+
+Logic
+~~~~~
+
+The change reuses the redo path. An error answer whose entry waits is taken
+as a completion with redo: the entry returns to FILLED, the sequencer's
+rewrite register takes it, and the copy writes it again ahead of the next
+line in order. Nothing else in the copy buffer, the sequencer or the done
+map changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Change
+   * - ``ire_response``
+     - ``copy_write_response_error``, the ``rp_ndr`` input buffer's opcode
+       compared with Cmp, goes to the copy buffer.
+   * - ``ire_copy_buffer``
+     - The redo term of a completion also holds for an error answer while
+       the budget lasts. Two outputs, ``error_rewrite`` (a rewrite with an
+       error opcode) and ``error_complete`` (a completion with one), go to
+       the register file.
+   * - ``ire_config``
+     - Two flags that register those outputs, a 6-bit count of error
+       answers written again that stops at 32 (its top bit is the spent
+       budget), an 8-bit count of undefined lines that stops at ``0xFF``,
+       both cleared by reset and the start pulse, the new field in the read
+       of index 14, and ``ID_VALUE`` ``0x0000_0003_4952_4500``.
+   * - ``dhole_ire``
+     - The new wires between the three modules.
+
+Each count steps one cycle after its flag, so the budget that a completion
+sees is the one of two cycles earlier. A rewrite sets the sequencer's
+rewrite register, which holds the copy buffer's rewrite room low for at
+least one cycle, so two error answers are written again at least two
+cycles apart and the budget is always current. The budget is per migration
+and needs no state per entry. Its size bounds the time that a failing
+target can hold the migration: each answer written again costs one round
+trip of the new target, while the held queue can fill and stall S, and 32
+round trips of a few hundred cycles each stay within some 10 µs. Past the
+budget every line completes on its next answer, unless a redo writes it
+again, and live writes add at most one such redo to a line (*Repairs*
+below).
+
+The alternative of a budget per line needs a count in each of the 128
+entries, and a line that errs once per write would still be written without
+end. A budget per migration also needs no new state in the copy buffer.
+
+Firmware sees three things in COPY_ERRORS. Bits 31:16 keep revision 2's
+meaning (every error answer of the migration), so firmware written for
+revision 2 stays safe. Bits 55:48 count the lines that an error answer left
+undefined after the budget, so 0 there means that every line whose write
+was answered with an error was written again until a Cmp. ID[39:32] gives
+the revision.
+
+Verification
+~~~~~~~~~~~~
+
+``eco/eco2/tb.patch`` adds two directed runs, written from the interface,
+and brings ECO 1's runs and the locked runs' expectations (ID) to
+revision 3. ``test=copy_rewrite`` covers one error answer and then Cmp on
+clean and poisoned lines, an error at a redo, after partial and full-line
+merges and across a sweep of the merge's cycle, duplicate answers, a
+``ref_clk`` reset and the migration's last line, for which DONE waits.
+``test=copy_rewrite_budget`` covers a line that errs on every write while
+live traffic elsewhere flows, the budget reached and passed, the redo past
+the budget, writes to other lines of the entry past the budget, which leave
+the completion as it is, a stream of them, a duplicate error past the
+budget, 34 error-free redos ahead of an error answer, the next START, and a
+core reset while a line is written again. Both runs are part of route-G1's
+extra bench.
+
+``eco/eco2/mutants.py`` lists 13 hand-written mutations of ECO 2's logic,
+which ``make eco2-mutants`` plants one at a time, and each must fail one of
+the two runs: an error that completes its line, a budget that is ignored,
+never left, of 16, charged by every redo or never charged, START that keeps
+the budget, undefined lines not counted, counted for rewrites or for every
+completion, the field in the wrong bits, only the Err opcode taken as an
+error, and the old ID.
+
+``eco/eco2/model.patch`` brings the reference model to revision 3. The
+self-test adds 2,000 random line trials of up to eight error answers with
+merges, 40 random migrations with error rates of 10 to 90%, redos,
+duplicates, START and core reset against a closed-form rule for the budget,
+and hand-worked cases. Nine new planted faults must fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 54 24
+
+   * - Planted fault
+     - What it breaks
+     - Mismatches
+   * - ``error-completes``
+     - an error answer completes its line while budget is left
+     - 3,100
+   * - ``budget-off-by-one``
+     - the budget is 33
+     - 135
+   * - ``redo-uncharged``
+     - an error at a redo takes no budget
+     - 269
+   * - ``redo-undefined``
+     - a redo past the budget completes undefined
+     - 373
+   * - ``rewrite-poisoned``
+     - a line written again is poisoned
+     - 1,164
+   * - ``rewrite-copied``
+     - a rewrite counts in LINES_COPIED
+     - 1,299
+   * - ``undefined-uncounted``
+     - an undefined line is not counted
+     - 2,482
+   * - ``undefined-early``
+     - the undefined-line count steps a cycle early
+     - 477
+   * - ``budget-kept``
+     - START leaves the budget spent
+     - 673
+
+Repairs
+-------
+
+Three faults of the released logic and flow are mended in route-G1. The RTL
+patch is ``eco/repairs/rtl.patch``, applied after ECO 2's. The function keeps
+its revision (ID reads 3), because the repairs bring the logic in line with
+the interface and add nothing to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Fault
+     - Mend
+   * - With the range in the last 256 rows of the line space, the window's
+       far end wrapped to a small row, so every done line between ``wm`` and
+       ``ip`` was held for a completion that had already happened, and a
+       held partial write merged into an entry that its line had freed.
+     - ``ire_done_map`` keeps the far end in 41 bits, and ``ire_steer``
+       compares the line's row against it with a leading zero (*Done
+       bitmap*).
+   * - A live write in S to any line of a WRITING entry made its completion
+       a redo, so a stream of writes to ``L + 128``, ``L + 256`` and so on
+       kept ``L`` from completing for as long as it lasted.
+     - Only a write in S to the entry's own line makes a redo. S gives the
+       write's line bits 13:0 and its window compare, and the copy buffer
+       compares the bits with the entry's line (*Copy buffer*).
+   * - A clock net with a clock gate among its loads was neither held to M5
+       and M6 by the router nor checked by the rule report, both of which
+       took a net only when every load had one input and one output.
+     - ``flow/rules.py`` lists the kit's buffers, inverters and clock gates in
+       ``rules.tcl``. The router's layer hold and the rule report both take
+       every clock net with one of them among its loads (*Clock tree*).
+
+The redo term uses the window compare, which S forms from registers, and not
+steering's hold decision, which arrives late from the bitmap read. With the
+hold decision the skid buffers' gate enables lost 12 ps of setup at the
+flow's last report (trial G1-A against G1-B, run record *Repairs in
+route-G1*).
+
+We checked the other sums and compares of line and row numbers for a wrap at
+the top of the line space. The range and pointer compares of steering and
+the sequencer are 46 bits wide, and MIG_LIMIT is at most the last line, so
+``ip`` and ``wm`` never step past it. The rewrite line that the sequencer
+rebuilds from ``wm`` and 14 low bits lies in the window, which holds no line
+past the top. The issue cursor's room is a count of rows, the bitmap's row
+index is taken modulo 256 by design, and the live-write table, the held
+queue and the sequencer's stage-write check compare lines for equality.
+
+Verification
+~~~~~~~~~~~~
+
+``eco/repairs/tb.patch`` adds two directed runs, written from the interface,
+and brings ECO 2's same-entry steps and the bench's scoreboard to the
+repaired rule. ``test=window_top`` runs a migration of 300 lines from
+``0x3FFF_FFFF_C000`` with the Cmp of line 10 held back, sends a read and a
+partial write to done lines above ``wm``, and checks that both leave towards
+the new set within the latency bound, that a second row's far end steps
+correctly, and that every line ends with its old data or the merged write.
+The same sequence 64 lines lower runs first as a control.
+``test=redo_stream`` holds the Cmp of a line ``L`` while a partial write is
+offered every cycle to other lines of its entry, and then in about half the
+cycles, and checks that ``L`` is written once, that WATERMARK passes it and
+that its held read is answered while the stream runs. A third phase sweeps a
+write to ``L`` itself from two cycles before to eight after its Cmp, and the
+line must end with the write's bytes. A fourth, in a migration of its own,
+streams writes to lines 16,384 apart that share ``L``'s bits 13:0. Both runs
+fail on the RTL without the repairs. The design file runs the ten locked
+tests and these two.
+
+The scoreboard takes a live write as one that may meet a completion only
+when it is to the line itself, and keeps that reach open until two more
+answers have crossed ``rp_ndr``, the bound that the interface gives for the
+copy buffer's take.
+
+``eco/repairs/mutants.py`` lists the hand-written mutations of the repairs,
+which ``make repair-mutants`` plants one at a time, and each must fail one
+of the two runs. ``eco/repairs/model.patch`` adds steering cases at the top
+of the line space to the reference model's self-test.
+
+Route-G1
+--------
+
+Route-G1 is the layout of the patched copy: the frozen RTL with the patches
+of ECO 1, ECO 2 and the repairs, synthesized and laid out by the same flow,
+floorplan, pins, spare grid and constraints as route-F1. It replaces
+route-F1 and the metal-only layouts on it (eco2-K2 of release 1.3 and the
+trial rewrite-D). The repairs add a register to the window's far end and
+change the redo term inside the released logic, and the clock-layer mend
+routes route-F1's clock nets again in any case, so a new layout costs no
+more than a third metal change and keeps every spare free. Its 1,383 spares
+are all unused.
+
+The metal-only stages (``eco/eco.mk``, ``eco/eco2/eco2.mk``,
+``flow/eco1.tcl``, ``flow/eco2.tcl`` and their patch netlists) stay in the
+tree, outside the build and CI. They run at commit ``37f62dc``, the last one
+whose make builds route-F1, eco2-K2 and rewrite-D.
+
+``signoff/dhole_ire.toml`` signs route-G1 off with the block's limits. Its
+design file is the patched copy's. The design's bench holds twelve runs: the
+ten locked tests and the repairs' two, so that gate-level simulation of the
+final netlist covers them. ECO 1's and ECO 2's runs and the locked tests'
+second seeds run as an extra bench, where the coverage and mutant checks run
+them and need them to pass. The configurations of the two metal-only ECOs,
+``signoff/dhole_ire_eco1.toml`` and ``signoff/dhole_ire_eco2.toml``, stay for
+commit ``37f62dc``.
 
 Spare cells
 -----------
 
-Route-E1 has no spare cells, so a fix found later could only go in as a
-full-mask respin. Route-F1 is a new base layout of the frozen RTL that
-carries spare cells, so that a later change can be made in metal alone. It
-replaces route-E1 as the layout that make builds. The RTL, testbench, cases,
-reference model and constraints are unchanged. Release 1.2 stays on
-route-E1, as its commit builds it.
+Route-E1 had no spare cells, so a fix found later could only go in as a
+full-mask respin. Route-F1 (release 1.3) was the first layout with spare
+cells, so that a later change could be made in metal alone, and route-G1
+keeps the same grid and mix.
 
 We budget about 2% of the placed standard cells for spares. Route-E1 has
 about 62,000 of them, which gives about 1,250. Route-F1 has 1,383 spare cells
@@ -1628,86 +1791,68 @@ one that the RTL instantiates (``ICGx1_ASAP7_75t_R``). The kit has no 2:1
 multiplexer cell, so an AO22x1 with a spare inverter on the select stands in
 for one.
 
-.. list-table:: Spare mix of route-F1
+.. list-table:: Spare mix
    :header-rows: 1
-   :widths: 20 14 44 22
+   :widths: 22 16 62
 
    * - Master
      - Spares
      - Used for
-     - Free after ECO 1, at least
    * - INVx1
      - 162
      - polarity, any function with NAND2 and NOR2
-     - 54
    * - INVx3
      - 108
      - polarity with a larger load, inverter pairs
-     - 36
    * - BUFx2
      - 27
      - hold and slew repair
-     - 9
    * - BUFx4
      - 27
      - splitting a long net
-     - 9
    * - HB1xp67
      - 108
      - hold repair
-     - 36
    * - NAND2x1
      - 162
      - any function
-     - 54
    * - NOR2x1
      - 162
      - any function
-     - 54
    * - AOI21x1
      - 81
      - and-or in one stage
-     - 27
    * - OAI21x1
      - 162
      - or-and in one stage
-     - 54
    * - AOI22x1
      - 27
      - and-or in one stage
-     - 9
    * - OAI22x1
      - 27
      - or-and in one stage
-     - 9
    * - XOR2x1
      - 81
      - counters and compares
-     - 27
    * - AO22x1
      - 81
      - 2:1 multiplexer
-     - 27
    * - ICGx1
      - 56
      - clock gate of a register pair
-     - 19
    * - SDFHx1
      - 112
      - registers, in pairs
-     - 38
    * - total
      - 1,383
      -
-     - 692 (half)
 
 Inverters with two-input NAND and NOR gates build any function and fix
 polarity, which a change needs often because the block's flops have only
 QN, and the first trial of the patch used more inverters than any other
 master. The AOI and OAI cells give an and-or in one stage. Buffers of two
 strengths and hold buffers allow repair on metal. The 112 flops are 8.1% of
-the spares, about a tenth, and they come in pairs behind a gate. The last
-column is a target of *ECO 1 on metal only* below.
+the spares, about a tenth, and they come in pairs behind a gate.
 
 Each point has one TIELOx1 on the net ``spare_<region>_tie_lo`` (for example
 ``spare_c3r5_tie_lo``). The inputs of the spare gates and the D of each spare
@@ -1746,9 +1891,8 @@ to the ECO's next-state logic. The gate passes the clock about one gate delay
 after the leaf, so a used spare flop launches that much later than its
 neighbours and captures that much later too. The flop stays at the end of
 its chain, but inside the chain's tail the ECO puts the used spare flops
-ahead of the unused ones, by wiring alone (*ECO 1 on metal only*,
-Connection and repair), so that no unused spare flop's output reaches a
-compared register. The chain lengths do not change. The kit's scan flops have no
+ahead of the unused ones, by wiring alone, so that no unused spare flop's
+output reaches a compared register. The chain lengths do not change. The kit's scan flops have no
 asynchronous reset, so the reset of a spare flop is synchronous in the ECO's
 logic, as in the rest of the block. The next-state logic clears the flop, and the clear is
 part of the gate's enable. Because the two flops of a group share one gate,
@@ -1780,17 +1924,17 @@ do:
   legalized with padding.
 * The tie nets are routed like any other signal below M7, so no spare wire
   lies on a reserved M7 track.
-* The spares add clock nets only at the leaves (a gate's CLK on a leaf net,
-  and its output to two flops). The clock-layer rule covers the nets from the
-  root to the last buffer, so it does not reach them.
+* A spare clock gate's CLK sits on a leaf net of ``core_clk``, which makes
+  that net a non-leaf net, so it routes on M5 and M6 and the rule report
+  checks it. The gate's output to its two flops is a leaf net.
 
-The rule report reads route-F1's DEF with the spares in it.
+The rule report reads the final DEF with the spares in it.
 
-Routing layers of route-F1
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Routing layers
+~~~~~~~~~~~~~~
 
-Route-F1 routes signals on M2 to M6 and clock trunks on M5 and M6. M7 holds
-only the blockages of the reserved tracks, and M8 and M9 carry power. The
+Route-F1 and route-G1 route signals on M2 to M6 and the clock nets that are
+not leaf nets on M5 and M6. M7 holds only the blockages of the reserved tracks, and M8 and M9 carry power. The
 router reroutes every net whose pins change, on all of its layers, and moves
 the wires of neighbouring nets to make way. In a trial on route-E1, 14 of 31
 rerouted nets and 2 neighbours changed their M7 wiring, so with signal wires
@@ -1799,508 +1943,3 @@ route on M2 to M6 gave a setup estimate of +22.0 ps against +26.0 ps with M7
 (route-E1 went on to +45.0 ps at sign-off), and it left one gcell edge over
 capacity with free tracks around it. The top level sees no change, because
 the LEF still obstructs M7 except on the reserved tracks.
-
-Targets of route-F1
-~~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure
-     - Target
-     - Route-E1
-   * - setup, func at SS
-     - at least +30 ps
-     - +45.0 ps
-   * - hold at FF
-     - at least +2.3 ps
-     - +4.6 ps
-   * - workload power
-     - at most 56.406 mW (route-E1 + 0.10 mW)
-     - 56.306 mW
-
-The power allowance pays for the spares' leakage and for the 56 spare gates'
-clock pins on the leaves. A gate's CLK pin loads 2.19 fF, four times a
-flop's, so the 56 pins add about 120 fF to the leaves, about 0.06 mW at
-1.06 GHz. The cells leak about 0.05 mW at the typical corner (the register
-files' estimate aside), and the spares add about 0.002 mW of that. The rest
-of the allowance is for a tree and hold cells that come out a little
-different from route-E1's, because the placement differs.
-
-ECO 1 on metal only
--------------------
-
-Route-F1 takes the same ECO 1 as release 1.2. The patches of RTL,
-testbench, cases and reference model in ``eco/`` are the same, and so are the
-runs and the mutations. Only the layout stage is new, and it works on
-route-F1's routed database.
-
-Patch netlist
-~~~~~~~~~~~~~
-
-``eco/patch.sv`` is rewritten so that its flops are clock-gated, because a
-spare flop comes with a gate. The patch has three gates:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 10 42 32
-
-   * - Gate
-     - Flops
-     - Enable
-     - Next state
-   * - read count
-     - 16
-     - reset, START, or the read error flag while the count is below
-       ``0xFFFF``
-     - 0 on reset or START, otherwise the count + 1
-   * - write count
-     - 16
-     - the same with the write error flag
-     - the same
-   * - error flags
-     - 2
-     - reset, either flag, or a valid answer with tag bit 15 set on either
-       input
-     - 0 on reset, otherwise the next flag
-
-A flop is then clocked only when it may change, as in trial eco1-G, which
-drew 56.323 mW on route-E1 with one gate for all 34 flops. A saturated count
-is never clocked, so its next state is only the increment (eco2-I). The
-flags' gate may open more often than the flags change, since an open gate
-loads the true next state: it opens on every valid answer with tag bit 15
-set, whatever its opcode and tag bit 14, so that a root-port input passes
-three gates to it (eco2-K).
-
-The configuration answer's 34 data and 3 opcode registers keep their
-released next state on D, so the released read decode keeps its timing.
-The change comes in through each register's own scan mux (eco2-K): its SE
-pin takes ``scan_en`` or the condition of the change (a read of index 14
-shown with the counts, a read of ID, a read of index 14 for the opcode),
-and its SI pin takes one AO22x1 whose A2 input is the chain's link: in shift
-mode (``scan_en`` high) SE is high and SI is the link as before, and in
-functional mode SI carries the new value (the count bit, 0 or 1). On a read
-of index 14 the released logic gives data 0 and opcode Err, and on a read of
-ID the released value, so taking the new value in those cycles alone gives
-the patched function; sign-off's equivalence proves it with ``scan_en`` held
-at 0. The scan muxes' select and the count bits' SE come from four INVx3
-each, one for every eight bits. The answer registers' SE is then a
-functional pin: in capture mode they take the new value as in functional
-mode, and an ATPG run sees the scan mux as logic.
-
-The error flags' next state and gate enable, and the counts' enables, are
-written in cells: a tree of NAND2 and NOR2 on the tag compare, so that a
-root-port input passes five gates to a flag where synthesis had chained
-eight. Synthesis maps the rest onto the spare masters alone, with all other
-cells barred and about 3 fF of wire counted on every load, because spares
-lie far apart. It runs at a 400 ps period with the root-port inputs 180 ps
-late, so that the inputs keep about the time that they have in the block
-(``eco/patch.sdc``).
-
-Assignment
-~~~~~~~~~~
-
-A spare gate is free while its inputs are on its tie net, and a register
-group while its gate's ENA carries ``scan_en`` and its flops' D pins are
-tied. ``eco/assign_spares.py`` first places every patch cell at the mean of
-its neighbours and snaps it to the nearest free spare of its master,
-shortest moves first. It then anneals in two phases. The first takes the
-wire length of the patch's nets as the cost, as the half perimeter of each
-net's pins with the released pins fixed, the nets of the answer registers
-and of the gates' enables weighing four times as much and the deepest paths
-up to eight times. The second adds a delay model of the patch at SS: each
-gate's delay grows with its load of pins and wire, a load sees the wire's
-delay from its driver, and the released side comes from the base's own
-timing on the placement estimate, which the stage writes out with the
-problem: when each net that the patch reads arrives, how much slower its
-driver gets per fF of the patch's load, the slack of the base's paths
-through it, the required time of each pin that the patch drives, and the
-clock arrival of each free spare gate. The cost is then the wire plus twice
-the shortfall of the model's slack below +50 ps at every end, and ten times
-that of the worst; most moves take a cell from the fan-in of one of the
-eight ends most short. An answer gate that the model still finds short,
-with no AO22x1 within 15 µm of its register, then becomes an AOI21x1 and
-an INVx3 there (the same function), and the annealing goes on; since the
-answers moved to the scan muxes (eco2-K), no gate of the patch is such an
-answer gate. Eight starts run at once, each from its own seed, and the
-model ranks them.
-
-A register pair that a root-port or home-agent input reaches through the
-patch's gates (the error flags) is a port register, whose clock arrival
-sign-off holds at SS within 5% of the period (47.2 ps) of the port
-registers' mean. The stage reads the clock arrival of every register on
-the base's own extraction before it changes any wire, takes the mean over
-the 3,852 port registers (the flops that a data input reaches through gates
-and those that reach a data output), and gives such a pair only a spare
-group whose flops' clock arrives 0 to 45 ps after that mean. Sign-off reads
-the spare flops some 35 to 42 ps earlier than the stage does and the mean
-18 ps earlier, so that window is some -19 to +26 ps in sign-off's terms, and
-a flag clocked late has more time for its data (eco2-I's flags sat 62.7 ps
-late in sign-off's terms and failed the limit; eco2-K's window was chosen on
-those two readings).
-
-The model is coarse, so the stage wires each start in a session of its own
-(a probe), up to its first timing on the placement estimate, and keeps the
-start whose worst path, then total shortfall, is least there. Sets are
-walked in sorted order, so that a run repeats exactly.
-
-Flops go in pairs of the same gate. A pair takes a register group, and that
-group's gate gets the patch gate's enable on its ENA. For example, the read
-count's 16 flops take eight register groups, and the count's enable drives
-all eight spare gates. The pairs of one gate first take a compact cluster of
-free groups, the gate with most pairs first, and afterwards only swap with
-other pairs, so that a count is not spread over the die. The patch uses 17 of the 56 register groups. The used
-spares keep their names, so sign-off's equivalence checks match the
-patch's 34 registers to spare flops by function, not by name.
-
-No cell is added, removed, resized or moved, no threshold flavour changes,
-and the fill stays as it is. Release 1.2's repair could swap a released
-cell's threshold flavour. Here it cannot, because the flavour is an implant
-mask of the base.
-
-Connection and repair
-~~~~~~~~~~~~~~~~~~~~~
-
-Each spare taken into use moves its inputs from the tie net to the patch
-nets, and its output drives its patch net. The SI and SE pins of the
-configuration answer's 34 data and 3 opcode registers move to the patch's
-scan muxes and enables, and the loads of the poison input move behind the
-patch as in release 1.2. The patch reads ``scan_en`` from the net that fed
-the first answer register's SE. The stage reads the SDC with the test pins
-free, so that hold repair sees the shift paths, and bounds ``scan_en`` by one
-period; its paths into the scan muxes get half a shift period there, since
-sign-off holds ``scan_en`` at 0 in functional and at 1 in shift mode and so
-times them in neither. The migration ID register and the two registers of
-the read decode that start released paths within some 30 ps of the floor are
-read through a spare BUFx2 or BUFx4 within 30 µm of them, so that the
-patch's wire does not load the released paths.
-
-A port whose only load is a hold buffer (the base's hold repair put one in
-front of most inputs) is read ahead of that buffer, since it delays the port
-by some 130 ps at SS for the released registers' hold while the patch's
-paths from the port are several gates deep. The patch reads it through a
-spare buffer of its own, the nearest free BUFx4 or BUFx2 within 30 µm of the
-port, else within 50 µm, else the nearest HB1xp67, so that a buffer stays
-between the port and any logic. The poison bit, whose loads move behind the patch, is still read
-after its hold buffer.
-
-A used spare flop is a compared register. Where it followed an unused spare
-flop in its chain's tail, the unused flop's output reached its scan input,
-and equivalence against the resynthesized patched RTL left the unused
-flop's next state undecided (11 flops on eco2-F). The stage therefore
-orders each such tail again: the used spare flops first and the unused ones
-after them. Of the orders that keep that rule, it takes the one with the
-least wire from the chain's last regular link to the scan output pin, where
-each link leaves from the buffer that the base put in it, if any. Scan
-inputs move, and where the tail's last flop changes, the scan output's net
-keeps its port and takes the new last link's driver. Each link keeps its
-buffers, so the chain's lengths and inversions stay, and the stage checks
-after it that every core chain still ends at its own scan output with no
-used spare flop after an unused one. Hold repair counts the moved scan
-inputs with the data pins.
-
-Repair is done with further spares only. A patch net whose loads see too
-slow a slew takes the free BUFx4, else BUFx2, nearest to its loads, if one
-lies within 20 µm, and the loads move behind it. A net of more than four
-loads, such as the answer gates' select, gets a tree instead: its loads
-fall into clusters of about six by their places, and each cluster moves
-behind the free BUFx4, else BUFx2, else pair of INVx3 nearest to it. A path
-short of +30 ps then gets a repeater beside the driver of its slowest
-changed net, as before, and the stage takes a repeater back when it does not
-make its path faster or makes the worst path slower. Last, a patch gate on
-a path still short tries the free spares of its master nearer to the centre
-of its pins, within 25 µm, on the timer's own estimate, and moves to the
-one that makes the path fastest. A register's data or scan
-input or a gate's enable short of hold gets hold buffers (HB1xp67) or BUFx2 cells in
-series, up to four, with the same hold margin as route-F1's last repair
-(9 ps); a pin with less than 110 ps of setup slack takes a BUFx2 first,
-since a hold buffer costs some 80 ps at SS. The buffer goes on the short
-branch: walking back along the worst hold path, at the first input of a
-patch gate whose own setup slack can take a hold buffer, else at the pin.
-A hold buffer that takes the pin's setup slack below +30 ps goes back out
-unless the pin's hold slack was below 4 ps (sign-off's 2.3 ps floor and the
-2 ps by which sign-off read hold worse than the stage in eco2-H). After
-routing, slew repair runs once more on the extracted wires, since the
-placement estimate reads some long patch nets faster than the extraction
-does: a slow net whose driver is a used INVx1 spare moves to a free INVx3
-spare near the middle of its input's driver and its loads (the same
-function on a spare of another master, eco2-K2), and other slow nets get
-buffer trees or a repeater beside the driver, within 35 µm. The stage reports setup, hold, slew and load after each round, and
-sign-off judges them.
-
-Routing
-~~~~~~~
-
-Only the nets whose pins changed are rerouted, incrementally, on M2 to M6.
-M7, M8 and M9 stay as route-F1 has them. The sign-off configuration holds
-them in its ``[frozen]`` layers, keeps ``ports``, ``pins``, ``pin_order``,
-``outline``, ``base_layers`` and ``clock_tree``, and sets the goals
-``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` to
-at most 0 each. Unlike eco1-D, whose frozen check allowed 34 new sinks, the
-clock tree needs no exception. The run record names every layer that the ECO
-changes.
-
-Targets
-~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Figure
-     - Target
-   * - setup, func at SS
-     - at least +30 ps at sign-off
-   * - hold at FF
-     - at least +2.3 ps at sign-off
-   * - workload power
-     - at most 56.376 mW (eco1-D)
-   * - cells added, removed, resized or moved
-     - none
-   * - spares free after the ECO
-     - at least 692 of 1,383, and at least a third of each master (last
-       column of *Spare mix of route-F1*)
-   * - equivalence
-     - the final netlist equal to the resynthesized patched RTL, and the
-       ``rtl`` check against the patched RTL
-   * - verification
-     - the bench, mutant and coverage bars of release 1.2, and the 16
-       mutations of the new logic
-
-Note that the two power targets share one allowance. Route-F1 with ECO 1
-must stay within 0.070 mW of route-E1. The ECO should add no more than eco1-G
-did (0.017 mW), since route-F1 already carries the gates' clock pins.
-Route-F1 itself therefore has to come in at about 56.36 mW or less, about
-half of its 0.10 mW allowance.
-
-Known limits
-~~~~~~~~~~~~
-
-The patch takes some 360 spare gates and 17 register groups, a quarter of
-all spares, and its anchors lie across the die: the east ports, the response
-and configuration registers in the middle and the request buffer in the
-west. A master that the patch needs in numbers comes from most of the die,
-and a chain of x1 gates crosses tens of microns between spares. Trials up
-to eco2-J missed the setup floor on the counts' carry paths, on answer
-registers whose gate lay far from them, and on the error flags (run record
-*ECO 1 on metal only*); eco2-K took the answers off the released next state
-through the scan muxes and wrote the flags' logic in cells, and its
-sign-off trial met setup (+35.6 ps) and hold (+6.0 ps). One net of the
-counts' logic, an x1 spare inverter whose six loads lie 30 to 50 µm away,
-had no free buffer or inverter pair within reach inside the third of each
-master kept free, and broke the slew limit at 7 pins until eco2-K2 moved
-that inverter to a free INVx3 spare. BUFx4 ends at exactly a third unused,
-so a later ECO has no BUFx4 to spare beyond that third.
-The port-register window rests on two readings of how sign-off's clock
-arrivals differ from the stage's; a flag pair on a group near the window's
-ends could still miss the 47.2 ps limit, which only sign-off's clocks check
-shows. The answer registers' SE is a functional pin after ECO 1, so a scan
-test's capture cycle runs their change too. Hold repair draws on 108 hold buffers and 27 BUFx2
-and 27 BUFx4 cells spread over the die, so a cluster of hold misses in one
-area can use up the nearby ones.
-
-ECO 2: copy writes written again
---------------------------------
-
-In revision 2 a copy write that the new target answers with an error
-completes like a Cmp, so the line is marked done and is undefined in the new
-set (review finding E1). Revision 3 writes the line again from its
-copy-buffer entry, as the redo path already does for a merge during
-WRITING, under a budget of 32 such answers a migration, and counts the lines
-that the budget leaves undefined in COPY_ERRORS[55:48]. The interface gives
-the behaviour in full (*Copy writes answered with an error*). Release 1.4 is
-eco2-K2, ECO 1's layout, with this change made on metal only from the spares
-that ECO 1 left.
-
-Logic
-~~~~~
-
-The change reuses the redo path. An error answer whose entry waits is taken
-as a completion with redo: the entry returns to FILLED, the sequencer's
-rewrite register takes it, and the copy writes it again ahead of the next
-line in order. Nothing else in the copy buffer, the sequencer or the done
-map changes.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Module
-     - Change
-   * - ``ire_response``
-     - ``copy_write_response_error``, the ``rp_ndr`` input buffer's opcode
-       compared with Cmp, goes to the copy buffer.
-   * - ``ire_copy_buffer``
-     - The redo term of a completion also holds for an error answer while
-       the budget lasts. Two outputs, ``error_rewrite`` (a rewrite with an
-       error opcode) and ``error_complete`` (a completion with one), go to
-       the register file.
-   * - ``ire_config``
-     - Two flags that register those outputs, a 6-bit count of error
-       answers written again that stops at 32 (its top bit is the spent
-       budget), an 8-bit count of undefined lines that stops at ``0xFF``,
-       both cleared by reset and the start pulse, the new field in the read
-       of index 14, and ``ID_VALUE`` ``0x0000_0003_4952_4500``.
-   * - ``dhole_ire``
-     - The new wires between the three modules.
-
-Each count steps one cycle after its flag, so the budget that a completion
-sees is the one of two cycles earlier. A rewrite sets the sequencer's
-rewrite register, which holds the copy buffer's rewrite room low for at
-least one cycle, so two error answers are written again at least two
-cycles apart and the budget is always current. The budget is per migration
-and needs no state per entry. Its size bounds the time that a failing
-target can hold the migration: each answer written again costs one round
-trip of the new target, while the held queue can fill and stall S, and 32
-round trips of a few hundred cycles each stay within some 10 µs. Past the
-budget every line completes on its next answer, unless a redo writes it
-again. The budget does not bound redos: a live write in S to any line of the
-same entry makes a completion a redo (the merge table of the interface), so a
-stream of such writes holds the line as long as it lasts, as in revision 2.
-Restricting that term to the line's own address would change the released
-redo logic, which no spare near it can carry within the redo gate's slack,
-so it stays, and the interface states it.
-
-The alternative of a budget per line needs a count in each of the 128
-entries, and a line that errs once per write would still be written without
-end. A budget per migration also needs no new state in the copy buffer,
-which keeps the change on metal.
-
-Firmware sees three things in COPY_ERRORS. Bits 31:16 keep revision 2's
-meaning (every error answer of the migration), so firmware written for
-revision 2 stays safe. Bits 55:48 count the lines that an error answer left
-undefined after the budget, so 0 there means that every line whose write
-was answered with an error was written again until a Cmp. ID[39:32] gives
-the revision.
-
-Patch netlist
-~~~~~~~~~~~~~
-
-``eco/eco2/patch.sv`` is ECO 2's logic in the form that goes onto the
-spares. Its inputs are nets of eco2-K2's routed database:
-
-* the redo gate's input, a net of the released copy buffer: the redo term
-  reaches the entries' next state as the output of one AND3x4 that ANDs
-  three inverted parts of it, and the patch ANDs the input of that gate
-  with most setup slack with the inverse of "error and budget left", in a
-  NAND2 and an INVx3 of its own, so the 128 entries' logic and the ready
-  follow unchanged,
-* the copy buffer's rewrite and mark completions, which the flags AND with
-  the error,
-* the ``rp_ndr`` input buffer's opcode registers (their QN),
-* the core reset and ECO 1's count clear (reset or start pulse), and
-* the answer registers 48 to 55's scan inputs and ``scan_en`` as their SE
-  pins get it.
-
-The released netlist keeps no net names inside the copy buffer, so
-``eco/find_nets.py`` finds these nets by their function. It simulates
-eco2-K2's netlist with each cell's Liberty function on 4,096 random states
-of its registers and ports, biased so that the tag compares hit, and keeps
-each net whose values equal a function of the registers, or its inverse,
-and whose fan-in reads no register or port that the function does not
-(``eco/eco2/nets.py`` gives the functions). For the mark completion, whose
-queue room the table does not model, it keeps the nets that are high only
-where the function is and in at least 80% of those samples. A match is a
-candidate: sign-off's equivalence of the finished netlist proves the patch.
-
-The flags and the two counts sit behind three spare clock gates. The counts'
-gates open on their flag or the clear, and a full count loads its own value,
-so that the saturation test lies on the counts' data paths and not on an
-enable that fans out across the die. The answer registers take the
-undefined-line count through their own scan mux as ECO 1's count bits do,
-with SE from ECO 1's count select, and ECO 1's AO22x1 that clears ID bit 32
-takes the inverted scan enable on B1, so that the bit reads 1. Synthesis maps
-the rest onto the spare masters without AO22x1 and BUFx4, of which ECO 1 left
-few, at 400 ps with the completions and the redo term 250 ps late and the
-clear 200 ps late (``eco/eco2/patch.sdc``).
-
-Layout
-~~~~~~
-
-``flow/eco2.tcl`` is ECO 1's metal-only stage on eco2-K2's routed database,
-with ECO 2's inputs and moved pins: the redo gate's input, answer bits 48 to
-55's SI and SE pins, and ID bit 32's B1. Of the nets that compute one
-function, the stage taps the earliest of the drivers of x2 or more. The
-redo term's two nets weigh 16 in the assignment. Each master keeps a quarter
-of its spares through every repair, the net splitter of the slew repair
-included. The run record *ECO 2 on metal only* gives the trials.
-
-Verification
-~~~~~~~~~~~~
-
-``eco/eco2/tb.patch`` adds two directed runs, written from the interface,
-and brings ECO 1's runs and the locked runs' expectations (ID) to
-revision 3. ``test=copy_rewrite`` covers one error answer and then Cmp on
-clean and poisoned lines, an error at a redo, after partial and full-line
-merges and across a sweep of the merge's cycle, duplicate answers, a
-``ref_clk`` reset and the migration's last line, for which DONE waits.
-``test=copy_rewrite_budget`` covers a line that errs on every write while
-live traffic elsewhere flows, the budget reached and passed, the redo past
-the budget, the same-entry writes of the merge table, a stream of them past
-the budget, a duplicate error past the budget, 34 error-free redos ahead of
-an error answer, the next START, and a core reset while a line is written
-again. The design file runs the ten
-locked tests and these two, and ECO 1's two runs and the locked tests'
-second seeds run as an extra bench.
-
-``eco/eco2/mutants.py`` lists 13 hand-written mutations of ECO 2's logic,
-which ``make eco2-mutants`` plants one at a time, and each must fail one of
-the two runs: an error that completes its line, a budget that is ignored,
-never left, of 16, charged by every redo or never charged, START that keeps
-the budget, undefined lines not counted, counted for rewrites or for every
-completion, the field in the wrong bits, only the Err opcode taken as an
-error, and the old ID.
-
-``eco/eco2/model.patch`` brings the reference model to revision 3. The
-self-test adds 2,000 random line trials of up to eight error answers with
-merges, 40 random migrations with error rates of 10 to 90%, redos,
-duplicates, START and core reset against a closed-form rule for the budget,
-and hand-worked cases. Nine new planted faults must fail:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 54 24
-
-   * - Planted fault
-     - What it breaks
-     - Mismatches
-   * - ``error-completes``
-     - an error answer completes its line while budget is left
-     - 3,100
-   * - ``budget-off-by-one``
-     - the budget is 33
-     - 135
-   * - ``redo-uncharged``
-     - an error at a redo takes no budget
-     - 269
-   * - ``redo-undefined``
-     - a redo past the budget completes undefined
-     - 373
-   * - ``rewrite-poisoned``
-     - a line written again is poisoned
-     - 1,164
-   * - ``rewrite-copied``
-     - a rewrite counts in LINES_COPIED
-     - 1,299
-   * - ``undefined-uncounted``
-     - an undefined line is not counted
-     - 2,482
-   * - ``undefined-early``
-     - the undefined-line count steps a cycle early
-     - 477
-   * - ``budget-kept``
-     - START leaves the budget spent
-     - 673
-
-Sign-off
-~~~~~~~~
-
-``signoff/dhole_ire_eco2.toml`` includes the locked
-``signoff/dhole_ire_eco2.limits.toml``, which holds ECO 1's limits and floors
-(setup at SS at least +30 ps, hold at FF at least +2.3 ps) and the block's.
-Its ``[frozen]`` table starts from eco2-K2's final DEF and keeps the ports,
-pins, pin order, outline, base layers and clock tree, with M7, M8 and M9
-held, and its own goals add, remove, resize and move no cell. Its
-equivalence checks compare the final netlist with the resynthesized RTL of
-both patches and with that RTL.
