@@ -679,3 +679,59 @@ rewrite register, the entry states and saturation held.
        and unchanged.
      - interface, section *Performance*; the reviewer's simulation
 
+
+Repairs of route-G1
+-------------------
+
+The RTL of the repairs (the window's far end in 41 bits and the redo term
+restricted to the entry's own line), the interface and the plan were given
+to a reviewer who had no part in them, before the whole run of route-G1. The
+review worked ranges in the last 256 rows, exactly 256 rows, two rows and one
+row from the top of the line space, ``wm`` crossing rows while the far end
+steps, a top migration followed by COMMIT and a START at a low address, a
+core reset, the rewrite line rebuilt from ``wm`` across the 14-bit boundary
+at the top, the other sums and compares of line and row numbers, and writes
+to ``L``, ``L + 128``, ``L - 128``, ``L + 16,384`` and ``L - 16,384`` in S and
+around the completion, with a directed bench of its own on the RTL before
+and after the repairs. The far end, the pointer compares and the increments
+held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The first repaired term took the window's far-end compare alone, which
+       holds for every line below the window, so a write in S to
+       ``L - 16,384`` (below the range, or a done line below ``wm``) still
+       made a redo. A write a cycle to the 64 lines ``k * 16,384 + 5`` below
+       a range held its line ``0x100005`` for 365 redos in 20,000 cycles.
+     - major
+     - S gives the term as the line lying in the window at or above ``wm``
+       (``stage_ahead_in_window``), a run of lines that holds one line for
+       each value of bits 13:0.
+     - ``test=redo_stream`` (writes below the window), ``make
+       repair-mutants`` (the lower bound dropped)
+   * - R2
+     - A held write to ``L`` that stalls in S makes every completion of
+       ``L`` in that time a redo, and the rewrite that the sequencer issues
+       meanwhile lacks its bytes, so a one-cycle stall gave three copy writes
+       and a 100-cycle stall nine. The interface said that live writes add at
+       most one redo to a line.
+     - minor
+     - The interface says that every completion while the write waits in S
+       is a redo, and that the copy write carrying its bytes completes the
+       line. No data is lost, and the logic is as released.
+     - interface, section *Copy writes answered with an error*; the
+       reviewer's simulation (not a bench run)
+   * - R3
+     - The plan's section on ECO 2 still described the old redo term as
+       released logic that stays.
+     - minor
+     - The plan describes the repaired term (*Copy buffer*, *Repairs*).
+     - plan

@@ -445,9 +445,11 @@ channels while a held request waits. Each error answer costs one round trip
 of the new target, so a migration spends at most 32 extra round trips on
 error answers, after which every line completes on its next answer unless a
 redo of the merge table writes it again. Such a redo needs a live write to
-the line itself, which is held until the line completes, and the home agent
-keeps at most one request a line outstanding, so live writes add at most one
-redo to a line. The rest of live traffic then resumes as the held requests
+the line itself, and the home agent keeps at most one request a line
+outstanding. That write is held until the line completes. Every completion
+of the line while the write waits in S is a redo, and once it has merged,
+the copy write that carries its bytes completes the line unless it is
+answered with an error. The rest of live traffic then resumes as the held requests
 replay.
 
 The copy buffer takes a copy write's answer (the completion) in the cycle
@@ -902,8 +904,8 @@ and old data from the old target waits for it.
        again. Without this, the write's bytes would never reach the new set.
    * - WRITING, a live write to ``L`` in S
      - A completion in a cycle in which S holds a live write to ``L`` counts
-       as redo as well, because the write is held and merges in the next
-       cycle. A write in S to another line of the entry (``L + 128``, say)
+       as redo as well, because the write is held and merges once it leaves
+       S. A write in S to another line of the entry (``L + 128``, say)
        does not change the completion. Seen from the ports, a write to ``L``
        that crosses the west edge before the copy buffer takes the
        completion's answer (see *Copy writes answered with an error*) may

@@ -327,10 +327,10 @@ instead of marking the line done. A completion also counts as redo a merge
 that is in the E registers in the same cycle, and a live write to the
 entry's own line in S, which is held and merges in E next, or the merged
 bytes would be lost. S gives its line bits 13:0 and whether the line lies in
-the window, and the copy buffer compares those bits with the entry's line.
-The window holds one line for each value of bits 13:0, and a WRITING line
-lies in it, so a write to any other line (``L + 128`` or ``L + 16,384``, say)
-never makes a redo.
+the window at or above ``wm``, and the copy buffer compares those bits with
+the entry's line. That run of lines holds one line for each value of bits
+13:0, and a WRITING line lies in it, so a write to any other line
+(``L + 128``, ``L + 16,384`` or ``L - 16,384``, say) never makes a redo.
 
 The poison flag is set by old data that arrives poisoned and has bytes to
 fill, ORed with the poison of each partial merge, replaced by the poison of
@@ -1644,8 +1644,9 @@ the interface and add nothing to it.
        a redo, so a stream of writes to ``L + 128``, ``L + 256`` and so on
        kept ``L`` from completing for as long as it lasted.
      - Only a write in S to the entry's own line makes a redo. S gives the
-       write's line bits 13:0 and its window compare, and the copy buffer
-       compares the bits with the entry's line (*Copy buffer*).
+       write's line bits 13:0 and whether it lies in the window at or above
+       ``wm``, and the copy buffer compares the bits with the entry's line
+       (*Copy buffer*).
    * - A clock net with a clock gate among its loads was neither held to M5
        and M6 by the router nor checked by the rule report, both of which
        took a net only when every load had one input and one output.
@@ -1653,11 +1654,11 @@ the interface and add nothing to it.
        ``rules.tcl``. The router's layer hold and the rule report both take
        every clock net with one of them among its loads (*Clock tree*).
 
-The redo term uses the window compare, which S forms from registers, and not
-steering's hold decision, which arrives late from the bitmap read. With the
-hold decision the skid buffers' gate enables lost 12 ps of setup at the
-flow's last report (trial G1-A against G1-B, run record *Repairs in
-route-G1*).
+The redo term uses S's compares with ``wm`` and with the far end, which S
+forms from registers, and not steering's hold decision, which arrives late
+from the bitmap read. With the hold decision the skid buffers' gate enables
+lost 12 ps of setup at the flow's last report (trial G1-A against G1-B, run
+record *Repairs in route-G1*).
 
 We checked the other sums and compares of line and row numbers for a wrap at
 the top of the line space. The range and pointer compares of steering and

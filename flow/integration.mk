@@ -46,3 +46,11 @@ clock-latency: $(INTEGRATION_FLOW)/9_final.odb
 	  done; \
 	done
 	python3 scripts/clock_table.py $(INTEGRATION_DIR)/clock_*.csv --run $(LAYOUT_RUN) -o doc/clock_latency.inc
+
+# Spares by master and region, from the spare list that the whole run writes
+SPARE_TABLE_RUN ?=
+.PHONY: spare-table
+spare-table: scripts/spare_table.py
+	$(name_the_run)
+	python3 scripts/spare_table.py $(INTEGRATION_FLOW)/reports/spare_list.txt --labels $(LAYOUT_RUN) \
+	  --run "$(if $(SPARE_TABLE_RUN),$(SPARE_TABLE_RUN),$(LAYOUT_RUN))" -o doc/spares.inc

@@ -5,9 +5,8 @@
                   "+test=core_reset",
                   "+test=ref_reset",
 -                 "+test=copy_rewrite",
--                 "+test=copy_rewrite_budget"]
 +                 "+test=window_top",
-+                 "+test=redo_stream"]
+                  "+test=copy_rewrite_budget"]
    },
    "spec": "doc/plan.rst",
    "model": "model/ire_ref.py",

@@ -32,7 +32,7 @@ MUTATIONS = [
      "(stage_merge_valid & (stage_merge_line[6:0] == done_entry))",
      "a write in S to another line of the entry in the window makes a redo, as before the repair"),
     ("redo-ignores-window", "dhole_ire.sv",
-     ".stage_merge_valid(stage_valid & stage_is_write & stage_in_window),",
+     ".stage_merge_valid(stage_valid & stage_is_write & stage_ahead_in_window),",
      ".stage_merge_valid(stage_valid & stage_is_write),",
      "a write in S to a line 16,384 lines away, outside the window, makes a redo"),
     ("redo-window-alone", "ire_copy_buffer.sv",
@@ -43,12 +43,32 @@ MUTATIONS = [
      "                   | (stage_merge_valid & (stage_merge_line == {entry_high[done_entry], done_entry}))\n",
      "",
      "a write to the line held in S in the cycle of its completion merges after the line is done"),
-    ("in-window-tied-1", "ire_steer.sv",
-     "assign stage_in_window = in_window;",
-     "assign stage_in_window = 1'b1;",
+    ("ahead-tied-1", "ire_steer.sv",
+     "assign stage_ahead_in_window = in_window & ~below_watermark;",
+     "assign stage_ahead_in_window = 1'b1;",
      "writes outside the window with the line's bits 13:0 make a redo"),
-    ("in-window-tied-0", "ire_steer.sv",
-     "assign stage_in_window = in_window;",
-     "assign stage_in_window = 1'b0;",
+    ("ahead-tied-0", "ire_steer.sv",
+     "assign stage_ahead_in_window = in_window & ~below_watermark;",
+     "assign stage_ahead_in_window = 1'b0;",
      "no write in S makes a redo, so a write to the line held in the cycle of its completion is lost"),
+    ("ahead-no-lower-bound", "ire_steer.sv",
+     "assign stage_ahead_in_window = in_window & ~below_watermark;",
+     "assign stage_ahead_in_window = in_window;",
+     "a write to a line 16,384 lines below, under wm or under MIG_BASE, makes a redo"),
+    ("ahead-no-window", "ire_steer.sv",
+     "assign stage_ahead_in_window = in_window & ~below_watermark;",
+     "assign stage_ahead_in_window = ~below_watermark;",
+     "a write to a line 16,384 lines above, beyond the window, makes a redo"),
+    ("ahead-range-not-wm", "ire_steer.sv",
+     "assign stage_ahead_in_window = in_window & ~below_watermark;",
+     "assign stage_ahead_in_window = in_window & s_in_range;",
+     "a write to a done line of the range 16,384 lines below makes a redo"),
+    ("ahead-above-wm", "ire_steer.sv",
+     "assign stage_ahead_in_window = in_window & ~below_watermark;",
+     "assign stage_ahead_in_window = in_window & (s_line > watermark);",
+     "a write to the line at wm, held in S in the cycle of its completion, makes no redo"),
+    ("ahead-from-ip", "ire_steer.sv",
+     "assign stage_ahead_in_window = in_window & ~below_watermark;",
+     "assign stage_ahead_in_window = in_window & ~below_issue;",
+     "the bound is taken at ip, so no issued line gets a redo from S"),
 ]

@@ -4,7 +4,7 @@
    logic         s_mark_room;
    logic         stage_valid;
    logic         stage_is_write;
-+  logic         stage_in_window;
++  logic         stage_ahead_in_window;
    logic [3:0]   stage_opcode;
    logic [51:0]  stage_addr;
    logic [15:0]  stage_tag;
@@ -21,7 +21,7 @@
      .s_mark_room(s_mark_room),
      .stage_valid(stage_valid),
      .stage_is_write(stage_is_write),
-+    .stage_in_window(stage_in_window),
++    .stage_ahead_in_window(stage_ahead_in_window),
      .stage_opcode(stage_opcode),
      .stage_addr(stage_addr),
      .stage_tag(stage_tag),
@@ -31,7 +31,7 @@
      .merge_full(merge_full),
 -    .stage_write_valid(stage_valid & stage_is_write),
 -    .stage_write_entry(stage_addr[12:6]),
-+    .stage_merge_valid(stage_valid & stage_is_write & stage_in_window),
++    .stage_merge_valid(stage_valid & stage_is_write & stage_ahead_in_window),
 +    .stage_merge_line(stage_addr[19:6]),
      .copy_read_response_valid(copy_read_response_valid),
      .copy_read_response_ready(copy_read_response_ready),
@@ -58,8 +58,8 @@
 -  // only costs one more copy write.
 +  // A merge in E, or a write in S to the entry's own line, counts as redo, because that write is
 +  // held and merges in E next, and the line would otherwise be marked done without its bytes. S
-+  // gives the write's line bits 13:0 and whether the line lies in the window, which holds one line
-+  // for each value of those bits.
++  // gives the write's line bits 13:0 and whether the line lies in the window at or above wm, a run
++  // that holds one line for each value of those bits.
    logic [6:0] done_entry;
    logic       done_current;
    logic       done_redo;
@@ -128,7 +128,7 @@
  
    output logic         stage_valid,
    output logic         stage_is_write,
-+  output logic         stage_in_window,
++  output logic         stage_ahead_in_window,
    output logic [3:0]   stage_opcode,
    output logic [51:0]  stage_addr,
    output logic [15:0]  stage_tag,
@@ -145,7 +145,7 @@
  
    assign stage_valid = s_valid;
    assign stage_is_write = s_is_write;
-+  assign stage_in_window = in_window;
++  assign stage_ahead_in_window = in_window & ~below_watermark;
    assign stage_opcode = s_opcode;
    assign stage_addr = s_addr;
    assign stage_tag = s_tag;

@@ -325,10 +325,10 @@ index f28ff12..8e16b68 100644
  endclass
 diff --git a/tb/ire_tb_repairs.svh b/tb/ire_tb_repairs.svh
 new file mode 100644
-index 0000000..20ea29d
+index 0000000..0226da4
 --- /dev/null
 +++ b/tb/ire_tb_repairs.svh
-@@ -0,0 +1,423 @@
+@@ -0,0 +1,499 @@
 +// Runs of the window at the top of the line space and of redo under writes to other lines
 +
 +  // ------------------------------------------------------------------
@@ -533,14 +533,17 @@ index 0000000..20ea29d
 +
 +  // The copy write of line is held from the start, and the copy runs on
 +  // until it waits for the line's entry. A read of the line is then held
-+  // behind it, and partial writes to the lines line + stride * k (k from 1
-+  // to lines) are offered on ha_rwd in the given share of cycles. The copy
-+  // write's Cmp is released release_after cycles into the stream. The line must complete on that Cmp, the
-+  // watermark must pass it and the read must be replayed to the new set,
-+  // all while the stream still runs. WATERMARK is read only once in the
-+  // stream, because every CfgRd leaves S without a write for a cycle.
-+  task automatic stream_on_entry(longint line, longint stride, int lines, int percent, int release_after,
-+                                 int stream_cycles, string what);
++  // behind it, and partial writes to the lines line + stride * k (k from
++  // first to first + lines - 1) are offered on ha_rwd in the given share of
++  // cycles. The copy write's Cmp is released release_after cycles into the
++  // stream. The line must complete on that Cmp, the watermark must pass it
++  // and the read must be replayed to the new set, all while the stream still
++  // runs. WATERMARK is read only once in the stream, because every CfgRd
++  // leaves S without a write for a cycle. Stream lines below the line are
++  // below the watermark or outside the range, so they go to the new set from
++  // the start.
++  task automatic stream_on_entry(longint line, longint stride, int first, int lines, int percent,
++                                 int release_after, int stream_cycles, string what);
 +    int read_tag;
 +    int poll_tag;
 +    int next;
@@ -583,7 +586,7 @@ index 0000000..20ea29d
 +      if (rwd_queue.size() == 0 && (percent >= 100 || chance(percent)))
 +        for (int tries = 0; tries < lines; tries++) begin
 +          longint target;
-+          target = line + stride * (1 + longint'(next));
++          target = line + stride * longint'(first + next);
 +          next = (next + 1) % lines;
 +          if (!line_busy.exists(target)) begin
 +            void'(partial_write(target));
@@ -594,8 +597,8 @@ index 0000000..20ea29d
 +      // first answer of the copy write, and WATERMARK a bound later
 +      if (released >= 0 && answered < 0 && copy_answer_cycle.exists(line)) begin
 +        answered = copy_answer_cycle[line];
-+        for (int k = 1; k <= lines; k++)
-+          if (live_new.exists(line + stride * k)) early_new = 1;
++        for (int k = first; k < first + lines; k++)
++          if (line + stride * k > line && live_new.exists(line + stride * k)) early_new = 1;
 +      end
 +      if (answered >= 0 && polled < 0 && cycle >= answered + watermark_bound - 1) begin
 +        poll_tag = watermark_read();
@@ -719,8 +722,54 @@ index 0000000..20ea29d
 +                      twice, once));
 +  endtask
 +
++  // A partial write to line - 16,384 * steps meets the completion of the
++  // copy write of line, swept in the same way. The write shares the line's
++  // bits 13:0 but lies below the watermark or outside the range, so the line
++  // must be written once at every distance.
++  task automatic alias_at_completion(longint first, longint steps, int distances[], string what);
++    for (int k = 0; k < distances.size(); k++) begin
++      longint line;
++      longint target;
++      longint answer;
++      int tag;
++      int writes;
++      line = first + 130 * k;
++      target = line - 16384 * steps;
++      wait_copy_state(line, COPY_WRITING);
++      wait_copy_at_entry(line, what);
++      wait_line_free(target);
++
++      if (distances[k] < 0) begin
++        release_line(line, 0);
++        step(-distances[k]);
++        tag = partial_write(target);
++      end else begin
++        tag = partial_write(target);
++        step(distances[k]);
++        release_line(line, 0);
++      end
++      for (int waited = 0; waited < 200 && !copy_answer_cycle.exists(line); waited++) step();
++      answer = copy_answer_cycle.exists(line) ? copy_answer_cycle[line] : -1;
++      for (int waited = 0; waited < 400 && requests.exists(tag); waited++) step();
++      if (requests.exists(tag)) begin
++        fault($sformatf("%s: write of line %h not answered, with the copy answer of line %h %0d cycles after it",
++                        what, target, line, answer - accept_log[tag]));
++        give_up(tag);
++      end
++      wait_copy_state(line, COPY_COMPLETE, 400);
++      step(20);
++      writes = writes_of(line);
++      $display("%s: copy answer %0d cycles after the west transfer of the write to line %h, %0d copy writes of line %h",
++               what, answer - accept_log[tag], target, writes, line);
++      if (writes != 1)
++        fault($sformatf("%s: line %h written %0d times by the copy with one write to line %h taken %0d cycles before its answer, expected once",
++                        what, line, writes, target, answer - accept_log[tag]));
++    end
++  endtask
++
 +  task automatic run_redo_stream();
 +    longint base;
++    longint line;
 +    int distances[];
 +    latency_min = 3;
 +    latency_max_model = 3;
@@ -732,8 +781,8 @@ index 0000000..20ea29d
 +    foreach (distances[k]) hold_line[base + 3700 + 130 * k] = HOLD_COPY_WRITE;
 +    start_migration(base, base + 5300, 7'd21, 16'h0);
 +    wait_copy_running();
-+    stream_on_entry(base + 300, 128, 16, 100, 50, 600, "write a cycle");
-+    stream_on_entry(base + 2500, 128, 8, 50, 50, 300, "write in half the cycles");
++    stream_on_entry(base + 300, 128, 1, 16, 100, 50, 600, "write a cycle");
++    stream_on_entry(base + 2500, 128, 1, 8, 50, 50, 300, "write in half the cycles");
 +    writes_at_completion(base + 3700, distances, "write to the line at its completion");
 +    finish_migration();
 +    commit_migration();
@@ -747,13 +796,40 @@ index 0000000..20ea29d
 +    hold_line[base + 300] = HOLD_COPY_WRITE;
 +    start_migration(base, base + 300 + 2 * 16384 + 64, 7'd22, 16'h0);
 +    wait_copy_running();
-+    stream_on_entry(base + 300, 16384, 32, 100, 50, 600, "write a cycle outside the window");
++    stream_on_entry(base + 300, 16384, 1, 32, 100, 50, 600, "write a cycle outside the window");
++    finish_migration();
++    commit_migration();
++
++    // Lines 16,384 apart below the line share its bits 13:0 too. The range
++    // starts 16 such steps below the first held line, so its stream goes to
++    // 16 done lines below the watermark, the second to 32 lines below
++    // MIG_BASE, and the third to 16 of each. Single writes to such lines are
++    // then swept across the completion.
++    fresh_new_set();
++    base = 64'h0000_0D00_0000 + 5;
++    line = base + 16 * 16384 + 300;
++    distances = '{-1, 0, 1, 2, 3, 4};
++    hold_line[line] = HOLD_COPY_WRITE;
++    hold_line[line + 2200] = HOLD_COPY_WRITE;
++    hold_line[line + 4400] = HOLD_COPY_WRITE;
++    foreach (distances[k]) begin
++      hold_line[line + 6600 + 130 * k] = HOLD_COPY_WRITE;
++      hold_line[line + 7600 + 130 * k] = HOLD_COPY_WRITE;
++    end
++    start_migration(base, line + 8600, 7'd23, 16'h0);
++    wait_copy_running();
++    wait_copy_state(line, COPY_WRITING, 800000);
++    stream_on_entry(line, -16384, 1, 16, 100, 50, 600, "write a cycle to done lines below the watermark");
++    stream_on_entry(line + 2200, -16384, 17, 32, 100, 50, 600, "write a cycle below MIG_BASE");
++    stream_on_entry(line + 4400, -16384, 1, 32, 100, 50, 600, "write a cycle below the window");
++    alias_at_completion(line + 6600, 1, distances, "write to a done line below the watermark at the completion");
++    alias_at_completion(line + 7600, 20, distances, "write below MIG_BASE at the completion");
 +    finish_migration();
 +    commit_migration();
 +    finish_repair_run();
 +  endtask
 diff --git a/tb/ire_tb_runs.svh b/tb/ire_tb_runs.svh
-index a688bd9..fb1610e 100644
+index a688bd9..7b5939c 100644
 --- a/tb/ire_tb_runs.svh
 +++ b/tb/ire_tb_runs.svh
 @@ -1962,6 +1962,8 @@
@@ -761,7 +837,7 @@ index a688bd9..fb1610e 100644
        "copy_rewrite": cycle_limit = 20000;
        "copy_rewrite_budget": cycle_limit = 24000;
 +      "window_top": cycle_limit = 6000;
-+      "redo_stream": cycle_limit = 90000;
++      "redo_stream": cycle_limit = 900000;
        default: cycle_limit = 40000;
      endcase
      case (test_name)
