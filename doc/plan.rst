@@ -1567,8 +1567,9 @@ live traffic elsewhere flows, the budget reached and passed, the redo past
 the budget, writes to other lines of the entry past the budget, which leave
 the completion as it is, a stream of them, a duplicate error past the
 budget, 34 error-free redos ahead of an error answer, the next START, and a
-core reset while a line is written again. Both runs are part of route-G1's
-extra bench.
+core reset while a line is written again. ``test=copy_rewrite_budget`` is
+part of route-G1's design bench and ``test=copy_rewrite`` of its extra
+bench.
 
 ``eco/eco2/mutants.py`` lists 13 hand-written mutations of ECO 2's logic,
 which ``make eco2-mutants`` plants one at a time, and each must fail one of
@@ -1685,19 +1686,26 @@ offered every cycle to other lines of its entry, and then in about half the
 cycles, and checks that ``L`` is written once, that WATERMARK passes it and
 that its held read is answered while the stream runs. A third phase sweeps a
 write to ``L`` itself from two cycles before to eight after its Cmp, and the
-line must end with the write's bytes. A fourth, in a migration of its own,
-streams writes to lines 16,384 apart that share ``L``'s bits 13:0. Both runs
-fail on the RTL without the repairs. The design file runs the ten locked
-tests and these two.
+line must end with the write's bytes. Two more migrations of their own
+stream writes to lines that share ``L``'s bits 13:0, 16,384 apart above the
+window, and below it (done lines below ``wm`` and lines below MIG_BASE), and
+sweep a single such write over ``L``'s completion. Both runs fail on the RTL
+without the repairs. The design file runs ``test=window_top`` with the ten
+locked tests and ECO 2's ``test=copy_rewrite_budget``, and
+``test=redo_stream`` (some 620,000 cycles) runs in the extra bench.
 
 The scoreboard takes a live write as one that may meet a completion only
 when it is to the line itself, and keeps that reach open until two more
 answers have crossed ``rp_ndr``, the bound that the interface gives for the
 copy buffer's take.
 
-``eco/repairs/mutants.py`` lists the hand-written mutations of the repairs,
-which ``make repair-mutants`` plants one at a time, and each must fail one
-of the two runs. ``eco/repairs/model.patch`` adds steering cases at the top
+``eco/repairs/mutants.py`` lists 17 hand-written mutations of the repairs
+(the far end back to 40 bits in four places, each carry dropped, and the
+term on the entry bits alone, without its window, with the window alone,
+without the bound at ``wm``, bounded by the range or by ``ip`` instead, or
+dropped), which ``make repair-mutants`` plants one at a time, and each must
+fail ``test=window_top``, ``test=redo_stream`` or
+``test=copy_rewrite_budget``. ``eco/repairs/model.patch`` adds steering cases at the top
 of the line space to the reference model's self-test.
 
 Route-G1
@@ -1720,10 +1728,11 @@ whose make builds route-F1, eco2-K2 and rewrite-D.
 
 ``signoff/dhole_ire.toml`` signs route-G1 off with the block's limits. Its
 design file is the patched copy's. The design's bench holds twelve runs: the
-ten locked tests and the repairs' two, so that gate-level simulation of the
-final netlist covers them. ECO 1's and ECO 2's runs and the locked tests'
-second seeds run as an extra bench, where the coverage and mutant checks run
-them and need them to pass. The configurations of the two metal-only ECOs,
+ten locked tests, ``test=window_top`` and ``test=copy_rewrite_budget``, so
+that gate-level simulation of the final netlist covers the repaired logic.
+``test=redo_stream``, ECO 1's runs, ``test=copy_rewrite`` and the locked
+tests' second seeds run as an extra bench, where the coverage and mutant
+checks run them and need them to pass. The configurations of the two metal-only ECOs,
 ``signoff/dhole_ire_eco1.toml`` and ``signoff/dhole_ire_eco2.toml``, stay for
 commit ``37f62dc``.
 
