@@ -414,7 +414,9 @@ run at 100 MHz with ``scan_en`` and ``scan_mode`` high. Full scan uses 16
 chains on ``core_clk`` and one on ``ref_clk``. The 16-entry design has
 14,300 flops on ``core_clk``, so each core chain holds 893 or 894 flops and
 one load takes about 8.9 µs at 100 MHz. Route-F1's 112 spare flops make that
-900 or 901. The ``ref_clk`` chain holds the
+900 or 901. Route-G1, with the logic of ECO 1, ECO 2 and the repairs, has
+14,348 flops and 108 spare flops on ``core_clk``, and its core chains hold
+903 or 904. The ``ref_clk`` chain holds the
 three flops of that domain.
 
 The ASAP7 scan flop has only an inverted output, so the chains invert, and
@@ -1718,7 +1720,7 @@ route-F1 and the metal-only layouts on it (eco2-K2 of release 1.3 and the
 trial rewrite-D). The repairs add a register to the window's far end and
 change the redo term inside the released logic, and the clock-layer mend
 routes route-F1's clock nets again in any case, so a new layout costs no
-more than a third metal change and keeps every spare free. Its 1,383 spares
+more than a third metal change and keeps every spare free. Its 1,364 spares
 are all unused.
 
 The metal-only stages (``eco/eco.mk``, ``eco/eco2/eco2.mk``,
@@ -1765,7 +1767,9 @@ macros (``c1r4``) finds no place in this search and holds no spares.
 Spares are denser where the control logic and the registers are. After the
 first global placement the flops in each tile are counted, and a point is
 dense when its tile holds at least the median count of the placed points.
-In the first run the median was 258 flops and 28 points were dense. Each
+In the first run the median was 258 flops and 28 points were dense.
+Route-G1's placement gives 27, so it has 80 logic groups, 54 register groups
+and 1,364 spares. Each
 point holds a logic group. Points whose column and row add up to an even
 number also hold a drive group, which gives a checkerboard of 27 points (the
 empty ``c1r4`` is an odd one). Each dense point adds a second logic group and
@@ -1884,14 +1888,17 @@ timing sees no clock through a gate whose enable is a constant, even in
 shift with SE held high, and the scan paths into and out of the spare flops
 would go untimed. The spare flops have SE on ``scan_en``.
 Spares go in after the first global placement and before scan stitching.
-Seven spare flops end each core chain, taken by location in the chain's strip,
-so that in functional mode their outputs reach only the scan outputs, which
+Six or seven spare flops end each core chain, taken by location in the
+chain's strip, so that in functional mode their outputs reach only the scan outputs, which
 equivalence does not compare. Inside a chain, a spare flop's output reaches
 the scan input of a compared register, and equivalence then left its next
 state undecided, since no register of the RTL matches it (51 of the 112 in
 trial F1-D). After the tree the chains are reordered by leaf clock net as
-usual, with the spare tails kept in place. The core chains grow from 893 or
-894 flops to 900 or 901.
+usual, with the spare tails kept in place. Each chain's spare slice fills it
+up to its share of all ``core_clk`` flops, so the chains differ by one flop
+at most. Sliced on their own, both kinds of flop left the same four chains
+one short in a trial of route-G1 (902 and 904 flops). On route-F1 the core
+chains grew from 893 or 894 flops to 900 or 901.
 
 An ECO takes a spare flop into use on metal alone. Its clock is already
 there, from its group's gate on a ``core_clk`` leaf, and so is its place at

@@ -216,13 +216,20 @@ set spare_flops [by_x $spare_flops]
 set count [llength $regular]
 set spare_count [llength $spare_flops]
 set lengths {}
+
+# Each chain's spare slice fills it up to its share of all core_clk flops, so that the chains differ
+# by one flop at most. Sliced on their own, the regular and the spare flops can both leave the same
+# chains one short (902 and 904 flops with 14,348 and 108).
+set total [expr {$count + $spare_count}]
+set spare_first 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $count / $chains}]
   set last [expr {($chain + 1) * $count / $chains - 1}]
   set ordered [finish_chain [strip_order [lrange $regular $first $last]]]
-  set first [expr {$chain * $spare_count / $chains}]
-  set last [expr {($chain + 1) * $spare_count / $chains - 1}]
-  set ordered [concat $ordered [strip_order [lrange $spare_flops $first $last]]]
+  set length [expr {($chain + 1) * $total / $chains - $chain * $total / $chains}]
+  set spare_last [expr {$spare_first + $length - [llength $ordered] - 1}]
+  set ordered [concat $ordered [strip_order [lrange $spare_flops $spare_first $spare_last]]]
+  set spare_first [expr {$spare_last + 1}]
   stitch $ordered "scan_in\[$chain\]" "scan_out\[$chain\]"
   lappend lengths [llength $ordered]
 }
