@@ -23,9 +23,10 @@ ROUTE_THREADS := 8
 # The flow's extraction reads hold within 5.6 ps of sign-off's at 99.9% of the endpoints, and within
 # 4.2 ps at every endpoint near hold (route-D1). Release 1.1 keeps at least release 1.0's +2.3 ps at
 # sign-off, so the ECO kept 7 ps. With 5 ps a trial of route-E1 ended at +2.2 ps. On route-F1, 7 ps
-# left +1.1 ps at sign-off on a scan input that the flow read at 6.5 ps, against release 1.3's +2.3 ps,
-# so the margin is 9 ps (run record Spare cells on route-F1).
-ECO_HOLD_MARGIN := 9
+# left +1.1 ps at sign-off on a scan input that the flow read at 6.5 ps, against release 1.3's +2.3 ps.
+# On route-G1, 9 ps left -1.1 ps at sign-off on a west data input that the flow read at 9.1 ps, so the
+# margin is 13 ps (run record Whole sign-off run of route-G1).
+ECO_HOLD_MARGIN := 13
 # Setup is repaired on the extracted wires up to this margin (ps). The flow's extraction reads setup
 # about 6 ps below sign-off's near the worst path (route-F1: 22.1 ps against +28.1 ps), and release
 # 1.3 asks +30 ps at sign-off.
