@@ -15,7 +15,9 @@ read_liberty $::env(MACRO_LIB)
 
 # Barred cells
 # Flops must have a scan twin (DFFHQNx* becomes SDFHx* in layout), so DFFHQx4 and the other kinds go.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF*}
+# FAx1 drives SN from its own output CON. The open timer drops that arc and the timing model loses the
+# paths through it, so the Liberty views would be optimistic on them (HAxp5 goes with the xp sizes).
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF*}
 
 # Design rules
 # Keep every register as the RTL names it, because sign-off compares the netlist register by register.
