@@ -8,8 +8,9 @@ FLOW_SDC ?= constraints/func.sdc
 FLOW_VARS := $(FLOW_DIR)/vars.sh
 
 # The platform sets its own list, so ours goes on the command line. DFFHQx4 and DFFLQx4 have no scan
-# twin, and scan flops stay free so that repair can size them.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
+# twin, and scan flops stay free so that repair can size them. FAx1 has an arc from output CON to output
+# SN that the timing views leave out, so repair may not bring it back.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* DFFHQx4* DFFLQx4*
 
 FLOW_ENV = set -a && . $(abspath $(FLOW_VARS)) && set +a && \
   FLOW_DIR=$(abspath $(FLOW_DIR)) FLOW_SCRIPTS=$(abspath flow) \
