@@ -383,3 +383,80 @@ without fill.
      - 9,905 and 2,809 of macros, 56.7% (no cell added)
      - 69,244
      - 19_eco2_metal, 20_whole_signoff
+   * - route-F1, clock hold
+     - route-F1's, every non-leaf clock net held to M5 and M6
+     - detailed route
+     - 0
+     - 0
+     - -4.5 before the hold stage
+     - not read
+     - 0
+     - not read
+     - not read
+     - 21_repairs_route_g1
+   * - G1-A
+     - patched copy, redo term from steering's hold decision
+     - final
+     - 0 (+10.6)
+     - 0
+     - +9.0
+     - not read
+     - 0
+     - not read
+     - not read
+     - 21_repairs_route_g1
+   * - G1-B
+     - patched copy, redo term on bits 13:0 and the far end
+     - final, sign-off slack check
+     - 0 (+22.2, +28.4 at sign-off)
+     - 0
+     - +9.1 (+5.9 at sign-off)
+     - 3 tracks on 3 edges, free tracks beside
+     - 0
+     - 12,988 with macros, 58%
+     - 70,747
+     - 21_repairs_route_g1
+   * - G1-C
+     - as G1-B, term bounded below by wm
+     - whole sign-off (SIGNOFF PASS)
+     - 0 (+29.9, +34.6 at sign-off)
+     - 0
+     - +8.3 (+4.4 at sign-off)
+     - not read
+     - 0
+     - 10,106 and 2,809 of macros, 58.2%
+     - 71,166
+     - 21_repairs_route_g1
+   * - G1-D
+     - as G1-C, chains balanced with the spares
+     - whole sign-off (SIGNOFF FAIL, hold)
+     - 0 (+30.9)
+     - 0
+     - +9.1 (-1.1 at sign-off)
+     - not read
+     - 0
+     - not read
+     - not read
+     - 21_repairs_route_g1, 22_whole_signoff
+   * - G1-E
+     - as G1-D, last hold repair at 13 ps
+     - whole sign-off (SIGNOFF PASS), twice; hand-off read-back failed
+     - 0 (+30.9, +32.7 at sign-off)
+     - 0
+     - +12.8 (+2.8 at sign-off)
+     - not read
+     - 0
+     - 10,152.0 and 2,809 of macros, 58.4%
+     - 67,087
+     - 21_repairs_route_g1, 22_whole_signoff
+   * - G1-F (route-G1)
+     - as G1-E, FAx1 barred in synthesis and repair
+     - whole sign-off (SIGNOFF PASS), hand-off
+     - 0 (+23.9, +28.2 at sign-off)
+     - 0
+     - +13.1 (+2.8 at sign-off)
+     - not read
+     - 0
+     - 10,120.1 and 2,809 of macros, 58.3%
+     - 66,424
+     - 21_repairs_route_g1, 22_whole_signoff
