@@ -104,10 +104,10 @@ addressed.
 Copy errors
 -----------
 
-Release 1.2 adds ECO 1. A copy read that the old target answers on
-``rp_drs`` with any opcode other than MemData fills its line as poisoned
-data, and both kinds of error answer are counted in a new read-only
-register, COPY_ERRORS. Release 1.4 adds ECO 2 (revision 3 of the function):
+Revision 2 of the function (ECO 1, releases 1.2 and 1.3) fills a line as
+poisoned data when the old target answers its copy read on ``rp_drs`` with
+any opcode other than MemData, and counts both kinds of error answer in a
+read-only register, COPY_ERRORS. Revision 3 (ECO 2, route-G1):
 a copy write that the new target answers on ``rp_ndr`` with any opcode other
 than Cmp is written again from its copy-buffer entry, as long as the
 migration's budget of 32 such answers lasts, and a line that an error answer
@@ -128,7 +128,7 @@ apart:
      - ID
      - ``0x0000_0003_4952_4500``
      - [39:32] the revision: 1 in releases 1.0 and 1.1, 2 in releases 1.2
-       and 1.3, 3 from release 1.4
+       and 1.3, 3 in route-G1
    * - 0x70
      - 14
      - COPY_ERRORS
@@ -155,10 +155,12 @@ to west unchanged, whatever their opcode.
 
 For the system, a target that keeps failing costs the migration at most 32
 extra write round trips, during which live traffic to the failing line, and
-once the held queue is full all live traffic, waits. A stream of live writes
-to lines 128 lines apart from a line being written again keeps it in redo as
-long as it lasts, in every release (*Dhole-IRE interface*, *Merges into a
-copy-buffer entry*).
+once the held queue is full all live traffic, waits. In releases 1.0 to 1.3
+a stream of live writes to lines 128 lines apart from a line being written
+kept that line in redo as long as it lasted, and a range in the last 256 rows
+of the line space held its done lines for ever. Route-G1 has neither fault
+(*Dhole-IRE plan*, *Repairs*), and its ID reads revision 3 like the trial
+rewrite-D, which has both.
 
 Physical integration
 --------------------
@@ -166,13 +168,13 @@ Physical integration
 The block is a rectangle with an aspect ratio of 1.5 to 1, its long side
 north-south. Its outline is frozen in ``flow/config.mk``, with a core of
 122.148 x 183.600 µm inside a margin of 1.08 µm, which makes the die
-124.308 x 185.760 µm. Release 1.4 is ECO 2's layout (trial rewrite-D),
-which is eco2-K2 (release 1.3, ECO 1 on route-F1 on metal only) with ECO 2
-made on metal only, from the spares that ECO 1 left. Release 1.2 was layout
-eco1-D, route-E1 with ECO 1 added in place, and the figures of this section
-that name it come from that layout. The generated tables (pins, reserved
-tracks, clock insertion delay) come from ECO 2's layout, and *Spare cells*
-below says what the spares change for the top. The positions below are given from
+124.308 x 185.760 µm. Main hands off route-G1, a layout of the frozen RTL
+with the patches of ECO 1, ECO 2 and the repairs, made from the floorplan on
+with the floorplan, pins and spare grid of route-F1 (release 1.3). Release
+1.2 was layout eco1-D, route-E1 with ECO 1 added in place, and the figures of
+this section that name it come from that layout. The generated tables (pins,
+reserved tracks, clock insertion delay, spares) come from route-G1, and
+*Spare cells* below says what the spares change for the top. The positions below are given from
 the die's lower left corner with the block placed in R0.
 
 Pins
@@ -207,8 +209,8 @@ reserved tracks are the only routing that the top has over the block.
 ``flow/rules.py`` derives the reserved tracks from the kit's M7 track grid
 and writes them to ``build/flow/rules.tcl``, from which the floorplan blocks
 them. The rule report of eco1-D finds none of the block's 38,357 M7 shapes
-on a reserved track (37,813 on route-E1), and those of eco2-K2 and
-rewrite-D none of their M7 shapes. The table below is generated from the same rule file
+on a reserved track (37,813 on route-E1), and that of route-G1 none of its
+M7 shapes. The table below is generated from the same rule file
 and the final DEF.
 
 .. include:: reserved_tracks.inc
@@ -223,30 +225,24 @@ minimum-width wires.
 Spare cells
 ~~~~~~~~~~~
 
-Route-F1 carries 1,383 spare cells in small groups on a regular grid over
+Route-G1 carries 1,364 spare cells in small groups on a regular grid over
 the core (*Dhole-IRE plan*, Spare cells): flops with their clock gates,
 inverters, buffers, hold buffers and small logic gates, with their inputs
-on tie cells and their outputs open. ECO 1 on metal only (eco2-K2) and
-ECO 2 on metal only (rewrite-D) take some of them into use and leave the
-rest for later fixes, at least half of all and a quarter of each master. The
-tables below count the unused ones on each layout. For the top level:
+on tie cells and their outputs open. All of them are unused, since ECO 1's
+and ECO 2's logic comes from synthesis in route-G1. The table below counts
+them. For the top level:
 
-- The abstract does not change with the spares or with a metal-only ECO.
-  The pins, the outline and the obstructions stay as they are: the
+- The abstract does not change with the spares or with a later metal-only
+  ECO. The pins, the outline and the obstructions stay as they are: the
   abstract covers M1 to M6, M8 and M9 whole and M7 between the reserved
   tracks, so an ECO that rewires the block on M2 to M6 needs no new
   abstract, and the top's routes over the block stay legal. ``make handoff``
-  writes the abstract of rewrite-D, and ``lef-check`` passes on it; it is
-  the same file, line for line, as the abstracts of eco2-K2 and of
-  route-F1.
+  writes route-G1's abstract, and ``lef-check`` passes on it.
 - The spares add no blockage of their own for the top. They sit inside the
   core rows like any cell, with one site of padding beside each spare flop
   and each spare of more than four signal pins, which the rule report
-  checks (0 violations on eco2-K2 and rewrite-D).
-- The reserved M7 tracks stay free: no spare wire or pin lies on M7, and
-  the metal-only ECOs leave M7, M8 and M9 as route-F1 has them (sign-off's
-  frozen checks on eco2-K2 and rewrite-D). The rule report finds none of
-  the M7 shapes on a reserved track.
+  checks (0 violations on route-G1).
+- The reserved M7 tracks stay free: no spare wire or pin lies on M7.
 - Each ``core_clk`` scan chain ends with seven spare flops (*Scan*), which
   the test program must count. An unused spare flop shifts in test but is
   not clocked in functional mode.
@@ -339,9 +335,8 @@ the pacing toggle and its reset synchronizer, and of the ports only
 ``scan_ref_in`` and ``scan_ref_out`` are timed on it.
 
 The tables below are generated by ``make clock-latency`` from the final
-database and parasitics of rewrite-D (ECO 2's layout, release 1.4), in
-sessions that load one corner each. The 62 unused spare flops of rewrite-D
-get no clock in functional mode, since their gates' enables are on
+database and parasitics of route-G1, in sessions that load one corner each.
+The 108 unused spare flops of route-G1 get no clock in functional mode, since their gates' enables are on
 ``scan_en``, and the tables leave them out.
 A register's arrival is taken midway between its early and late arrival
 under the 5% derates of the SDC. The first table starts from an ideal edge
@@ -389,21 +384,9 @@ loads to clock leaves, rerouted nets or added hold cells (the west arcs of
 was timed against release 1.1's views should be timed again against
 release 1.2's.
 
-The table below is generated from the views of release 1.3's and release
-1.4's layouts: it lists every arc whose value at the ports' operating point
-moved by 5 ps or more from eco2-K2 (ECO 1 on metal only) to rewrite-D (ECO
-2 on metal only), 31 arcs. The largest is the longest clock path of
-``core_clk``, +26.4 ps, because ECO 2's eight spare clock gates at the die's
-edges now pass the clock to flops that are compared in functional mode. The
-setup arcs of the ``rp_ndr`` tag and valid inputs grew by 5 to 12 ps, since
-ECO 2 reads the ``rp_ndr`` input buffer's opcode and the copy buffer's
-completions, and a few ``rp_drs`` tag, ``ha_rwd_data`` and output arcs moved
-by 5 to 16 ps where rerouted nets pass (not traced one by one). A top that
-was timed against release 1.3's views should be timed again against release
-1.4's. Against route-F1, eco2-K2 had moved 115 arcs (release 1.3's notes),
-above all the ``rp_drs`` and ``rp_ndr`` inputs' setup arcs by up to 147 ps.
-
-.. include:: port_arcs.inc
+Route-G1 is a new layout, so every arc of its views can differ from release
+1.3's, and no table of moved arcs is given. A top that was timed against
+release 1.3's views (eco2-K2) must be timed again against route-G1's.
 
 Resets
 ------
@@ -518,14 +501,11 @@ clock tree stands. The 16 ``core_clk`` chains each cover a vertical strip of
 the core, and the one ``ref_clk`` chain holds the three flops of that
 domain. The kit's scan flop has only an inverted output, so every flop
 inverts and a chain of odd length returns its input inverted. The lengths
-and polarities below are those of rewrite-D (release 1.4), where ``make
-eco2-checks`` traced every chain and shifted it correctly. Route-F1 ends each
-``core_clk`` chain with seven spare flops, so the chains hold 900 or 901
-flops, and ECO 1 takes 34 and ECO 2 16 more of those spare flops into use
-without changing any length; inside each chain's tail the used spare flops
-come before the unused ones. Release 1.2's chains (eco1-D) held
-893 to 917 flops, since ECO 1 put 23 new flops into chain 5 and 11 into
-chain 6 there.
+and polarities below are those of route-G1, where ``make signoff`` traced
+every chain and shifted it correctly. Each ``core_clk`` chain ends with six or
+seven of the 108 spare flops, so the chains hold 903 or 904 flops. Route-F1's
+chains held 900 or 901, and release 1.2's (eco1-D) 893 to 917, since ECO 1
+put 23 new flops into chain 5 and 11 into chain 6 there.
 
 .. list-table::
    :header-rows: 1
@@ -539,83 +519,83 @@ chain 6 there.
    * - ``scan_in[0]``
      - ``scan_out[0]``
      - ``core_clk``
-     - 900
-     - true
+     - 903
+     - inverted
    * - ``scan_in[1]``
      - ``scan_out[1]``
      - ``core_clk``
-     - 901
-     - inverted
+     - 904
+     - true
    * - ``scan_in[2]``
      - ``scan_out[2]``
      - ``core_clk``
-     - 900
-     - true
+     - 903
+     - inverted
    * - ``scan_in[3]``
      - ``scan_out[3]``
      - ``core_clk``
-     - 901
-     - inverted
+     - 904
+     - true
    * - ``scan_in[4]``
      - ``scan_out[4]``
      - ``core_clk``
-     - 900
-     - true
+     - 903
+     - inverted
    * - ``scan_in[5]``
      - ``scan_out[5]``
      - ``core_clk``
-     - 901
-     - inverted
+     - 904
+     - true
    * - ``scan_in[6]``
      - ``scan_out[6]``
      - ``core_clk``
-     - 900
-     - true
+     - 903
+     - inverted
    * - ``scan_in[7]``
      - ``scan_out[7]``
      - ``core_clk``
-     - 901
-     - inverted
+     - 904
+     - true
    * - ``scan_in[8]``
      - ``scan_out[8]``
      - ``core_clk``
-     - 901
+     - 903
      - inverted
    * - ``scan_in[9]``
      - ``scan_out[9]``
      - ``core_clk``
-     - 900
+     - 904
      - true
    * - ``scan_in[10]``
      - ``scan_out[10]``
      - ``core_clk``
-     - 901
+     - 903
      - inverted
    * - ``scan_in[11]``
      - ``scan_out[11]``
      - ``core_clk``
-     - 900
+     - 904
      - true
    * - ``scan_in[12]``
      - ``scan_out[12]``
      - ``core_clk``
-     - 901
+     - 903
      - inverted
    * - ``scan_in[13]``
      - ``scan_out[13]``
      - ``core_clk``
-     - 900
+     - 904
      - true
    * - ``scan_in[14]``
      - ``scan_out[14]``
      - ``core_clk``
-     - 901
+     - 903
      - inverted
    * - ``scan_in[15]``
      - ``scan_out[15]``
      - ``core_clk``
-     - 901
-     - inverted
+     - 904
+     - true
    * - ``scan_ref_in``
      - ``scan_ref_out``
      - ``ref_clk``
@@ -625,8 +605,8 @@ chain 6 there.
 In shift both clocks run at 100 MHz with ``scan_en`` and ``scan_mode``
 high, in no fixed phase to each other, and the scan pins have 30% of the
 period (3 ns) of outside delay, counted from each clock's mean arrival like
-the other ports. A full load of the longest chain takes 901 shifts, or
-9.01 µs (917 shifts on release 1.2's eco1-D). Only the functional and the shift mode are signed off.
+the other ports. A full load of the longest chain takes 904 shifts, or
+9.04 µs (917 shifts on release 1.2's eco1-D). Only the functional and the shift mode are signed off.
 
 ``scan_en`` selects the scan input of every flop and is the test enable of
 every clock gate, so in shift every gate is open. Outside shift each gate
@@ -640,40 +620,34 @@ the reset pins to half a shift period in that mode. In functional operation
 Hand-off views
 --------------
 
-``make handoff`` writes the views below under ``build/eco2/flow/views/``,
-from the final database of ECO 2's layout, and ``views.txt`` beside them
-lists what built each one. On main that layout is rewrite-D (release 1.4);
-on release 1.3's commit it is eco2-K2 under ``build/eco/flow/views/``, and
-on release 1.2's eco1-D. ``make handoff HANDOFF_FLOW=build/eco/flow`` writes
-eco2-K2's views on main, and ``HANDOFF_FLOW=build/flow`` route-F1's. On
-rewrite-D the read-back found no gap above 0.01 ps on its 18 arcs (eco2-G:
-2.12 ps, on the setup arc of ``rp_req_ready`` at TT), the LEF check failed
-on the router's abstract and passed on the handed-over one, as it must, and
-the abstract is the same file, line for line, as eco2-K2's. Each Liberty view is written in a session of its own, with
-only its corner's libraries loaded, and carries the clock insertion delay in
-its timing arcs. ``make handoff`` also reads each Liberty view back into the
+``make handoff`` writes the views below under ``build/flow/views/``, from
+route-G1's final database, and ``views.txt`` beside them lists what built
+each one. On release 1.3's commit the handed-off layout is eco2-K2 under
+``build/eco/flow/views/``, and on release 1.2's eco1-D. On route-G1 the
+LEF check failed on the bloated abstract and passed on the handed-over one,
+as it must, the SDC read-back found both clocks on every port, and the
+Liberty read-back found 0.01 ps or less on all 18 arcs. Each Liberty view
+is written in a session of its own, with only its corner's libraries
+loaded, and carries the clock insertion delay in its timing arcs. ``make handoff`` also reads each Liberty view back into the
 open timer and compares one port-to-register arc of each edge, setup and
 hold, with the block's own timing of the same path at that corner
 (``readback.txt``). The limit of that comparison is 5 ps. The models are
 meant for a propagated clock at the top: with an ideal clock the open timer
 takes the model's clock insertion off both checks a second time.
 
-The largest gap, 4.08 ps on route-E1 (1.84 ps on route-D1), is on the setup
-arc of ``rp_req_ready`` at SS, and the model is optimistic there. The
-Liberty views are written as if the arc from CON to SN of the kit's full
-adder (FAx1) did not exist, while the block's own timing takes it. The worst
-path from ``rp_req_ready`` to ``u_egress.live_count[2]`` runs into adder
-``_079070_`` and reaches SN through CON, 4.08 ps later than the direct arc
-to SN that the model keeps. With that one arc disabled in the block, the
-block and the model agree within 0.005 ps at all three corners. No other
-port's worst path uses such an arc (the kit's only output-to-output arcs
-are in FAx1 and HAxp5, and the block has 20 FAx1 and no HAxp5). The gap grew
-because route-D1's repair had made that adder SLVT, whose CON-to-SN delay is
-shorter, and route-E1 keeps it LVT. Over input transitions up to 160 ps the
-gap stays at most 4.18 ps at SS. The block has 81.5 ps of setup slack on this
-port at SS, so the integrator should take 4.2 ps off the model's setup slack
-for ``rp_req_ready``, or time that port flat. An RVT adder there would make
-the gap about 7.4 ps, over the comparison's limit.
+The kit's full adder FAx1 has an arc from its output CON to its output SN,
+which the open timer ignores and the timing-model writer leaves out of the
+views, although the block's own timing takes it. Route-E1 had a full adder
+on the worst setup path of ``rp_req_ready``, and its views were optimistic
+there by 4.1 ps at SS; the first build of route-G1 by 13.0 ps. Synthesis and
+layout repair now leave FAx1 out (HAxp5, the other cell with such an arc, is
+barred with the kit's other xp sizes), so no path of route-G1 passes such an
+arc. In the views' own session,
+which drives the ports without the SDC's driving cell, the hold arc of
+``rp_req_ready`` reads -0.15 ps at FF; with the driving cell that the port
+budgets assume, sign-off reads hold met at FF. A top that drives
+``rp_req_ready`` faster than that cell should time the port's hold with its
+own driver.
 
 The LEF check (``scripts/lef_check.py``) reads the abstract back and fails
 if any M7 obstruction touches a reserved track. ``make handoff`` runs it on
@@ -698,8 +672,8 @@ timing instead.
      - all
    * - ``dhole_ire.v``
      - final netlist, without the fillers and the tap cells (the layout has
-       no decap or antenna cells; its tie cells stay in: the block's one and,
-       on rewrite-D, the 53 that hold the spares' inputs)
+       no decap or antenna cells; its tie cells stay in: the block's one and
+       the 53 that hold the spares' inputs)
      - all
    * - ``dhole_ire.lef``
      - abstract that leaves the reserved M7 tracks free

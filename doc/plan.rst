@@ -1663,8 +1663,8 @@ from the bitmap read. With the hold decision the skid buffers' gate enables
 lost 12 ps of setup at the flow's last report (trial G1-A against G1-B, run
 record *Repairs in route-G1*).
 
-We checked the other sums and compares of line and row numbers for a wrap at
-the top of the line space. The range and pointer compares of steering and
+No other sum or compare of line and row numbers wraps at the top of the
+line space, as the following reading of the RTL shows. The range and pointer compares of steering and
 the sequencer are 46 bits wide, and MIG_LIMIT is at most the last line, so
 ``ip`` and ``wm`` never step past it. The rewrite line that the sequencer
 rebuilds from ``wm`` and 14 low bits lies in the window, which holds no line
@@ -1721,7 +1721,10 @@ trial rewrite-D). The repairs add a register to the window's far end and
 change the redo term inside the released logic, and the clock-layer mend
 routes route-F1's clock nets again in any case, so a new layout costs no
 more than a third metal change and keeps every spare free. Its 1,364 spares
-are all unused.
+are all unused. Unlike route-F1, synthesis and layout repair leave the full
+adder FAx1 out: its arc from output CON to output SN is left out of the
+hand-off timing views, which were therefore optimistic on paths through it
+(*Dhole-IRE integration notes*, Hand-off views).
 
 The metal-only stages (``eco/eco.mk``, ``eco/eco2/eco2.mk``,
 ``flow/eco1.tcl``, ``flow/eco2.tcl`` and their patch netlists) stay in the

@@ -1,6 +1,66 @@
 Dhole-IRE releases
 ==================
 
+Route-G1 on main (not a named release)
+--------------------------------------
+
+Main builds one layout, route-G1: the frozen RTL with the patches of ECO 1
+(revision 2), ECO 2 (revision 3) and the repairs, synthesized and laid out
+from the floorplan on by the flow of route-F1 (plan, *Route-G1*). It
+replaces route-F1, eco2-K2 and the trial rewrite-D, whose metal-only stages
+stay in the tree and run at ``37f62dc``. ID reads revision 3.
+
+The repairs mend three faults that releases 1.0 to 1.3 and rewrite-D have
+(plan, *Repairs*):
+
+- With MIG_BASE in the last 256 rows of the line space, the window's far end
+  wrapped, done lines between ``wm`` and ``ip`` were held for ever, and a
+  held partial write merged into a freed entry corrupted line ``L + 128``
+  in the new set. The far end is now 41 bits wide.
+- A stream of live writes to other lines of a copy-buffer entry (``L +
+  128`` and on) kept ``L`` in redo for as long as it lasted (review finding
+  W1). Only a write to ``L`` itself now makes a redo.
+- Clock nets with a clock gate among their loads were neither held to M5
+  and M6 nor checked by the rule report. One list of tree cells now serves
+  both. Release 1.3's layouts show 272 shapes off M5 and M6 under the new
+  check (run record *Repairs in route-G1*); the layouts of releases 1.0 to
+  1.2 were not measured.
+
+The Liberty views of the first builds of route-G1 were 13.0 ps optimistic
+at SS on the setup arc of ``rp_req_ready``, because the views leave out the
+full adder's arc from CON to SN. Synthesis and layout repair now leave FAx1
+out, and the read-back finds 0.01 ps or less on every arc.
+
+The whole run on a clean clone of ``4910bac`` beside the locked limits gave
+SIGNOFF PASS for ``dhole_ire`` with the lock check passing, and every
+project check passed: scan flush of 17 chains, the four-state reset check,
+the rule report with 0 violations (363 non-leaf clock nets), SLVT 6.3%, the
+spare list and its self-test, and the hand-written mutations of ECO 1, ECO 2
+and the repairs (16 of 16, 13 of 13, 17 of 17). ``make handoff`` passed on
+the same build. Setup at SS reads +28.2 ps and hold at FF +2.8 ps; power
+57.027 mW, cell area 10,120.1 µm², wire 582,100 µm, 66,424 instances and
+3,727 hold cells (run record *Whole sign-off run of route-G1*). Route-G1 is
+not named as a release.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+No ATPG was run. The bench's scoreboard keeps the reach of a live write to a
+completing line open until two more answers cross ``rp_ndr``, because the
+copy buffer's take is not seen at the ports, and a line whose error answer
+past the budget meets such a late write is then left unchecked. The
+interface bounds the take only by the second ``rp_ndr`` answer after it,
+which on a quiet channel bounds nothing from the ports. R2 of the review (a
+held write that stalls in S makes several redos) rests on the reviewer's
+simulation and no bench run.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+Release 1.1's hold-cell, power, area and wire targets, the answer registers'
+functional SE, and review finding W4 (STATUS[13:8] reads up to 17, stated in
+the interface) stay open.
+
 Release 1.4 (not named)
 -----------------------
 
@@ -19,7 +79,8 @@ SIGNOFF PASS for ``dhole_ire``, ``dhole_ire_eco1`` and ``dhole_ire_eco2``,
 with the lock check passing in each, and every project check passed except
 ECO 2's mutation check, which caught 12 of 13 hand-written mutations (run
 record *Whole sign-off run of release 1.4*). The release is therefore not
-named, and no tag is set.
+named, and no tag is set. Route-G1 on main supersedes this candidate, and
+its commit ``37f62dc`` still builds rewrite-D.
 
 Figures against release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -631,7 +692,7 @@ Open
 
 - The placed count is about a third above the statement of work's estimate
   of 50,000. Port inputs take most of the hold cells, and the run record
-  *Hold cells of route-C3, and route-D1* gives what we would change in the
+  *Hold cells of route-C3, and route-D1* gives what could change in the
   clock tree to spare them.
 - Mutants 26 and 110 survive. No port or register shows either one.
 - The IR-drop figure needs the chip's bumps to land on the block's own M9

@@ -6,9 +6,9 @@ import sys
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("rows", nargs="+", help="readback_CORNER.tsv files")
-# The east setup arc (rp_req_ready) reads 2.4 to 4.3 ps looser from the model than from the block. Its
-# worst path runs through the CON-to-SN arc of full adders (FAx1), and of 378 west and east inputs it
-# is the only one that does and the only one off by more than 0.01 ps at SS.
+# The views leave out the full adder's arc from CON to SN, which made the rp_req_ready setup arc up to
+# 13 ps looser from the model than from the block while FAx1 was in the netlist. It is barred now, and
+# every arc reads within 0.01 ps.
 parser.add_argument("--limit", type=float, default=5.0, help="largest gap in ps")
 parser.add_argument("-o", "--output", required=True)
 args = parser.parse_args()
