@@ -13,79 +13,81 @@ registers are in `doc/interface.rst`, and the integration notes are in
 
 ![Routed layout](runs/layout.png)
 
-The picture is release 1.4's layout, rewrite-D: route-F1 with ECO 1 and ECO 2
-on metal only, drawn by `scripts/layout_picture.py` from
-`build/eco2/flow/final.def` (`make eco2-picture`) of commit `788d822`. Spare
-cells are white where unused (823), magenta where ECO 1 took them (419) and
-orange where ECO 2 did (141).
+The picture is route-G1, drawn by `scripts/layout_picture.py` from
+`build/flow/final.def` (`make final-picture`) of commit `4910bac`. Its
+1,364 spare cells are white; none is used.
 
-**Release 1.4 is not named.** Release 1.3 (commit `63a81c3`, tag `v1.3`)
-is the latest signed-off release. Main adds ECO 2 (revision 3 of the
-function: a copy write that the new target answers with an error is written
-again under a budget of 32 a migration, and the lines left undefined past it
-are counted in COPY_ERRORS[55:48]) on metal only on release 1.3's layout. The
-whole run of release 1.4 on a clean clone of `788d822` beside the locked
-limits gave SIGNOFF PASS for `dhole_ire` (route-F1), `dhole_ire_eco1`
-(eco2-K2) and `dhole_ire_eco2` (rewrite-D), with the lock check passing in
-each, and every project check passed except ECO 2's mutation check (12 of 13
-caught, run record *Whole sign-off run of release 1.4*). Later commits change
-docs, run records and the recorded figures only.
+## Where main stands
+
+Main builds one layout, **route-G1**: the frozen RTL with the patches of
+ECO 1 (copy read errors poison and are counted), ECO 2 (a copy write answered
+with an error is written again under a budget of 32 a migration) and the
+repairs (the window's far end at the top of the line space, a redo only for a
+live write to the entry's own line, and every non-leaf clock net held to M5
+and M6), synthesized and laid out from the floorplan on (plan, *Route-G1*).
+ID reads revision 3. Route-G1 is not a named release; release 1.3 (commit
+`63a81c3`, tag `v1.3`) is the latest named one.
+
+The whole run on a clean clone of `4910bac` beside the locked limits gave
+**SIGNOFF PASS** for `dhole_ire`, with the lock check passing, and every
+project check passed (run record *Whole sign-off run of route-G1*). Later
+commits change docs, run records and the recorded figures only.
 
 ## Targets and results
 
-Release 1.4's figures, from the whole sign-off run on a clean clone of
-`788d822` beside the locked limits (run record *Whole sign-off run of
-release 1.4*), unless the row names another run. Earlier releases' figures
-are in `doc/release_notes.rst`.
+From the whole run of `4910bac` (`make signoff SIGNOFF_FLAGS=--record`,
+45 minutes on 15 cores) unless the row names another run. Earlier releases' figures are
+in `doc/release_notes.rst`.
 
-| Target | Bar | rewrite-D (release 1.4 candidate) | Run |
-|---|---|---|---|
-| Sign-off of route-F1, eco2-K2 and rewrite-D | SIGNOFF PASS | SIGNOFF PASS for all three, lock check passing | whole run |
-| Setup at SS, hold at FF | at least +30 ps and +2.3 ps | +34.6 ps, +6.1 ps (route-F1 +40.0, +5.9; eco2-K2 +35.6, +6.0) | whole run |
-| Cells added, removed, resized, moved | 0 each | 0 each; frozen 9 of 9, M7 to M9 held; 236 nets rerouted on M2 to M6 | whole run, `make eco2-layers` |
-| Slew, port-register skew | 320 ps, 47.2 ps | 0 pins over; 34.0 ps | whole run |
-| Power in the workload | at most 56.523 mW (eco2-K2 + 0.02) | 56.513 mW | whole run |
-| Spares left after ECO 2 | half of all, a quarter of each master | 823 of 1,383 (59.5%); lowest BUFx4 7 of 27 (25.9%) | spare list in the whole run |
-| Equivalence to the RTL with both patches (equiv, rtl) | proved | pass | whole run |
-| Bench, coverage, mutants, gate level | pass | pass (16 runs) | whole run |
-| ECO 2's hand-written mutations | every one caught | 12 of 13 in the whole run (missed: budget-counts-redo); 13 of 13 on `451b1b7` | whole run; `make eco2-mutants` on main |
-| Project checks | pass | scan flush (17 chains), reset check, rule report (0), SLVT 6.4%, spare list and self-test pass on all three layouts | whole run |
-| Hold cells by class | release 1.1: at most 1,200 | 3,212 on rewrite-D, 3,207 on eco2-K2 (missed) | `make eco2-hold-cells` in the whole run |
-| Live rate, idle copy rate, latency | 1,000, 500, at most 7 cycles | 1,000, 500, 4 | whole run, bench run workload |
-| Hand-off views of rewrite-D | checks pass | read-back within 0.01 ps, LEF equal to eco2-K2's | `make handoff` on main's build |
+| Target | Bar | route-G1 |
+|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, lock check passing |
+| Setup at SS, hold at FF | met | +28.2 ps, +2.8 ps |
+| Port-register skew at SS | at most 47.2 ps | 19.6 ps |
+| Power in the workload | release 1.1: below 56.315 mW | 57.027 mW (missed, `signoff/pending`) |
+| Cell area, wire length | release 1.1: below 9,732.3 µm², 552,120 µm | 10,120.1 µm², 582,100 µm (missed) |
+| Placed instances, cells after synthesis | about 50,000 cells | 66,424 placed instances, 53,118 cells after synthesis |
+| Hold cells | release 1.1: at most 1,200 | 3,727 (missed) |
+| Static IR drop | at most 3% | 2.37% |
+| Bench, coverage, sign-off mutants, gate level | pass | pass (16 runs, lines 100%) |
+| Hand-written mutations: ECO 1, ECO 2, repairs | every one caught | 16 of 16, 13 of 13, 17 of 17 |
+| Rule report (clock layers, reserved M7 tracks, padding) | 0 violations | 0 (363 non-leaf clock nets) |
+| Scan flush, reset check, SLVT share, spare list | pass, SLVT at most 25% | pass (17 chains), pass, SLVT 6.3%, pass |
+| Live rate, idle copy rate, latency | 1,000, 500, at most 7 cycles | 1,000, 500, 4 |
+| Hand-off views | checks pass | pass: LEF, SDC and Liberty read-back (largest gap 0.01 ps) |
 
 ## Closed and open
 
 Closed: the specification and interface, the protocol and reference models,
 the full-size RTL (`rtl/`, frozen since release 1.1), the locked testbench,
-route-F1 (the base layout with 1,383 spare cells), ECO 1 (revision 2: copy
-error answers poison and are counted) and ECO 2 (revision 3: a copy write
-answered with an error is written again under a budget of 32 a migration,
-and the lines left undefined past it are counted), each as patches in `eco/`
-with its own directed runs, mutation check, metal-only layout stage and
-sign-off configuration, and the reviews of each change (`doc/design_review.rst`).
-The whole runs of releases 1.0 to 1.3 passed (`doc/release_notes.rst`).
+ECO 1, ECO 2 and the repairs as patches in `eco/` with their own directed
+runs and hand-written mutations, route-G1 signed off, and the reviews of each
+change (`doc/design_review.rst`). Issue-level faults mended in route-G1: the
+window at the top of the line space, redo from writes to other lines of an
+entry (review finding W1), and clock nets feeding clock gates, now held to
+M5 and M6 and checked. The timing views no longer lose paths through the
+full adder's arc from CON to SN: synthesis and repair leave FAx1 out.
 
 Open:
 
-- ECO 2's hand-written mutation `budget-counts-redo` survived the whole run
-  of `788d822`. Commit `451b1b7` adds a case with 34 error-free redos ahead
-  of an error answer to `copy_rewrite_budget`, and `make eco2-mutants` on
-  main then caught 13 of 13 with the bench at 16 of 16, but no whole run has
-  been made on it yet. Release 1.4 is named only once one passes every
-  check.
-- The bench's window for a same-entry live write (review finding W1) is one
-  cycle short of the interface's: seeds 5, 27, 71 and 109 of `copy_errors`
-  and 31 of `copy_error_counts` fail outside the seeds that sign-off runs.
-- Review findings W1 and W4 stay in the released logic and are stated in the
-  interface: a stream of same-entry live writes keeps a line in redo, which
-  the budget does not bound, and STATUS[13:8] can read 17.
-- Missed targets in `signoff/pending`: route-F1's power (56.466 mW against
-  56.406 mW), release 1.1's hold-cell, power, area and wire targets.
+- Missed targets in `signoff/pending`: release 1.1's hold-cell, power, area
+  and wire targets.
+- Release 1.3's layouts (route-F1, eco2-K2) have 272 clock shapes off M5 and
+  M6 under the repaired rule; the layouts of releases 1.0 to 1.2 were not
+  measured with it. Route-G1 has none.
+- Review finding W4 stays in the logic and is stated in the interface:
+  STATUS[13:8] can read 17. Finding R2 (a held write that stalls in S makes
+  several redos) rests on reasoning and no bench run.
+- The bench's scoreboard keeps the reach of a live write to a completing
+  line open until two more `rp_ndr` answers, since the copy buffer's take is
+  not seen at the ports; a line whose error answer past the budget meets such
+  a late write is left unchecked.
 - The answer registers' SE is a functional pin since ECO 1, and no ATPG run
   was made. DRC samples 50 of 247 windows, LVS traces metal only, and the
   macros' power and timing come from typical-only views (estimates).
-- Sign-off's own mutation draws leave two survivors in each configuration (bitmap queue age and the poison flags' reset value; release notes).
+- Sign-off's own mutation draw leaves two survivors: bit 6 of the copy
+  buffer's poison-flag reset address (the flag is cleared again when its
+  entry is issued, so no port shows it) and the bitmap queue's age.
 
 ## Building and testing
 
@@ -95,35 +97,33 @@ the ASAP7 kit under `$FLOW_HOME`, and the sign-off command `signoff`, which
 the project needs for its checks (only SIGNOFF PASS is signed off). The test
 command that CI runs is `make ci` (`.ci/run`).
 
-| Release | Commit | Layouts that `make` builds | Sign-off configurations |
+| Build | Commit | Layouts that `make` builds | Sign-off configurations |
 |---|---|---|---|
-| 1.4 (not named) | main | route-F1, eco2-K2, rewrite-D | `dhole_ire`, `dhole_ire_eco1`, `dhole_ire_eco2` |
+| route-G1 (main) | main | route-G1 | `dhole_ire` |
+| release 1.4 candidate (not named) | `37f62dc` | route-F1, eco2-K2, rewrite-D | `dhole_ire`, `dhole_ire_eco1`, `dhole_ire_eco2` |
 | 1.3 | `63a81c3` (tag `v1.3`) | route-F1, eco2-K2 | `dhole_ire`, `dhole_ire_eco1` |
 | 1.2 | `6256ef3` (tag `v1.2`) | route-E1, eco1-D | `dhole_ire`, `dhole_ire_eco1` |
 | 1.1 | `c32c2cb` | route-E1 | `dhole_ire` |
 | 1.0 | `cb2eaad` | route-D1 | `dhole_ire` |
 
-Each release builds from its own commit: `git checkout COMMIT && make
-signoff` builds every layout of that release from a clean checkout and signs
-it off, with the project's own checks after it. On main it builds route-F1,
-ECO 1 on it (eco2-K2) and ECO 2 on that (rewrite-D), and the three sign-off
-runs go side by side (53 minutes on this machine, 15 cores). `signoff lock` passed in each configuration of the whole run of release
-1.4. It was not run on `63a81c3`, `6256ef3`, `c32c2cb` or `cb2eaad` this
-time; it is expected to fail there, because the lock now holds
-`signoff/dhole_ire_eco2.limits.toml`, which those commits do not have.
+Each build comes from its own commit: `git checkout COMMIT && make signoff`
+builds every layout of that commit from a clean checkout and signs it off,
+with the project's own checks after it. The metal-only ECO stages of ECO 1
+and ECO 2 (`flow/eco1.tcl`, `flow/eco2.tcl`, `eco/eco.mk`,
+`eco/eco2/eco2.mk`) stay in the tree outside the build and CI, and run at
+`37f62dc`. `signoff lock` passes on main; with today's lock it fails on
+`63a81c3` and `6256ef3` (no ECO 2 limits) and on `c32c2cb` and `cb2eaad`
+(no ECO 1 or ECO 2 limits).
 
-`make ci` (`.ci/run`) passed with an empty HOME on a fresh clone of
-`451b1b7` (6 min 40 s), and on the same commit ECO 2's coverage, sign-off mutants
-and gate-level checks passed (`signoff run signoff/dhole_ire_eco2.toml --only
-coverage,mutants,gatesim`, outside a whole run).
+`make ci` (`.ci/run`) @CI@.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing check: lock, design, bench, coverage and mutants; each ECO's patched copy with lock, design and bench, and its mutation check; synthesis; layout through placement; legality and supplies; equivalence; early sign-off; floorplan and scan targets |
-| `make gds`, `make eco-gds`, `make eco2-gds` | route-F1's, ECO 1's and ECO 2's GDS under `build/flow/`, `build/eco/flow/` and `build/eco2/flow/` |
-| `make eco2-sources`, `make eco2-bench`, `make eco2-mutants` | the copy with both ECOs' patches under `build/eco2/src/`, its bench runs, and ECO 2's 13 hand-written mutations |
-| `make handoff` | the hand-off views of rewrite-D under `build/eco2/flow/views/` with their read-back checks (`HANDOFF_FLOW=build/eco/flow` for eco2-K2, `build/flow` for route-F1) |
-| `make signoff` | the three whole sign-off runs and the project's own checks of the three layouts (scan flush, four-state reset check, rule report, SLVT share, spare list, hold cells by class, each ECO's mutation check) |
-| `make eco2-checks`, `make eco2-hold-cells`, `make eco2-layers` | ECO 2's own layout checks, its hold cells by class, and the shapes that it changed by layer |
-| `make spare-table`, `make integration-tables`, `make eco2-port-arcs` | the integration notes' generated tables |
+| `make ci` | the landing check: the bench on the patched RTL, the hand-written mutations, synthesis, layout through placement, legality and supplies, equivalence, early sign-off, floorplan and scan targets |
+| `make sources` | the patched copy (RTL, bench, cases and model with ECO 1, ECO 2 and the repairs) under `build/src/` |
+| `make gds` | route-G1's GDS under `build/flow/` |
+| `make mutants` | the hand-written mutations of ECO 1, ECO 2 and the repairs |
+| `make handoff` | the hand-off views under `build/flow/views/` with their read-back checks |
+| `make signoff` | the whole sign-off run and the project's own checks (scan flush, four-state reset check, rule report, SLVT share, spare list and its self-test, mutations, hold cells by class) |
+| `make integration-tables`, `make spare-table LAYOUT_RUN=route-G1` | the integration notes' generated tables |
 | `make model` | the protocol models, outside CI |
