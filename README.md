@@ -115,7 +115,9 @@ and ECO 2 (`flow/eco1.tcl`, `flow/eco2.tcl`, `eco/eco.mk`,
 `63a81c3` and `6256ef3` (no ECO 2 limits) and on `c32c2cb` and `cb2eaad`
 (no ECO 1 or ECO 2 limits).
 
-`make ci` (`.ci/run`) @CI@.
+`make ci` (`.ci/run`) passed with an empty HOME on a fresh clone of `222a8bc`
+in 471 s (about 8 minutes); that commit differs from `4910bac` in docs, run
+records and recorded figures only.
 
 | Command | What it does |
 |---|---|
