@@ -31,7 +31,8 @@ ID reads revision 3. Route-G1 is not a named release; release 1.3 (commit
 The whole run on a clean clone of `4910bac` beside the locked limits gave
 **SIGNOFF PASS** for `dhole_ire`, with the lock check passing, and every
 project check passed (run record *Whole sign-off run of route-G1*). Later
-commits change docs, run records and the recorded figures only.
+commits change docs, run records, the recorded figures and a comment in the
+read-back table script only.
 
 ## Targets and results
 
@@ -54,7 +55,7 @@ in `doc/release_notes.rst`.
 | Rule report (clock layers, reserved M7 tracks, padding) | 0 violations | 0 (363 non-leaf clock nets) |
 | Scan flush, reset check, SLVT share, spare list | pass, SLVT at most 25% | pass (17 chains), pass, SLVT 6.3%, pass |
 | Live rate, idle copy rate, latency | 1,000, 500, at most 7 cycles | 1,000, 500, 4 |
-| Hand-off views | checks pass | pass: LEF, SDC and Liberty read-back (largest gap 0.01 ps) |
+| Hand-off views | checks pass | pass: LEF, SDC and Liberty read-back (largest gap 0.01 ps); `make handoff` on the same build |
 
 ## Closed and open
 
@@ -73,8 +74,8 @@ Open:
 - Missed targets in `signoff/pending`: release 1.1's hold-cell, power, area
   and wire targets.
 - Release 1.3's layouts (route-F1, eco2-K2) have 272 clock shapes off M5 and
-  M6 under the repaired rule; the layouts of releases 1.0 to 1.2 were not
-  measured with it. Route-G1 has none.
+  M6 under the repaired rule (`signoff/pending`); the layouts of releases
+  1.0 to 1.2 were not measured with it. Route-G1 has none.
 - Review finding W4 stays in the logic and is stated in the interface:
   STATUS[13:8] can read 17. Finding R2 (a held write that stalls in S makes
   several redos) rests on reasoning and no bench run.
@@ -86,8 +87,11 @@ Open:
   was made. DRC samples 50 of 247 windows, LVS traces metal only, and the
   macros' power and timing come from typical-only views (estimates).
 - Sign-off's own mutation draw leaves two survivors: bit 6 of the copy
-  buffer's poison-flag reset address (the flag is cleared again when its
-  entry is issued, so no port shows it) and the bitmap queue's age.
+  buffer's poison-flag reset address (by a reading of the RTL, not a proof,
+  the flag is cleared again when its entry is issued, so no port shows it)
+  and the bitmap queue's age, for which no test has been written.
+- Route-G1 has 398 more hold cells than its build with FAx1 (3,727 against
+  3,329), 2,143 of them on the port inputs; the cause was not traced.
 
 ## Building and testing
 
