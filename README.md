@@ -63,7 +63,7 @@ Closed: the specification and interface, the protocol and reference models,
 the full-size RTL (`rtl/`, frozen since release 1.1), the locked testbench,
 ECO 1, ECO 2 and the repairs as patches in `eco/` with their own directed
 runs and hand-written mutations, route-G1 signed off, and the reviews of each
-change (`doc/design_review.rst`). Issue-level faults mended in route-G1: the
+change (`doc/design_review.rst`). Faults mended in route-G1: the
 window at the top of the line space, redo from writes to other lines of an
 entry (review finding W1), and clock nets feeding clock gates, now held to
 M5 and M6 and checked. The timing views no longer lose paths through the
